@@ -1,0 +1,122 @@
+FCE interface
+=============
+
+This document gives what is seen at the FCE's ports and registers. Formats of keys, fail words, groups and
+records are in the FCE specification.
+
+Ports
+-----
+
+======================= ===== ===== =========== ======= ===================================================
+port                    dir   width clock       edge    function
+======================= ===== ===== =========== ======= ===================================================
+``stb_clk<n>``          in    1     (clock)     north   lane n strobe, 100 MHz, forwarded with the data
+``lane<n>_fail``        in    8     stb_clk<n>  north   fail bit of each channel of lane n
+``lane<n>_valid``       in    1     stb_clk<n>  north   a shift cycle is present
+``lane<n>_start``       in    1     stb_clk<n>  north   first shift cycle of a pattern
+``rec_data``            out   64    core_clk    south   record
+``rec_valid``           out   1     core_clk    south   ``rec_data`` holds a record
+``rec_ready``           in    1     core_clk    south   the DMA block takes the record
+``fab_clk``             in    1     (clock)     west    AHB clock, 50 MHz
+``fab_rst_n``           in    1     async       west    fab domain reset, active low
+``ahb_hsel``            in    1     fab_clk     west    AHB-Lite slave select
+``ahb_haddr``           in    12    fab_clk     west    byte address
+``ahb_htrans``          in    2     fab_clk     west    transfer type
+``ahb_hwrite``          in    1     fab_clk     west    write
+``ahb_hsize``           in    3     fab_clk     west    transfer size, only 3'b010 (word) is accepted
+``ahb_hwdata``          in    32    fab_clk     west    write data
+``ahb_hready``          in    1     fab_clk     west    bus ready
+``ahb_hrdata``          out   32    fab_clk     west    read data
+``ahb_hreadyout``       out   1     fab_clk     west    transfer done
+``ahb_hresp``           out   1     fab_clk     west    error response
+``core_clk``            in    1     (clock)     east    core clock, 120 MHz
+``core_rst_n``          in    1     async       east    core and lane reset, active low
+``scan_en``             in    1                 east    scan shift enable
+``test_mode``           in    1                 east    scan test mode
+``scan_in``             in    8                 east    scan chain inputs
+``scan_out``            out   8                 east    scan chain outputs
+======================= ===== ===== =========== ======= ===================================================
+
+Lane inputs are centre-aligned on ``stb_clk<n>``: valid from 1.0 ns before to 1.0 ns after each rising edge
+at the pins. The record stream is a valid/ready stream: a record moves when ``rec_valid`` and ``rec_ready``
+are high at a rising edge of ``core_clk``, and ``rec_data`` holds while ``rec_valid`` is high and
+``rec_ready`` low.
+
+Lane protocol
+~~~~~~~~~~~~~
+
+Each rising strobe edge with ``valid`` high is one shift cycle. ``start`` marks the first shift cycle of a
+pattern, and the fail bits of that cycle count too. The strobe may stop between patterns. It must run at
+least four cycles with ``valid`` low after ``core_rst_n`` rises and after the last valid word of a burst.
+
+AHB-Lite
+--------
+
+The slave accepts single word transfers (``ahb_hsize`` = 3'b010). Every transfer inserts wait states while it
+crosses to the core domain, about six ``fab_clk`` cycles. The response is ERROR (two cycles, as AHB-Lite
+requires) for:
+
+- any transfer while the core is in reset;
+- a transfer size other than a word, or an unaligned address;
+- an address that the map below does not name.
+
+Registers
+~~~~~~~~~
+
+======== ============== ====== ==============================================================================
+address  name           access contents
+======== ============== ====== ==============================================================================
+0x000    ``ID``         RO     32'h4643_4501
+0x004    ``CTRL``       RW     [3:0] ``lane_enable`` (reset 4'hF). [8] ``clear``, write 1 to clear every
+                               counter and every ``ERROR`` bit, reads 0
+0x008    ``STATUS``     RO     [3:0] ``lane_ready``: lane n is out of reset. [7:4] ``waiting``: the merge
+                               waits for lane n's progress. [11:8] ``lane_busy``: lane n holds a word
+                               between its FIFO and its head buffer. [12] ``records_pending``: a record is
+                               in the window, the record buffer or the output register
+0x00C    ``ERROR``      RW1C   [3:0] ``bank_overflow``. [7:4] ``fifo_overflow`` (cleared only by a core
+                               reset). [11:8] ``cycle_overflow``
+0x010    ``LOST0``      RO     fail words of lane 0 dropped at the fail bank (saturating 32-bit count)
+0x014    ``LOST1``      RO     as ``LOST0`` for lane 1
+0x018    ``LOST2``      RO     as ``LOST0`` for lane 2
+0x01C    ``LOST3``      RO     as ``LOST0`` for lane 3
+0x020    ``FAILS0``     RO     fail words of lane 0 stored in the fail bank (saturating 32-bit count)
+0x024    ``FAILS1``     RO     as ``FAILS0`` for lane 1
+0x028    ``FAILS2``     RO     as ``FAILS0`` for lane 2
+0x02C    ``FAILS3``     RO     as ``FAILS0`` for lane 3
+0x030    ``RECORDS``    RO     records taken at the south port (saturating 32-bit count)
+0x034    ``SPLITS``     RO     window splits (saturating 32-bit count)
+0x040    ``RANGE0``     RW     [31] ``enable``, [18:16] ``mode``, [15:0] ``first_pattern``. Reset 0
+...      ...            ...    ...
+0x05C    ``RANGE7``     RW     as ``RANGE0``
+0x800    ``TABLE``      RW     compactor tables: lane = address[10:9], entry = address[8:3],
+-0xFFF                         address[2] selects bits 63:32 (1) or 31:0 (0) of the entry
+======== ============== ====== ==============================================================================
+
+Unused bits read 0 and ignore writes. Table contents are not reset.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+================================================ ==============================================================
+case                                             outcome
+================================================ ==============================================================
+AHB table write and expander read, same table    The bridge takes the table for one cycle and the expander
+                                                 waits that cycle. An expander read that was issued earlier
+                                                 returns the old entry, a later one the new entry.
+AHB access while the core is in reset            ERROR response, no effect.
+AHB access in the first cycle after core reset   Accepted once the slave sees the core out of reset,
+                                                 otherwise ERROR.
+Two lanes with equal keys                        The lower lane's group goes first. Both go into the same
+                                                 window, so equal cells give one record.
+Full fail bank                                   Fail words are dropped and counted in ``LOSTn``, markers wait
+                                                 (FCE specification, Fail extractor).
+Full record buffer                               The window stops draining, then stops taking groups, so the
+                                                 merge and the lanes back up into the fail banks.
+Record backpressure (``rec_ready`` low)          ``rec_data`` holds. Records wait in the buffer.
+Lane disabled mid-pattern                        Its words stop at the extractor. Words already stored are
+                                                 merged in order, then the merge ignores the lane.
+Lane enabled but not shifting                    The merge waits for it and ``STATUS.waiting`` shows it.
+Counter increment and ``CTRL.clear`` together    The clear wins.
+Sticky error set and cleared in one cycle        The bit stays set.
+Range changed mid-pattern                        Takes effect at the next marker the expander reads.
+================================================ ==============================================================

@@ -1,0 +1,346 @@
+FCE specification
+=================
+
+The fail-signature capture engine (FCE) turns the fail bits of 32 scan channels into records that name a
+scan chain and a cell. The compare array delivers the channels as four lanes of eight, each on its own
+forwarded strobe clock. The FCE counts shift cycles and patterns per lane, looks up which chains feed each
+failing channel in a compactor table, merges the four lanes in (pattern, cycle) order, collapses candidates
+that several channels report for the same cell into one record with a hit count, and streams 64-bit records
+to the DMA block. It is one flat block in IHP SG13G2, a 4:1 strip between the compare array (north) and the
+DMA block (south), with ten SRAM macros. Ports and registers are in the FCE interface document.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   lane n pins --stb_clk<n>--> lane_receiver --Gray FIFO--> fail_extractor --> fail_bank (512x32)
+                                                                                   |
+   ordered_merge <--credit-controlled path-- compactor_expander <-- table (64x64) -+
+        |
+        v
+   dedup_window --> record_writer (2 x 512x32) --> rec_data / rec_valid / rec_ready
+   ahb_slave (fab_clk) <--handshake--> register_bridge (core_clk): registers, ranges, tables, counters
+
+Every unit after the lane FIFO runs on ``core_clk`` (120 MHz). A lane shifts at up to 100 MHz, so a lane
+delivers at most 0.83 words per core cycle and each core unit handles one word, group or record a cycle.
+
+Keys
+----
+
+A key is 30 bits, {pattern[15:0], cycle[13:0]}: the pattern number and the shift cycle within the pattern.
+Keys compare by serial-number arithmetic: key ``a`` is older than ``b`` when the 30-bit difference
+``a - b`` has its top bit set. A pattern count that wraps therefore keeps its order, as long as the lanes
+stay within half the key space of each other. ``K - 1`` is the plain 30-bit decrement, so (7, 0) - 1 is
+(6, 16383).
+
+After a core reset each lane's pattern counter is 16'hFFFF and its cycle counter 14'h3FFF, so the lane's
+last key is the all-ones key, which is older than (0, 0). The first word with ``start`` set begins pattern 0.
+Words that arrive before a lane's first ``start`` belong to no pattern and are discarded without being
+counted.
+
+Lane receiver and FIFO
+----------------------
+
+The receiver captures ``lane<n>_fail[7:0]``, ``lane<n>_valid`` and ``lane<n>_start`` on every rising edge of
+``stb_clk<n>`` in a capture register at the pins. On the next strobe edge a captured word with valid set is
+written into an 8-entry FIFO as {start, fail[7:0]}. Every valid word is written, including words with no
+failing channel, because each one is a shift cycle that must be counted. The FIFO storage and write pointer
+are in the strobe domain. The write pointer crosses to ``core_clk`` and the read pointer back, as 4-bit Gray
+codes through two-stage synchronizers. The core reads a word only after the synchronized write pointer shows
+it, so the storage flops are stable while they are read.
+
+The core reads one word a cycle, faster than any lane writes, so the FIFO fills only while the extractor is
+held up for a marker (one cycle a pattern) or while the core is in reset. A word that finds the FIFO full is
+dropped and sets the lane's sticky ``fifo_overflow`` status, which only a core reset clears. The FIFO never
+overflows when every pattern is at least two shift cycles long.
+
+The lane domain's reset comes from ``core_rst_n`` through a reset synchronizer on ``stb_clk<n>``, so it
+asserts at once and releases on the second strobe edge after ``core_rst_n`` rises. The released lane reset
+is synchronized back to the core and shows as ``STATUS.lane_ready[n]``. While the lane is in reset the
+capture register and FIFO are cleared and words are lost uncounted.
+
+Fail extractor
+--------------
+
+The extractor reads the lane FIFO and keeps the lane's pattern and cycle counters. For each word read:
+
+- with ``start`` set, the pattern counter increments, the cycle counter becomes 0 and a pattern marker is
+  due;
+- otherwise the cycle counter increments. It saturates at 16383 and sets the sticky ``cycle_overflow``
+  error, because a wrapped cycle would break the key order.
+
+The key of the word just read becomes the lane's *last key*. A due marker is written to the fail bank first,
+then the fail word if its mask is non-zero, in the next cycle. Only a start word with a non-zero mask makes
+the FIFO read wait, for that one cycle. Words with a zero mask are counted and go no further.
+
+Fail bank words are 32 bits, in two kinds:
+
+============ ============================ ============================
+bits         fail word                    pattern marker
+============ ============================ ============================
+31           0                            1
+30           ``lost``                     ``lost``
+29:22        0                            0
+21:16        cycle[13:8]                  0
+15:8         cycle[7:0]                   pattern[15:8]
+7:0          mask[7:0]                    pattern[7:0]
+============ ============================ ============================
+
+``lost`` is set on the first word stored after one or more words of the lane were dropped.
+
+Overflow. When the bank is full, a fail word is dropped and counted in ``LOST[n]``, and the next stored word
+carries ``lost``. A marker is never dropped: when it can't be written it stays due, holding the newest
+pattern number if another pattern starts meanwhile, and every fail word is dropped (and counted) until the
+marker is stored. Fails stored after an overflow therefore always carry their own pattern. Only the dropped
+words are missing from the output.
+
+Lane enable. While ``CTRL.lane_enable[n]`` is 0 the extractor still reads and counts the lane's words but
+writes nothing to the bank. When the lane is enabled again, a marker with the current pattern is due before
+the next fail word. Words already in the bank, the expander and the head buffer are still expanded and merged
+in order.
+
+Fail bank
+---------
+
+The bank is a circular buffer of 512 words around one two-port 512x32 macro: writes on port A, reads on port
+B. The macro's read data goes straight into a register at the macro's pins, with no gate in between. A word
+that the bank reads takes two cycles to reach that register. When the bank is empty and the expander is
+ready, a written word bypasses the macro and reaches the expander in the next cycle. The bank reports
+``full`` one word early enough that the extractor never writes into a full macro.
+
+Compactor expander
+------------------
+
+The expander reads the bank in order. A marker sets the lane's current pattern and its compaction mode, which
+is looked up in the pattern-to-mode ranges: the mode of the highest-numbered enabled range whose
+``first_pattern`` is at most the pattern (unsigned compare), else mode 0. The ranges are read at each marker,
+so a change takes effect at the next pattern.
+
+For a fail word the expander takes the failing channels one a cycle, lowest channel first, reads the
+compactor table at address {mode[2:0], channel[2:0]} and forms one candidate group per channel. A table entry
+holds three slots in bits 62:0 (bit 63 is unused):
+
+=========== =========================================================
+bits        slot s (s = 0, 1, 2 at bits 21s+20 .. 21s)
+=========== =========================================================
+21s+20      valid
+21s+19:21s+14 chain[5:0]
+21s+13:21s  pad offset[13:0]
+=========== =========================================================
+
+For each valid slot the cell is ``cycle - pad_offset``. A slot whose pad offset is larger than the cycle
+points at a pad shift before the chain's first cell and is dropped. A group with no valid slot left is not
+sent, but still counts as expanded.
+
+Until its first marker the expander holds pattern 65535 and mode 0, although no fail word can come before
+a marker.
+
+A candidate group is {key[29:0], lane[1:0], channel[2:0], lost, three slots of (valid, chain[5:0],
+cell[13:0])}, 99 bits. ``lost`` is set on every group of a fail word that carries ``lost``, or that is the
+lane's first fail word after a marker that carries it. The table is single-ported and
+shared with the register bridge. A bridge access always wins and takes one core cycle, so the expander waits
+one cycle for each table access from AHB.
+
+Transport and progress key
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Groups travel to the merge over a pipelined path with two register stages, under credit control: the
+expander starts with one credit per head buffer entry (6) and the merge returns a credit for each group it
+pops, over two more register stages. Beside the group, every beat carries the lane's progress key ``P`` and
+an ``idle`` flag.
+
+``P`` means that every group of the lane with a key up to and including ``P`` has been delivered to the
+head buffer. It is formed at the expander side of the bank, each cycle:
+
+- When the extractor (including a marker or fail word it is about to write), the bank (including its read
+  pipeline, output register and bypass) and the expander hold no word, ``P`` is the extractor's last key.
+- Otherwise ``P`` is one less than the key of the oldest word still held. That word is the one in the
+  expander if there is one, else the word at the bank's output. A marker's key is (pattern, 0).
+- When the oldest held word is not yet visible at the bank's output, ``P`` keeps its value.
+
+``P`` never moves back. It travels behind the lane's groups on the same path, so it never overtakes them,
+and it moves on through shift cycles with no fails. ``idle`` is set when the lane is disabled and holds no
+word anywhere up to the head buffer. The merge ignores an idle lane.
+
+A fail word read from the FIFO with key K: its marker (if any) is written first and the fail word a cycle
+later. During both cycles the extractor holds the word, so ``P`` stays below K until the word's last group
+has left the expander.
+
+Ordered merge
+-------------
+
+The merge keeps, for each lane, a head buffer of 6 groups (one more than the credit round trip of 5 cycles)
+and the lane's latest ``P``. Let K be the oldest key among the heads, with the lowest lane number on equal
+keys, and m its lane. The merge pops lane m's head when every other enabled, non-idle lane j either has a
+head with a key newer than K, or an equal key and j > m, or has ``P`` at or past K. Otherwise it waits, and
+``STATUS.waiting[j]`` shows each lane j that it is waiting for. This pick is a one-cycle loop: four 30-bit
+keys are compared, one head is popped and that lane's next head is in place for the next cycle.
+
+The merge also tells the window how far every lane has got: ``closed_key`` is the oldest, over the enabled
+non-idle lanes, of (head key - 1) for a lane with a head, else ``P``. No lane can deliver a group with a key
+at or before ``closed_key`` any more. With no enabled lane, everything is closed.
+
+Dedup window
+------------
+
+The window collapses equal candidates of one key into records. It holds a pool of ``2 * DEDUP_ENTRIES``
+entries. Each entry holds {key, chain, cell, hit count, lane mask, lost, split} and belongs to one window.
+The open window gathers the candidates of one key:
+
+- Each valid slot of an incoming group is compared with every entry of the open window and with the earlier
+  slots of the same group. A match adds one to the entry's hit count (saturating at 127), ORs the group's
+  lane into the lane mask and ORs ``lost``.
+- A slot that matches nothing takes a free entry, with a hit count of 1.
+- A group with a newer key closes the open window and opens a new one.
+- When ``closed_key`` reaches the open window's key, the window closes without any newer group, so the last
+  window of a test closes too.
+- A window holds at most ``DEDUP_ENTRIES`` entries. A group whose new candidates do not fit closes the window
+  (a split) and opens another for the same key, which costs one extra cycle. The whole group then goes into
+  the new window, even its candidates that matched the closed one, so a cell can give two records for one
+  key. Every record of a split key has ``split`` set, in both windows.
+
+Closed entries drain one a cycle to the record writer, in the order in which they were taken, so records
+leave in key order, and within a key in the order the window took them. A new window takes entries as they
+drain. When no entry is free, the window stops taking groups until one drains. The pool rather than two
+fixed banks keeps uneven windows at full rate. With fixed banks, windows alternating between 16 candidates
+and 1 candidate drain at about half a record a cycle, because each short window must wait for a whole bank.
+
+Record format
+~~~~~~~~~~~~~
+
+======= ==================== ====================================================
+bits    field                meaning
+======= ==================== ====================================================
+63:48   pattern[15:0]        pattern of the key
+47:34   cycle[13:0]          shift cycle of the key
+33:28   chain[5:0]           scan chain
+27:14   cell[13:0]           cell in the chain, counted from scan-in
+13:7    hits[6:0]            candidates merged into the record, saturating at 127
+6:3     lanes[3:0]           lanes that reported the cell
+2       split                the key's candidates did not fit one window
+1       lost                 some fail word of a reporting lane was lost before this one
+0       0                    reserved
+======= ==================== ====================================================
+
+Record writer
+-------------
+
+The writer formats records into the record buffer, two two-port 512x32 macros holding the low and the high
+words of 512 records, and drives ``rec_data`` and ``rec_valid`` from an output register. When the buffer is
+empty a record bypasses it and goes straight to the output register. The buffer's read data is registered
+at the macros before any multiplexer. When the buffer is full the window stops draining. ``rec_valid`` and
+``rec_data`` hold until ``rec_ready`` is seen high at a ``core_clk`` edge.
+
+Register bridge and AHB slave
+-----------------------------
+
+The AHB-Lite slave runs on ``fab_clk``. Every access crosses to the core domain by a four-phase request and
+acknowledge handshake, and ``ahb_hreadyout`` is low until it completes. The address, write data and write
+flag of a request are held in fab flops without reset. They are loaded only when no request is active and
+the synchronized acknowledge is low, also after a fab reset, so the core never samples them while they
+change. The register bridge decodes the address in the core domain, performs the access and returns the read
+data (held in core flops) and an error flag with the acknowledge. Registers, ranges, tables and counters all
+live in the core domain.
+
+A table access from AHB is one 32-bit half of a 64-bit entry, written with the macro's bit mask. It takes the
+table for one core cycle ahead of the expander.
+
+Resets
+------
+
+======================== ======================================================================
+event                    effect
+======================== ======================================================================
+``core_rst_n`` low       The core domain resets at once: counters, registers, ranges, pipelines and
+                         every buffer pointer (table and buffer contents stay). Each lane domain resets
+                         through its own synchronizer. ``rec_valid`` is low, lane words are dropped
+                         uncounted and every AHB access gets an ERROR response.
+``core_rst_n`` rises     The core leaves reset on the second ``core_clk`` edge. A lane leaves reset on
+                         the second edge of its own strobe, so each strobe must run at least four cycles
+                         with valid low after ``core_rst_n`` rises (FCE integration notes). A word that
+                         arrives earlier may be lost, and with it a ``start``.
+``fab_rst_n`` low        The fab domain resets alone. An access in progress is dropped at the AHB side.
+                         A core access already requested still completes in the core, exactly once.
+                         The slave accepts a new transfer only once the core's acknowledge has fallen.
+======================== ======================================================================
+
+A word is captured on one strobe edge and written to the FIFO on the next, so each strobe must also run at
+least four cycles with valid low after the last valid word. If a strobe stops right after its last word, that
+word stays in the capture register until the strobe runs again.
+
+Test
+----
+
+In scan shift every flop is a scan flop, stitched into 8 chains balanced within 10% after global placement,
+with a lockup latch where a chain passes from one clock tree to another. ``test_mode`` makes every reset
+synchronizer output follow its reset pin and holds every clock gate's test enable, so that scan controls
+both. ``scan_in[7:0]`` and ``scan_out[7:0]`` are connected by the flow, and the RTL ties ``scan_out`` low.
+
+Latency
+-------
+
+Latency is counted in core cycles from the ``stb_clk`` edge that captures a lane word to ``rec_valid`` at the
+port, for a lone fail word with no contention and the worst clock phase. The target is 20 cycles.
+
+============================================ ======== =========================================================
+step                                         cycles   note
+============================================ ======== =========================================================
+FIFO write and write pointer synchronizer    4.2      one strobe edge to write (1.2 core cycles), the Gray
+                                                      pointer through two core stages, worst phase
+FIFO read and extractor                      1
+fail bank                                    0        bypass when the bank is empty (2 through the macro)
+table read                                   2        address register, macro, read register at the macro
+cell compute                                 1
+transport                                    2        expander output register and one pipe stage
+head buffer and pick                         2
+window insert and close                      1
+record bypass and output                     2
+wait for the other lanes' progress           1.2      their strobes are asynchronous
+total, one failing channel                   16.4
+============================================ ======== =========================================================
+
+Each further failing channel of the same word adds one cycle, because the expander reads one table entry a
+cycle and the window closes only after the word's last group. A word with three failing channels therefore
+takes about 18.4 cycles. Both bypasses are needed to keep that margin, and the latency run of the testbench
+measures the real figure.
+
+Throughput
+----------
+
+All four lanes shifting at 100 MHz give at most 3.33 words per core cycle, but every unit after the merge
+handles one group or record a cycle, which is the requirement. A shift cycle with more distinct candidates
+than ``DEDUP_ENTRIES`` costs one extra cycle per window. The head buffers are one entry deeper than the
+credit round trip (expander output register, pipe stage, head buffer write, pop, two credit stages), so a
+backlog on a single lane still drains at one group a cycle. Fail banks absorb bursts and lane-to-lane skew:
+512 words at the full rate of one lane cover about 6 us of fails that the merge can't take.
+
+Clocks and floorplan
+--------------------
+
+``core_clk`` enters at the east edge and drives about 90% of the flops and all ten macros. Its tree is a
+buffered trunk along the central channel to the middle of the strip, two equal branches west and east, and
+leaf trees under taps in each lane region, the centre and the register file (insertion 3.0 ns or less, skew
+0.6 ns or less). Each SRAM hangs on the same leaf buffers as its read register. Each ``stb_clk<n>`` enters in
+the middle of lane n's pins and drives only its receiver (about 110 flops), with insertion 0.8 ns or less
+and 0.15 ns or less of skew over the capture flops. ``fab_clk`` enters at the west edge and stays local to
+the AHB slave.
+
+The strip is about 3,665 x 916 um at the planned 53% utilization, with the outline fixed from the scan
+netlist at RTL freeze. Fail banks sit on the north edge at the outer side of each quarter, with the lane's
+receiver in the gap beside the bank, right under its pins. The compactor tables form a row under the banks
+with their pins facing north, and the lane logic sits in the 165 um channel between bank and table. The
+central channel (about 245 um) carries the lane buses to the merge and window in the centre, and holds the
+register file and AHB slave at the west end and the clock entry and scan ports at the east end. The record
+buffers sit on the south edge either side of the south pins.
+
+The SRAM read paths are the tightest in the design. At the slow corner the two-port 512x32 has 6.6 ns from
+clock to output, which leaves about 0.8 ns of the 8.333 ns cycle after 5% derate, 0.25 ns uncertainty and
+the scan flop's setup, so the read data goes straight into a register at the macro. The 64x64 table has 5.2 ns
+and leaves about 2.3 ns.
+
+Sizing
+------
+
+The dedup window is planned at ``DEDUP_ENTRIES`` = 16 and may be set from 12 to 24. Its value is chosen at
+trial synthesis from the cell count.
