@@ -51,7 +51,7 @@ codes through two-stage synchronizers. The core reads a word only after the sync
 it, so the storage flops are stable while they are read.
 
 The core reads one word a cycle, faster than any lane writes, so the FIFO fills only while the extractor is
-held up for a marker (one cycle a pattern) or while the core is in reset. A word that finds the FIFO full is
+held up for a marker (one cycle for a start word with a failing channel) or while the core is in reset. A word that finds the FIFO full is
 dropped and sets the lane's sticky ``fifo_overflow`` status, which only a core reset clears. The FIFO never
 overflows when every pattern is at least two shift cycles long.
 
@@ -262,7 +262,11 @@ event                    effect
                          arrives earlier may be lost, and with it a ``start``.
 ``fab_rst_n`` low        The fab domain resets alone. An access in progress is dropped at the AHB side.
                          A core access already requested still completes in the core, exactly once.
-                         The slave accepts a new transfer only once the core's acknowledge has fallen.
+``fab_rst_n`` rises      The fab domain leaves reset on the second ``fab_clk`` edge. Until then the
+                         slave holds ``ahb_hreadyout`` high and ignores transfers, as AHB-Lite asks of
+                         a slave in reset, so masters must start at least two ``fab_clk`` cycles after
+                         ``fab_rst_n`` rises. The first transfer after that is accepted once the core's
+                         acknowledge of any dropped access has fallen.
 ======================== ======================================================================
 
 A word is captured on one strobe edge and written to the FIFO on the next, so each strobe must also run at
