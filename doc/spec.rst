@@ -174,8 +174,11 @@ The merge keeps, for each lane, a head buffer of 6 groups (one more than the cre
 and the lane's latest ``P``. Let K be the oldest key among the heads, with the lowest lane number on equal
 keys, and m its lane. The merge pops lane m's head when every other enabled, non-idle lane j either has a
 head with a key newer than K, or an equal key and j > m, or has ``P`` at or past K. Otherwise it waits, and
-``STATUS.waiting[j]`` shows each lane j that it is waiting for. This pick is a one-cycle loop: four 30-bit
-keys are compared, one head is popped and that lane's next head is in place for the next cycle.
+``STATUS.waiting[j]`` shows each lane j that it is waiting for. The pick is a one-cycle loop, because the
+popped lane's next head must take part in the next cycle's pick. We keep the 30-bit compares out of that loop:
+each head buffer holds its head and its next entry in registers, and the compare results for both (head
+against head, next against the other heads, progress against head and next) are computed a cycle ahead and
+registered. The loop is then the pick over registered bits, the pop, and the choice of the new head's bits.
 
 The merge also tells the window how far every lane has got: ``closed_key`` is the oldest, over the enabled
 non-idle lanes, of (head key - 1) for a lane with a head, else ``P``. No lane can deliver a group with a key
