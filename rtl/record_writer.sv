@@ -1,8 +1,9 @@
 // Record buffer between the dedup window and the south port. Records queue in two 512x32 macros
-// (low and high words) and reach the port through a three-entry queue whose head is the output
-// register. While the macros and their read pipeline are empty, a record skips them and enters the
-// queue directly. A read is issued only when the queue can still take its result, and the read data
-// is registered at the macros every cycle with nothing in front of the register.
+// (low and high words) and reach the port through the output register and a three-entry queue behind
+// it. While the macros and their read pipeline are empty, a record skips them. A read is issued only
+// when the queue can take its result without counting on a pop, so rec_ready steers nothing but the
+// output register and the queue pointers, and the read data is registered at the macros with nothing
+// in front of the register.
 module record_writer (
     input  logic        clock,
     input  logic        reset_n,
@@ -37,10 +38,13 @@ module record_writer (
     logic pop;
     logic push;
     logic [63:0] push_record;
-    logic second_valid;
-    logic third_valid;
-    logic [63:0] second_record;
-    logic [63:0] third_record;
+    logic [1:0] queue_count;
+    logic [1:0] queue_head;
+    logic [1:0] queue_tail;
+    logic [63:0] queue_record [3];
+    logic load_output;
+    logic from_queue;
+    logic queue_push;
 
     // Buffer state
     assign stored_empty = (write_pointer == read_pointer);
@@ -48,10 +52,11 @@ module record_writer (
     assign record_ready = ~stored_full;
     assign accept = record_valid & ~stored_full;
 
-    // Queue room counts reads in flight, since their data will arrive whatever the port does.
-    assign occupied = 3'(rec_valid) + 3'(second_valid) + 3'(third_valid) + 3'(access_valid) + 3'(read_valid);
+    // Room counts reads in flight, since their data will arrive whatever the port does, and leaves
+    // out this cycle's pop to keep rec_ready off the read and bypass decisions.
+    assign occupied = 3'(queue_count) + 3'(access_valid) + 3'(read_valid);
     assign pop = rec_valid & rec_ready;
-    assign room = (occupied - 3'(pop)) < 3'd3;
+    assign room = occupied < 3'd3;
 
     assign bypass = accept & stored_empty & ~access_valid & ~read_valid & room;
     assign store = accept & ~bypass;
@@ -100,54 +105,46 @@ module record_writer (
         read_record <= {high_data, low_data};
     end
 
-    // Output queue
-    // Entries move towards the output register on a pop, and a new entry takes the first free
-    // place after that move.
+    // Output register and queue
     assign push = bypass | read_valid;
     assign push_record = read_valid ? read_record : record;
+    assign load_output = ~rec_valid | pop;
+    assign from_queue = load_output & (queue_count != 2'd0);
+    assign queue_push = push & ~(load_output & (queue_count == 2'd0));
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             rec_valid <= 1'b0;
-            second_valid <= 1'b0;
-            third_valid <= 1'b0;
-        end else if (pop) begin
-            rec_valid <= second_valid | push;
-            second_valid <= third_valid | (second_valid & push);
-            third_valid <= third_valid & push;
-        end else begin
-            rec_valid <= rec_valid | push;
-            second_valid <= second_valid | (rec_valid & push);
-            third_valid <= third_valid | (second_valid & push);
+            rec_data <= '0;
+        end else if (load_output) begin
+            rec_valid <= from_queue | push;
+            if (from_queue) begin
+                rec_data <= queue_record[queue_head];
+            end else if (push) begin
+                rec_data <= push_record;
+            end
         end
     end
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            rec_data <= '0;
-        end else if (pop && second_valid) begin
-            rec_data <= second_record;
-        end else if (push && (pop || !rec_valid)) begin
-            rec_data <= push_record;
+            queue_count <= '0;
+            queue_head <= '0;
+            queue_tail <= '0;
+        end else begin
+            queue_count <= queue_count + 2'(queue_push) - 2'(from_queue);
+            if (from_queue) begin
+                queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
+            end
+            if (queue_push) begin
+                queue_tail <= (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
+            end
         end
     end
 
     always_ff @(posedge clock) begin
-        if (pop) begin
-            if (third_valid) begin
-                second_record <= third_record;
-            end else if (second_valid && push) begin
-                second_record <= push_record;
-            end
-            if (third_valid && push) begin
-                third_record <= push_record;
-            end
-        end else if (push) begin
-            if (rec_valid && !second_valid) begin
-                second_record <= push_record;
-            end else if (second_valid) begin
-                third_record <= push_record;
-            end
+        if (queue_push) begin
+            queue_record[queue_tail] <= push_record;
         end
     end
 
@@ -159,6 +156,6 @@ module record_writer (
         end
     end
 
-    assign holding = ~stored_empty | access_valid | read_valid | rec_valid | second_valid | third_valid;
+    assign holding = ~stored_empty | access_valid | read_valid | rec_valid | (queue_count != 2'd0);
 
 endmodule

@@ -129,12 +129,16 @@ module record_writer_tb;
         repeat (5) begin
             @(negedge clock);
         end
-        if (count != 515 || record_ready) begin
+        // 512 stored, three queued and one in the output register
+        if (count != 516 || record_ready) begin
             $display("BENCH FAIL: full after %0d records, ready %0b", count, record_ready);
             errors++;
         end
+        // The freed place reaches the macros through the queue and one read, two cycles
         rec_ready = 1'b1;
-        @(negedge clock);
+        repeat (2) begin
+            @(negedge clock);
+        end
         if (!record_ready) begin
             $display("BENCH FAIL: not ready after a record left the full buffer");
             errors++;
