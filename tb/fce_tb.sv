@@ -106,6 +106,8 @@ module fce_tb;
     int          longest_run;
 
     bit          latency_on = 1'b0;
+    longint      records_taken = 0;
+    longint      taken_at_ready = 0;
 
     // Reporting
     function automatic void fail(input string message);
@@ -158,6 +160,8 @@ module fce_tb;
         stb_clk[n] = 1'b0;
     endtask
 
+    event lane_sync;
+
     task automatic lane_driver(input int n);
         stim_t entry;
         stb_clk[n] = 1'b0;
@@ -185,6 +189,13 @@ module fce_tb;
                     lane_holding[n] = 1'b1;
                     lane_valid[n] = 1'b0;
                     #(real'(entry.pause_ps) / 1000.0);
+                    lane_holding[n] = 1'b0;
+                end
+                STIM_SYNC: begin
+                    void'(stim.queue[n].pop_front());
+                    lane_holding[n] = 1'b1;
+                    lane_valid[n] = 1'b0;
+                    @(lane_sync);
                     lane_holding[n] = 1'b0;
                 end
                 STIM_EVENT: begin
@@ -273,6 +284,7 @@ module fce_tb;
                     current_seen_ps = longint'($realtime * 1000.0);
                 end
                 if (rec_valid && rec_ready) begin
+                    records_taken++;
                     sb.received.push_back(rec_data);
                     sb.received_seen_ps.push_back(current_seen_ps);
                     sb.received_cycle.push_back(core_cycle);
@@ -296,6 +308,10 @@ module fce_tb;
                 fail("rec_valid still high 1 ns after core_rst_n fell");
         end
     end
+
+    // Records taken by the time each AHB transfer completes
+    always @(posedge ahb_hreadyout)
+        taken_at_ready = records_taken;
 
     // AHB master
     task automatic ahb_idle();
@@ -893,8 +909,11 @@ module fce_tb;
         end
         wait_lane_event(0, 1);
         ready_mode = 0;
+        // In the second overflow rec_ready is high in 30% of cycles, so stores and drops alternate and lost
+        // groups mix with clean ones in the window
         wait_lane_event(0, 2);
-        ready_mode = 2;
+        ready_mode = 1;
+        ready_percent = 30;
         wait_lane_event(0, 3);
         ready_mode = 0;
         wait_lanes_quiet();
@@ -1093,7 +1112,55 @@ module fce_tb;
             fail($sformatf("STATUS.waiting is %b with lane 1 stopped, expected 0010", status[7:4]));
         lane_release[1] = 1'b1;
         finish_phase("skew strobe stopped after four idle cycles", 1'b1);
+        skew_closed_key();
         check_counters("skew", 32'd0);
+    endtask
+
+    // Window closes while one lane is behind the others. Mode 1 maps channels 0 to 2, 6 and 7 of every lane to
+    // one cell, and the others to none.
+    task automatic skew_closed_key();
+        logic [15:0] pattern;
+        for (int lane = 0; lane < 4; lane++)
+            for (int channel = 0; channel < 8; channel++)
+                put_slots(lane, 1, channel, channel >= 3 && channel <= 5 ? 0 : 1, 6'd20, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+        write_reg(ADDR_RANGE, 32'h8001_0000 | 32'(sb.end_state[0].pattern + 16'd1));
+
+        // The late lane stops with no head while every other lane holds a newer head, so the late lane's
+        // progress alone closes the window of its last fail
+        for (int late = 0; late < 4; late++) begin
+            pattern = sb.end_state[0].pattern + 16'd1;
+            for (int n = 0; n < 4; n++) begin
+                if (n == late)
+                    stim.push_pause(n, 1_500_000);
+                stim.push_word(n, 1'b1, 8'd0);
+                for (int cycle = 1; cycle < 60; cycle++) begin
+                    stim.push_word(n, 1'b0, (n != late && (cycle == 5 || cycle == 30)) || (n == late && cycle == 8) ? 8'h01 : 8'd0);
+                    if (n == late && cycle == 20) begin
+                        stim.push_idle(n, 4);
+                        stim.push_hold(n);
+                    end
+                end
+            end
+            wait_lanes_quiet();
+            #1000;
+            sb.check_held($sformatf("lane %0d stopped behind the heads of the others", late), {pattern, 14'd20});
+            lane_release[late] = 1'b1;
+            finish_phase($sformatf("skew lane %0d stopped behind the heads of the others", late), 1'b1);
+        end
+
+        // The late lane's five groups of one key arrive while the others idle further on, with a gap of three
+        // cycles where channels 3 to 5 give no group, and the window must stay open until the last of them
+        for (int late = 0; late < 4; late++) begin
+            for (int n = 0; n < 4; n++) begin
+                if (n == late)
+                    stim.push_pause(n, 1_500_000);
+                stim.push_word(n, 1'b1, 8'd0);
+                for (int cycle = 1; cycle < 100; cycle++)
+                    stim.push_word(n, 1'b0, (n == late && cycle == 40) ? 8'hFF : 8'd0);
+            end
+            finish_phase($sformatf("skew lane %0d late with a word on every channel", late), 1'b1);
+        end
+        clear_ranges();
     endtask
 
     task automatic wait_lanes_quiet_except(input int skip);
@@ -1127,6 +1194,11 @@ module fce_tb;
         logic [31:0] values [8];
         logic [63:0] entries [4][64];
         bit error;
+        int events;
+        int reads;
+        int busy_reads;
+        longint taken_before;
+        longint taken_after;
 
         // Reset values
         check_reg(ADDR_ID, ID_VALUE, "ID");
@@ -1243,6 +1315,33 @@ module fce_tb;
         check_reg(ADDR_CTRL, 32'h0000_000F, "CTRL.clear reads 0");
         check_counters("ahb after clear", 32'd0);
 
+        // CTRL.clear while the record buffer drains at one record a cycle. Every record taken before the
+        // write began is cleared, and every record taken after it completed is counted.
+        ready_mode = 2;
+        stim.random_patterns(1, 100, 100, 30, 2, 0, 0);
+        wait_lanes_quiet();
+        #3000;
+        read_reg(ADDR_STATUS, data);
+        if (data[12:4] != 9'h100)
+            fail($sformatf("STATUS is %08h with every record waiting in the record buffer", data));
+        ready_mode = 0;
+        wait_core_cycles(20);
+        taken_before = records_taken;
+        ahb_access(1'b1, ADDR_CTRL, 32'h0000_010F, 3'b010, data, error);
+        taken_after = taken_at_ready;
+        if (error)
+            fail("CTRL.clear while records drain got ERROR");
+        finish_phase("ahb clear while records drain", 1'b1);
+        if (records_taken - taken_after < 20)
+            fail($sformatf("stimulus: only %0d records left after the clear", records_taken - taken_after));
+        read_reg(ADDR_RECORDS, data);
+        if (longint'(data) < records_taken - taken_after || longint'(data) > records_taken - taken_before)
+            fail($sformatf("RECORDS is %0d after a clear in mid-stream, expected %0d to %0d", data,
+                           records_taken - taken_after, records_taken - taken_before));
+        sb.clear_counters();
+        sb.total_records = int'(data);
+        check_counters("ahb after clear in mid-stream", 32'd0);
+
         // STATUS.records_pending while a record waits at the port
         ready_mode = 2;
         for (int n = 0; n < 4; n++) begin
@@ -1287,30 +1386,61 @@ module fce_tb;
         finish_phase("ahb table against expander", 1'b1);
 
         // Long pattern on every lane, for high cycle and cell bits in every datapath, with lane 0 ahead so that
-        // its head buffer fills. Lane 3 runs on past cycle 16383, where the cycle saturates; its saturated words
-        // share one key, so the hit count saturates too.
+        // its head buffer fills. Lanes 2 and 3 run in step past cycle 16383, where the cycle saturates. Their
+        // first saturated words share one key, so the hit count saturates too.
         for (int lane = 0; lane < 3; lane++)
             for (int channel = 0; channel < 8; channel++)
-                put_slots(lane, 0, channel, 3, 6'(lane * 8 + channel), 14'd0, 6'(lane * 8 + channel + 24), 14'(9000 + channel * 111),
-                          6'(63 - channel), 14'(channel + lane));
+                put_slots(lane, 0, channel, lane == 2 && channel == 7 ? 0 : 3, 6'(lane * 8 + channel), 14'd0,
+                          6'(lane * 8 + channel + 24), 14'(9000 + channel * 111), 6'(63 - channel), 14'(channel + lane));
         for (int channel = 0; channel < 8; channel++)
-            put_slots(3, 0, channel, 3, 6'd7, 14'd0, 6'd7, 14'd0, 6'd7, 14'd0);
-        for (int n = 1; n < 4; n++)
-            stim.push_pause(n, 400_000 + 1300 * n);
+            put_slots(3, 0, channel, channel == 7 ? 0 : 3, 6'd7, 14'd0, 6'd7, 14'd0, 6'd7, 14'd0);
+        stim.push_pause(1, 401_300);
+        for (int n = 2; n < 4; n++)
+            stim.push_sync(n);
         for (int n = 0; n < 4; n++) begin
             stim.push_word(n, 1'b1, 8'd0);
-            for (int cycle = 1; cycle < (n == 3 ? 16391 : 16384); cycle++) begin
-                if (n == 3)
-                    stim.push_word(3, 1'b0, cycle == 16380 ? 8'h01 : cycle >= 16383 ? 8'hFF : 8'd0);
-                else if (cycle >= 16200 && cycle % (7 + n) == 0)
+            for (int cycle = 1; cycle < (n < 2 ? 16384 : 21800); cycle++) begin
+                if (n == 3 && cycle == 18380)
+                    stim.push_event(3);
+                if (n == 3 && cycle == 21700)
+                    stim.push_event(3);
+                if (n >= 2 && cycle >= 16383 && cycle < 16391)
+                    stim.push_word(n, 1'b0, 8'hFF);
+                else if (n >= 2 && cycle >= 18400 && cycle < 21700 && cycle % 11 == 0)
+                    stim.push_word(n, 1'b0, 8'h80);
+                else if (n >= 2 && cycle >= 16200 && cycle < 16383 && cycle % 9 == 0)
+                    stim.push_word(n, 1'b0, 8'(cycle * 29));
+                else if (n < 2 && cycle >= 16200 && cycle % (7 + n) == 0)
                     stim.push_word(n, 1'b0, n == 0 ? 8'hFF : 8'(stim.random_word()));
                 else
                     stim.push_word(n, 1'b0, 8'd0);
             end
         end
+
+        #410;
+        -> lane_sync;
+
+        // Lanes 2 and 3 get the same words on the same strobe edges, so they must show the same lane_busy. The
+        // saturated words on channel 7 give no candidate, and each one is alone in the lane's path.
+        events = lane_events[3];
+        wait_lane_event(3, events + 1);
+        reads = 0;
+        busy_reads = 0;
+        while (lane_events[3] < events + 2) begin
+            read_reg(ADDR_STATUS, data);
+            reads++;
+            if (data[11])
+                busy_reads++;
+            if (data[10] !== data[11])
+                fail($sformatf("STATUS.lane_busy is %b with lanes 2 and 3 in step on saturated words", data[11:8]));
+            #(1.7 * stim.random_below(23));
+        end
+        $display("ahb: lane 3 busy in %0d of %0d STATUS reads on saturated words", busy_reads, reads);
+        if (busy_reads == 0)
+            fail("no STATUS read saw lane 3 busy with its saturated words");
         finish_phase("ahb cycle overflow", 1'b1);
-        check_reg(ADDR_ERROR, 32'h0000_0800, "ERROR.cycle_overflow");
-        write_reg(ADDR_ERROR, 32'h0000_0800);
+        check_reg(ADDR_ERROR, 32'h0000_0C00, "ERROR.cycle_overflow");
+        write_reg(ADDR_ERROR, 32'h0000_0C00);
         check_reg(ADDR_ERROR, 32'h0000_0000, "ERROR after RW1C of cycle_overflow");
         for (int n = 0; n < 4; n++)
             stim.push_clean_pattern(n, 8);
@@ -1388,12 +1518,15 @@ module fce_tb;
         if (data[7:4] != 4'b1000)
             fail($sformatf("ERROR.fifo_overflow is %b after CTRL.clear, expected 1000", data[7:4]));
 
-        // Traffic that the reset cuts
+        // Traffic that the reset cuts, with every channel of lane 0 failing so that its bank holds a backlog
         for (int n = 0; n < 4; n++)
             stim.push_pause(n, 900 * n + 300);
         stim.random_patterns(4, 200, 200, 30, 2, 0, 0);
         foreach (stim.queue[3][index])
             stim.queue[3][index].fail = 8'd0;
+        foreach (stim.queue[0][index])
+            if (stim.queue[0][index].valid)
+                stim.queue[0][index].fail = 8'hFF;
         wait_records(150, 100_000);
         #3.7;
         core_rst_n = 1'b0;
@@ -1479,6 +1612,55 @@ module fce_tb;
         stim.random_patterns(3, 150, 150, 30, 2, 0, 0);
         finish_phase("core reset, after the release", 1'b1);
         check_counters("core reset", 32'd0);
+
+        // Core reset while an AHB read waits for the core: the read ends with ERROR, or with the right data
+        for (int attempt = 0; attempt < 3; attempt++) begin
+            fork
+                ahb_access(1'b0, ADDR_ID, 32'd0, 3'b010, data, error);
+                begin
+                    @(posedge ahb_hsel);
+                    #(32.0 + 9.0 * attempt);
+                    core_rst_n = 1'b0;
+                end
+            join
+            if (!error && data !== ID_VALUE)
+                fail($sformatf("ID read cut by a core reset returned %08h with OKAY", data));
+            $display("core reset: ID read cut by a core reset got %s", error ? "ERROR" : "OKAY");
+            #100;
+            core_rst_n = 1'b1;
+            sb.core_reset();
+            #150;
+        end
+        check_reg(ADDR_ID, ID_VALUE, "ID after the cut reads");
+
+        // In test mode every reset synchronizer follows its pin, so lanes with stopped strobes leave reset
+        // with the core. Test mode also opens every clock gate, so the registers need a functional reset after.
+        for (int n = 0; n < 4; n++)
+            stim.push_hold(n);
+        #100;
+        test_mode = 1'b1;
+        #20;
+        core_rst_n = 1'b0;
+        #100;
+        core_rst_n = 1'b1;
+        sb.core_reset();
+        #200;
+        read_reg(ADDR_STATUS, data);
+        if (data[3:0] != 4'b1111)
+            fail($sformatf("STATUS.lane_ready is %b after a core reset in test mode with stopped strobes", data[3:0]));
+        test_mode = 1'b0;
+        #20;
+        read_reg(ADDR_STATUS, data);
+        if (data[3:0] != 4'b0000)
+            fail($sformatf("STATUS.lane_ready is %b after test mode ended with stopped strobes", data[3:0]));
+        core_reset_pulse(100.0);
+        for (int n = 0; n < 4; n++)
+            lane_release[n] = 1'b1;
+        #300;
+        check_reg(ADDR_STATUS, 32'h0000_000F, "STATUS after test mode and a core reset");
+        stim.random_patterns(1, 60, 60, 30, 2, 0, 0);
+        finish_phase("core reset, after test mode", 1'b1);
+        check_counters("core reset after test mode", 32'd0);
     endtask
 
     // ------------------------------------------------------------------

@@ -10,6 +10,7 @@ package fce_tb_pkg;
     localparam int STIM_PAUSE = 1;
     localparam int STIM_EVENT = 2;
     localparam int STIM_HOLD  = 3;
+    localparam int STIM_SYNC  = 4;
 
     localparam logic [11:0] ADDR_ID      = 12'h000;
     localparam logic [11:0] ADDR_CTRL    = 12'h004;
@@ -26,7 +27,7 @@ package fce_tb_pkg;
     localparam logic [31:0] RANGE_MASK = 32'h8007_FFFF;
 
     typedef struct packed {
-        logic [1:0]  kind;
+        logic [2:0]  kind;
         logic        valid;
         logic        start;
         logic [7:0]  fail;
@@ -67,7 +68,7 @@ package fce_tb_pkg;
         function void push_word(input int n, input bit start, input logic [7:0] fail_bits);
             stim_t entry;
             entry = '0;
-            entry.kind = 2'(STIM_WORD);
+            entry.kind = 3'(STIM_WORD);
             entry.valid = 1'b1;
             entry.start = start;
             entry.fail = fail_bits;
@@ -77,7 +78,7 @@ package fce_tb_pkg;
         function void push_idle(input int n, input int count);
             stim_t entry;
             entry = '0;
-            entry.kind = 2'(STIM_WORD);
+            entry.kind = 3'(STIM_WORD);
             for (int index = 0; index < count; index++)
                 queue[n].push_back(entry);
         endfunction
@@ -85,22 +86,30 @@ package fce_tb_pkg;
         function void push_pause(input int n, input longint pause_ps);
             stim_t entry;
             entry = '0;
-            entry.kind = 2'(STIM_PAUSE);
+            entry.kind = 3'(STIM_PAUSE);
             entry.pause_ps = pause_ps[31:0];
+            queue[n].push_back(entry);
+        endfunction
+
+        // Lanes that wait for the bench's lane_sync event leave it with their strobes in step
+        function void push_sync(input int n);
+            stim_t entry;
+            entry = '0;
+            entry.kind = 3'(STIM_SYNC);
             queue[n].push_back(entry);
         endfunction
 
         function void push_event(input int n);
             stim_t entry;
             entry = '0;
-            entry.kind = 2'(STIM_EVENT);
+            entry.kind = 3'(STIM_EVENT);
             queue[n].push_back(entry);
         endfunction
 
         function void push_hold(input int n);
             stim_t entry;
             entry = '0;
-            entry.kind = 2'(STIM_HOLD);
+            entry.kind = 3'(STIM_HOLD);
             queue[n].push_back(entry);
         endfunction
 
