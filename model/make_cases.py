@@ -53,7 +53,11 @@ def put(tables, lane, mode, channel, *slots):
     tables[lane][mode * fce.CHANNELS + channel] = entry
 
 
-def case(purpose, lengths, fails, tables, ranges=None, lane_enable=0xF, dedup_entries=16, leadin=0):
+# The RTL's default window size
+DEDUP_ENTRIES = 12
+
+
+def case(purpose, lengths, fails, tables, ranges=None, lane_enable=0xF, dedup_entries=DEDUP_ENTRIES, leadin=0):
     return {
         "purpose": purpose,
         "lane_words": [lane_words(lengths, fails.get(lane)) for lane in range(fce.LANES)],
@@ -110,17 +114,16 @@ def split():
     put(tables, 0, 0, 7, (21, 0), (22, 0), (0, 0))
     put(tables, 1, 0, 0, (21, 0), (25, 0), (26, 0))
     fails = {0: {(0, 2): 0xFF, (1, 1): 0x01}, 1: {(0, 2): 0xFF}}
-    return case("48 candidates in one key split over four windows", [4, 4], fails, tables)
+    return case("48 candidates in one key split over several windows", [4, 4], fails, tables)
 
 
 def alternating():
     tables = empty_tables()
-    for channel in range(5):
+    for channel in range(4):
         put(tables, 0, 0, channel, *((3 * channel + slot, 0) for slot in range(fce.SLOTS)))
-    put(tables, 0, 0, 5, (15, 0))
     put(tables, 0, 0, 6, (16, 0))
-    fails = {0: {(0, cycle): 0x3F if cycle % 2 == 0 else 0x40 for cycle in range(2, 18)}}
-    return case("keys alternating between 16 and 1 candidates", [20], fails, tables)
+    fails = {0: {(0, cycle): 0x0F if cycle % 2 == 0 else 0x40 for cycle in range(2, 18)}}
+    return case("keys alternating between 12 and 1 candidates", [20], fails, tables)
 
 
 def last_cycle():

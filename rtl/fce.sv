@@ -1,7 +1,7 @@
 // FCE top: four lanes of receiver, extractor, fail bank, expander and transport stage, then the
 // ordered merge, the dedup window, the record writer, and the AHB path to the register bridge.
 module fce #(
-    parameter int DEDUP_ENTRIES = 16
+    parameter int DEDUP_ENTRIES = 12
 ) (
     input  logic        stb_clk0,
     input  logic [7:0]  lane0_fail,

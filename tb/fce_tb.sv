@@ -549,6 +549,23 @@ module fce_tb;
                           6'(lane * 8 + channel), 14'd2);
     endtask
 
+    // Distinct candidates on one lane: consecutive chains at pad 0, three to an entry from channel 0 up
+    task automatic spread_candidates(input int lane, input int mode, input int count, input int first_chain,
+                                     output logic [7:0] mask);
+        int slots;
+        mask = 8'd0;
+        if (count > 24)
+            fail($sformatf("stimulus: %0d candidates do not fit one lane word", count));
+        for (int channel = 0; channel < 8; channel++) begin
+            slots = count - 3 * channel;
+            if (slots <= 0)
+                break;
+            put_slots(lane, mode, channel, slots, 6'(first_chain + 3 * channel), 14'd0, 6'(first_chain + 3 * channel + 1), 14'd0,
+                      6'(first_chain + 3 * channel + 2), 14'd0);
+            mask[channel] = 1'b1;
+        end
+    endtask
+
     task automatic clear_ranges();
         for (int index = 0; index < 8; index++)
             if (sb.ranges[index] != 32'd0)
@@ -587,6 +604,8 @@ module fce_tb;
         real backlog_rate;
         real alternating_rate;
         real worst;
+        logic [7:0] full_mask [4];
+        string alternating_name;
 
         for (int lane = 0; lane < 4; lane++)
             for (int channel = 0; channel < 8; channel++)
@@ -595,9 +614,7 @@ module fce_tb;
         for (int channel = 0; channel < 8; channel++)
             put_slots(0, 1, channel, 1, 6'(32 + channel), 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
         for (int lane = 0; lane < 4; lane++)
-            for (int channel = 0; channel < 2; channel++)
-                put_slots(lane, 2, channel, 2, 6'(lane * 8 + channel), 14'd0, 6'(lane * 8 + channel), 14'd1,
-                          6'd0, 14'd0);
+            spread_candidates(lane, 2, lane_share(WINDOW_ENTRIES, lane), lane * 8, full_mask[lane]);
         put_slots(0, 2, 7, 1, 6'd40, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
         ready_mode = 0;
 
@@ -618,7 +635,8 @@ module fce_tb;
         finish_phase("workload backlog on lane 0", 1'b1);
         backlog_rate = sb.last_rate;
 
-        // Shift cycles alternating between 16 and 1 distinct candidates
+        // Shift cycles alternating between a full window of distinct candidates and one candidate
+        alternating_name = $sformatf("alternating %0d/1", WINDOW_ENTRIES);
         write_reg(ADDR_RANGE, 32'h8002_0000 | 32'(sb.start_state[0].pattern + 16'd1));
         for (int n = 0; n < 4; n++) begin
             stim.push_word(n, 1'b1, 8'd0);
@@ -626,16 +644,19 @@ module fce_tb;
                 if (cycle < 10 || cycle >= 210)
                     stim.push_word(n, 1'b0, 8'd0);
                 else if (cycle % 2 == 0)
-                    stim.push_word(n, 1'b0, 8'h03);
+                    stim.push_word(n, 1'b0, full_mask[n]);
                 else
                     stim.push_word(n, 1'b0, n == 0 ? 8'h80 : 8'd0);
             end
         end
-        finish_phase("workload alternating 16 and 1", 1'b1);
+        finish_phase({"workload ", alternating_name}, 1'b1);
         alternating_rate = sb.last_rate;
+        if (sb.expected_splits != 0 || sb.expected.size() != 100 * (WINDOW_ENTRIES + 1))
+            fail($sformatf("stimulus: %s gave %0d records and %0d splits, expected %0d and none", alternating_name,
+                           sb.expected.size(), sb.expected_splits, 100 * (WINDOW_ENTRIES + 1)));
 
-        $display("records per cycle: mixed %0.4f, backlog on one lane %0.4f, alternating 16/1 %0.4f",
-                 mixed_rate, backlog_rate, alternating_rate);
+        $display("records per cycle: mixed %0.4f, backlog on one lane %0.4f, %s %0.4f",
+                 mixed_rate, backlog_rate, alternating_name, alternating_rate);
         worst = mixed_rate;
         if (backlog_rate < worst)
             worst = backlog_rate;
@@ -648,7 +669,7 @@ module fce_tb;
         if (backlog_rate < 0.95)
             fail($sformatf("backlog on one lane drains at %0.3f records a cycle", backlog_rate));
         if (alternating_rate < 0.95)
-            fail($sformatf("alternating 16/1 candidates drain at %0.3f records a cycle", alternating_rate));
+            fail($sformatf("%s candidates drain at %0.3f records a cycle", alternating_name, alternating_rate));
         if (mixed_rate < 0.95)
             fail($sformatf("four failing lanes drain at %0.3f records a cycle", mixed_rate));
         check_counters("workload", 32'd0);
@@ -736,6 +757,9 @@ module fce_tb;
     // ------------------------------------------------------------------
     task automatic test_split();
         real rate;
+        logic [7:0] below_full_mask;
+        logic [7:0] full_groups_mask;
+        logic [7:0] over_groups_mask;
         // mode 0: three distinct candidates an entry over all lanes
         for (int lane = 0; lane < 4; lane++)
             for (int channel = 0; channel < 8; channel++)
@@ -744,20 +768,21 @@ module fce_tb;
                           6'((lane * 24 + channel * 3 + 2) % 64), 14'((lane * 24 + channel * 3 + 2) / 64));
         // mode 1: one distinct candidate an entry
         distinct_tables(1, 1);
-        // mode 2: a group with one matching and two new candidates meets a window of 15
-        for (int channel = 0; channel < 5; channel++)
-            put_slots(0, 2, channel, 3, 6'(10 + 3 * channel), 14'd0, 6'(11 + 3 * channel), 14'd0, 6'(12 + 3 * channel), 14'd0);
-        put_slots(0, 2, 5, 3, 6'd10, 14'd0, 6'd40, 14'd0, 6'd41, 14'd0);
-        put_slots(1, 2, 0, 1, 6'd10, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+        // mode 2: a group with one matching and two new candidates meets a window one entry short of full
+        spread_candidates(0, 2, WINDOW_ENTRIES - 1, 10, below_full_mask);
+        put_slots(1, 2, 0, 3, 6'd10, 14'd0, 6'd40, 14'd0, 6'd41, 14'd0);
+        put_slots(2, 2, 0, 1, 6'd10, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
         // mode 3: every slot of every lane names one cell
         for (int lane = 0; lane < 4; lane++)
             for (int channel = 0; channel < 8; channel++)
                 put_slots(lane, 3, channel, 3, 6'd50, 14'd0, 6'd50, 14'd0, 6'd50, 14'd0);
-        // mode 4: exactly sixteen entries, then a hit on one of them
-        for (int channel = 0; channel < 5; channel++)
-            put_slots(0, 4, channel, 3, 6'(10 + 3 * channel), 14'd0, 6'(11 + 3 * channel), 14'd0, 6'(12 + 3 * channel), 14'd0);
-        put_slots(1, 4, 0, 1, 6'd30, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+        // mode 4: a full window, then a hit on one of its entries
+        spread_candidates(0, 4, WINDOW_ENTRIES - 1, 10, below_full_mask);
+        put_slots(1, 4, 0, 1, 6'd45, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
         put_slots(2, 4, 0, 1, 6'd12, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+        // Mode 0 groups of three: as many as fit one window, and one more
+        full_groups_mask = low_channels(WINDOW_ENTRIES / 3);
+        over_groups_mask = low_channels(WINDOW_ENTRIES / 3 + 1);
         write_reg(ADDR_RANGE + 12'h0, 32'h8000_0000);
         write_reg(ADDR_RANGE + 12'h4, 32'h8001_0002);
         write_reg(ADDR_RANGE + 12'h8, 32'h8002_0004);
@@ -774,29 +799,29 @@ module fce_tb;
                     mask = 8'd0;
                     case (pattern)
                         0: begin
-                            if (cycle == 5 && n == 0) mask = 8'h3F;
+                            if (cycle == 5 && n == 0) mask = over_groups_mask;
                             if (cycle == 6) mask = 8'hFF;
-                            if (cycle == 7 && n == 1) mask = 8'h3F;
+                            if (cycle == 7 && n == 1) mask = over_groups_mask;
                             if (cycle == 7 && n == 2) mask = 8'h01;
-                            if (cycle == 8 && n == 0) mask = 8'h1F;
+                            if (cycle == 8 && n == 0) mask = full_groups_mask;
                             if (cycle == 8 && n == 3) mask = 8'h01;
-                            if (cycle == 9 && n == 2) mask = 8'h1F;
+                            if (cycle == 9 && n == 2) mask = full_groups_mask;
                         end
+                        // Mode 1 gives one candidate a channel: exactly a full window, then one more
                         2: begin
-                            if (cycle == 5 && n < 2) mask = 8'hFF;
-                            if (cycle == 6 && n < 2) mask = 8'hFF;
-                            if (cycle == 6 && n == 2) mask = 8'h01;
+                            if (cycle == 5) mask = low_channels(WINDOW_ENTRIES - 8 * n);
+                            if (cycle == 6) mask = low_channels(WINDOW_ENTRIES + 1 - 8 * n);
                         end
                         4: begin
-                            if (cycle == 5 && n == 0) mask = 8'h3F;
-                            if (cycle == 5 && n == 1) mask = 8'h01;
+                            if (cycle == 5 && n == 0) mask = below_full_mask;
+                            if (cycle == 5 && (n == 1 || n == 2)) mask = 8'h01;
                         end
                         6: begin
                             if (cycle == 5) mask = 8'hFF;
                             if (cycle == 6 && n == 0) mask = 8'hFF;
                         end
                         8: begin
-                            if (cycle == 5 && n == 0) mask = 8'h1F;
+                            if (cycle == 5 && n == 0) mask = below_full_mask;
                             if (cycle == 5 && (n == 1 || n == 2)) mask = 8'h01;
                         end
                         default: ;
@@ -805,6 +830,15 @@ module fce_tb;
                 end
             end
         end
+        // Each boundary case must give its split or keep its single window
+        wait_lanes_quiet();
+        sb.compute();
+        expect_key_shape(16'd0, 14'd8, 3 * (WINDOW_ENTRIES / 3) + 3, 1'b1, -1, 0);
+        expect_key_shape(16'd0, 14'd9, 3 * (WINDOW_ENTRIES / 3), 1'b0, -1, 0);
+        expect_key_shape(16'd2, 14'd5, WINDOW_ENTRIES, 1'b0, -1, 0);
+        expect_key_shape(16'd2, 14'd6, WINDOW_ENTRIES + 1, 1'b1, -1, 0);
+        expect_key_shape(16'd4, 14'd5, WINDOW_ENTRIES + 2, 1'b1, 10, 2);
+        expect_key_shape(16'd8, 14'd5, WINDOW_ENTRIES, 1'b0, 12, 2);
         finish_phase("split cases", 1'b1);
 
         // Saturated stream of split keys, 36 candidates a key
@@ -819,6 +853,33 @@ module fce_tb;
         clear_ranges();
         check_counters("split", 32'd0);
     endtask
+
+    // Expected records of one key: their count, their split flag, and the hits of the last record of one chain
+    function automatic void expect_key_shape(input logic [15:0] pattern, input logic [13:0] cycle, input int records,
+                                             input bit split, input int chain, input int hits);
+        int count;
+        int chain_hits;
+        int wrong_split;
+        count = 0;
+        chain_hits = 0;
+        wrong_split = 0;
+        foreach (sb.expected[index]) begin
+            if (record_key(sb.expected[index]) != {pattern, cycle})
+                continue;
+            count++;
+            if (sb.expected[index][2] != split)
+                wrong_split++;
+            if (int'(sb.expected[index][33:28]) == chain)
+                chain_hits = int'(sb.expected[index][13:7]);
+        end
+        if (wrong_split != 0)
+            fail($sformatf("stimulus: %0d records of key (%0d,%0d) have split %0d", wrong_split, pattern, cycle, !split));
+        if (count != records)
+            fail($sformatf("stimulus: key (%0d,%0d) gives %0d records, expected %0d", pattern, cycle, count, records));
+        if (chain >= 0 && chain_hits != hits)
+            fail($sformatf("stimulus: chain %0d of key (%0d,%0d) has %0d hits, expected %0d", chain, pattern, cycle,
+                           chain_hits, hits));
+    endfunction
 
     // ------------------------------------------------------------------
     // backpressure: random and long low rec_ready, record buffer full

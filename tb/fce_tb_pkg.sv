@@ -2,7 +2,7 @@
 package fce_tb_pkg;
 
     localparam int LANES = 4;
-    localparam int WINDOW_ENTRIES = 16;
+    localparam int WINDOW_ENTRIES = 12;
     localparam int HITS_MAX = 127;
 
 
@@ -33,6 +33,20 @@ package fce_tb_pkg;
         logic [7:0]  fail;
         logic [31:0] pause_ps;
     } stim_t;
+
+    // Mask of the lowest count channels
+    function automatic logic [7:0] low_channels(input int count);
+        if (count <= 0)
+            return 8'd0;
+        if (count >= 8)
+            return 8'hFF;
+        return 8'((1 << count) - 1);
+    endfunction
+
+    // Lane n's part of total candidates spread evenly over the four lanes
+    function automatic int lane_share(input int total, input int n);
+        return total / LANES + (n < total % LANES ? 1 : 0);
+    endfunction
 
     function automatic logic [11:0] table_address(input int lane, input int entry, input bit high);
         return ADDR_TABLE | 12'(lane << 9) | 12'(entry << 3) | 12'(high << 2);
