@@ -1,0 +1,147 @@
+# Physical design flow for fce, from RTL to a detailed-placed database
+
+BUILD ?= build/flow
+NUM_THREADS ?= 8
+DEDUP_ENTRIES ?=
+export TMPDIR = /tmp
+
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+VERILOG_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(sort $(wildcard rtl/*.sv)))
+SDC ?= constraints/func.sdc
+
+OPENROAD = openroad -no_init -exit
+YOSYS = yosys
+STAGE_ENV = BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) SDC=$(SDC)
+COMMON = flow/settings.tcl flow/load.tcl
+
+export VERILOG_FILES DEDUP_ENTRIES
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan scan pdn global_place stitch repair dpl place ci-flow check test-floorplan-check congestion clean FORCE
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+global_place: $(BUILD)/5_1_global_place.odb
+stitch: $(BUILD)/5_2_stitch.odb
+repair: $(BUILD)/6_repair.odb
+dpl: $(BUILD)/7_place.odb $(BUILD)/reports/place_shift.txt
+place: dpl
+
+# Stamp files hold a hash of each stage's inputs and change only when that hash does,
+# so that a fresh checkout, whose files all carry new dates, rebuilds nothing.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(BUILD)/1.inputs: FORCE
+	$(call stamp,flow/1_synth.tcl flow/abc.script flow/settings.tcl $(VERILOG_FILES),$(VERILOG_FILES) $(DEDUP_ENTRIES))
+$(BUILD)/2.inputs: $(BUILD)/1_synth.v FORCE
+	$(call stamp,flow/2_floorplan.tcl $(COMMON) $(SDC) $(BUILD)/1_synth.v,$(SDC))
+$(BUILD)/3.inputs: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,flow/3_scan.tcl $(COMMON) $(SDC) $(BUILD)/2_floorplan.odb,$(SDC))
+$(BUILD)/4.inputs: $(BUILD)/3_scan.odb FORCE
+	$(call stamp,flow/4_pdn.tcl $(COMMON) $(SDC) $(BUILD)/3_scan.odb,$(SDC))
+$(BUILD)/5_1.inputs: $(BUILD)/4_pdn.odb FORCE
+	$(call stamp,flow/5_1_global_place.tcl $(COMMON) $(SDC) $(BUILD)/4_pdn.odb,$(SDC))
+$(BUILD)/5_2.inputs: $(BUILD)/5_1_global_place.odb FORCE
+	$(call stamp,flow/5_2_stitch.tcl $(COMMON) $(SDC) $(BUILD)/5_1_global_place.odb,$(SDC))
+$(BUILD)/6.inputs: $(BUILD)/5_2_stitch.odb FORCE
+	$(call stamp,flow/6_repair.tcl $(COMMON) $(SDC) $(BUILD)/5_2_stitch.odb,$(SDC))
+$(BUILD)/7.inputs: $(BUILD)/6_repair.odb FORCE
+	$(call stamp,flow/7_detail_place.tcl flow/report.tcl $(COMMON) $(SDC) $(BUILD)/6_repair.odb,$(SDC))
+
+$(BUILD)/1_synth.v: $(BUILD)/1.inputs
+	$(STAGE_ENV) $(YOSYS) -c flow/1_synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
+$(BUILD)/2_floorplan.odb: $(BUILD)/2.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/2_floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
+$(BUILD)/3_scan.odb: $(BUILD)/3.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/3_scan.tcl > $(BUILD)/3_scan.log 2>&1 || { tail -20 $(BUILD)/3_scan.log; exit 1; }
+$(BUILD)/4_pdn.odb: $(BUILD)/4.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/4_pdn.tcl > $(BUILD)/4_pdn.log 2>&1 || { tail -20 $(BUILD)/4_pdn.log; exit 1; }
+$(BUILD)/5_1_global_place.odb: $(BUILD)/5_1.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/5_1_global_place.tcl > $(BUILD)/5_1_global_place.log 2>&1 || { tail -20 $(BUILD)/5_1_global_place.log; exit 1; }
+$(BUILD)/5_2_stitch.odb: $(BUILD)/5_2.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/5_2_stitch.tcl > $(BUILD)/5_2_stitch.log 2>&1 || { tail -20 $(BUILD)/5_2_stitch.log; exit 1; }
+$(BUILD)/6_repair.odb: $(BUILD)/6.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/6_repair.tcl > $(BUILD)/6_repair.log 2>&1 || { tail -20 $(BUILD)/6_repair.log; exit 1; }
+# The layout picture is drawn without a display
+$(BUILD)/7_place.odb: $(BUILD)/7.inputs
+	$(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/7_detail_place.tcl > $(BUILD)/7_detail_place.log 2>&1 || { tail -20 $(BUILD)/7_detail_place.log; exit 1; }
+	convert $(BUILD)/7_place.bmp -resize 1200x -colors 32 $(BUILD)/7_place.png
+
+# Shift mode timing on the placed database
+SHIFT_SDC ?= constraints/shift.sdc
+$(BUILD)/7_shift.inputs: $(BUILD)/7_place.odb FORCE
+	$(call stamp,flow/report_mode.tcl flow/report.tcl $(COMMON) $(SHIFT_SDC) $(BUILD)/7_place.odb,$(SHIFT_SDC))
+$(BUILD)/reports/place_shift.txt: $(BUILD)/7_shift.inputs
+	$(STAGE_ENV) SDC=$(SHIFT_SDC) MODE=shift ODB=$(BUILD)/7_place.odb $(OPENROAD) flow/report_mode.tcl > $(BUILD)/report_shift.log 2>&1 || { tail -20 $(BUILD)/report_shift.log; exit 1; }
+
+# CI: the flow through global placement and scan stitching, then its checks and the early
+# sign-off of constraints on the stitched database. PARTIAL is the best verdict an early run
+# gives, so the step fails on any other last line, on a failed item and on a nonzero exit.
+EARLY_OUT ?= build/ci/early
+ci-flow: $(BUILD)/5_2_stitch.odb
+	$(STAGE_ENV) ODB=$(BUILD)/5_2_stitch.odb $(OPENROAD) flow/ci_checks.tcl
+	$(STAGE_ENV) ODB=$(BUILD)/5_2_stitch.odb $(OPENROAD) flow/check_floorplan.tcl
+	$(MAKE) test-floorplan-check CHECKED_ODB=$(BUILD)/5_2_stitch.odb
+	@mkdir -p $(EARLY_OUT)
+	signoff run signoff/fce.toml --early $(BUILD)/5_2_stitch.odb --out $(EARLY_OUT) -j $(NUM_THREADS) > $(BUILD)/early.log 2>&1; \
+	status=$$?; cat $(BUILD)/early.log; \
+	test $$status -eq 0 || { echo "early sign-off exited with $$status"; exit 1; }; \
+	tail -1 $(BUILD)/early.log | grep -q "^SIGNOFF PARTIAL" || { echo "early sign-off is not PARTIAL"; exit 1; }; \
+	! grep -qE "^(FAIL|ERROR)" $(BUILD)/early.log || { echo "early sign-off has failed items"; exit 1; }
+
+# Floorplan and scan targets on the placed database
+check: $(BUILD)/7_place.odb
+	$(STAGE_ENV) ODB=$(BUILD)/7_place.odb $(OPENROAD) flow/check_floorplan.tcl
+
+STAGES = 1_synth 2_floorplan 3_scan 4_pdn 5_1_global_place 5_2_stitch 6_repair 7_detail_place 7_place
+STAMPS = 1 2 3 4 5_1 5_2 6 7 7_shift
+clean:
+	rm -rf $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb $(BUILD)/$(stage).log) \
+	    $(foreach stamp,$(STAMPS),$(BUILD)/$(stamp).inputs) $(BUILD)/1_synth.v $(BUILD)/abc.constr \
+	    $(BUILD)/7_place.def $(BUILD)/7_place.bmp $(BUILD)/7_place.png $(BUILD)/report_shift.log $(BUILD)/congestion.log $(BUILD)/early.log \
+	    $(BUILD)/reports/synth_* $(BUILD)/reports/place_* $(BUILD)/reports/scan_chains.txt $(BUILD)/reports/congestion.rpt \
+	    $(BUILD)/tests
+
+# The floorplan check must reject a mirrored bank and a misplaced strobe pin
+CHECKED_ODB ?= $(BUILD)/7_place.odb
+test-floorplan-check: $(CHECKED_ODB)
+	@mkdir -p $(BUILD)/tests
+	ODB=$(CHECKED_ODB) OUTPUT=$(BUILD)/tests/floorplan_bad_macro.odb $(OPENROAD) tests/cases/floorplan_bad_macro/generate.tcl > $(BUILD)/tests/floorplan_bad_macro.log 2>&1
+	$(STAGE_ENV) ODB=$(BUILD)/tests/floorplan_bad_macro.odb $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/tests/floorplan_bad_macro.check 2>&1; \
+	status=$$?; cat $(BUILD)/tests/floorplan_bad_macro.check | grep -E "FAIL|check_floorplan"; \
+	test $$status -ne 0 && grep -q "u_bank0.u_sram.u_macro must be R0" $(BUILD)/tests/floorplan_bad_macro.check \
+	    && grep -q "stb_clk2 is not on the north edge" $(BUILD)/tests/floorplan_bad_macro.check
+
+# Global routing estimate of the placed database, for congestion
+congestion: $(BUILD)/7_place.odb
+	$(STAGE_ENV) ODB=$(BUILD)/7_place.odb $(OPENROAD) flow/report_congestion.tcl > $(BUILD)/congestion.log 2>&1 || { tail -20 $(BUILD)/congestion.log; exit 1; }
+	grep -E "GRT-0(096|101|102|103)|Total|overflow" $(BUILD)/congestion.log | tail -20
+
+# Clock trees, routing and GDS, and the project's own checks
+include flow/backend.mk
+include checks/checks.mk
+
+# The test command: reference model, testbench, coverage and mutants, then the flow through global
+# placement with its checks and the early sign-off, and the four-state reset check on the netlist
+CI_OUT ?= build/ci
+.PHONY: ci signoff
+ci:
+	python3 -m pytest -q tests
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(NUM_THREADS)
+	$(MAKE) ci-flow
+	$(MAKE) xprop test-xprop
+
+# Sign-off from a clean checkout: the layout to GDS, the own checks and the whole signoff run
+signoff: layout
+	$(MAKE) own-checks
+	signoff run signoff/fce.toml --out build/signoff/fce -j $(NUM_THREADS)

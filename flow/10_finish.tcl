@@ -1,0 +1,44 @@
+source flow/load.tcl
+source flow/report_clocks.tcl
+set ::clock_tree_built 1
+load_stage $build/9_route.odb
+set block [ord::get_db_block]
+
+# Fill and supplies
+# Decap cells are left out because they break Metal1 spacing beside the routed wires.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $reports/final_grid_$net.rpt
+}
+
+# Views
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp} $build/final.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/final_pg.v
+
+# Extracted timing, one SPEF for both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+write_report $reports/final_slack.txt [corner_slack_table]
+set bounded [format "%-13s %-6s %10s %10s %8s %10s %10s %8s" group corner setup_wns setup_tns failing hold_wns hold_tns failing]
+foreach group {{path delay} asynchronous} {
+    foreach corner {slow fast} {
+        lassign [path_slacks $group max $corner] setup_wns setup_tns setup_failing
+        lassign [path_slacks $group min $corner] hold_wns hold_tns hold_failing
+        append bounded "\n" [format "%-13s %-6s %10.3f %10.2f %8d %10.3f %10.2f %8d" [string map {{ } _} $group] $corner \
+            $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing]
+    }
+}
+write_report $reports/final_bounded.txt $bounded
+write_report $reports/final_tree.txt [clock_tree_table]
+write_report $reports/final_lanes.txt [lane_clock_table]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/final_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+
+# Layout picture, cells and signal wires
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/TopMetal1 false} $build/final_layout.png

@@ -1,0 +1,141 @@
+source flow/load.tcl
+source flow/report_clocks.tcl
+load_stage $build/7_place.odb
+estimate_parasitics -placement
+
+# Scan enable and test mode fanout
+# repair_design leaves nets under case analysis alone, so scan_en still drives every scan flop
+# straight from its port. Lift the case analysis while these nets are buffered; the SDC is read
+# again after the tree and sets it back.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length 400
+estimate_parasitics -placement
+
+# Clock trees
+# The Liberty fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks.
+# Non-default rules are left off because repair_timing on such trees stops with ODB-0445.
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 500 \
+    -apply_ndr none \
+    -repair_clock_nets
+
+# Clock fanout above 8
+# On small trees the builder lets the first buffer drive every cluster, up to 16 of them.
+# Each such net gets one more level, a buffer per group of at most 8 loads, so that its
+# branches stay equal.
+proc load_groups {iterms} {
+    if {[llength $iterms] <= 8} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+
+set block [ord::get_db_block]
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set group_index 0
+    foreach group [load_groups $loads] {
+        set pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        set x 0
+        set y 0
+        foreach iterm $group {
+            set box [$iterm getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $group]}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $group]}]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list [microns $x] [microns $y]] \
+            -buffer_name clksplit_${split}_$group_index -net_name clksplit_${split}_$group_index
+        incr group_index
+    }
+    incr split
+}
+utl::info FLW 80 "$split clock nets split to a fanout of 8"
+detailed_placement
+
+# Port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+write_report $reports/cts_tree.txt [clock_tree_table]
+write_report $reports/cts_lanes.txt [lane_clock_table]
+write_report $reports/cts_before_repair.txt [corner_slack_table]
+
+# Setup at the slow corner, hold at the fast one
+# Hold keeps 80 ps for what extraction adds after routing.
+set setup_margin 0.0
+set hold_margin 0.08
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
+
+# Rebuffer chains
+# Setup repair can string a dozen or more rebuffer cells in series on a path that it then
+# fails to close. Such chains are taken out and the paths repaired again without buffering.
+# remove_buffers without a name strips every buffer, the clock tree too, so it only runs on a
+# list that is not empty.
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {$load ne $inst && [string match rebuffer* [$load getName]]} {
+            lappend chained [$inst getName] [$load getName]
+        }
+    }
+}
+set chained [lsort -unique $chained]
+utl::info FLW 81 "[llength $chained] rebuffer cells in chains"
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20 -skip_buffering
+}
+
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+
+# Scan shift hold
+# Functional mode hides the scan inputs behind scan_en. Set it high for a hold pass on the
+# chains alone, so that neighbours on different leaves still shift cleanly.
+set_case_analysis 1 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build/8_cts.odb
+
+# Reports
+write_report $reports/cts_tree.txt [clock_tree_table]
+write_report $reports/cts_lanes.txt [lane_clock_table]
+write_report $reports/cts_slack.txt [corner_slack_table]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/cts_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt

@@ -1,0 +1,133 @@
+source flow/load.tcl
+source flow/report_clocks.tcl
+set ::clock_tree_built 1
+load_stage $build/8_cts.odb
+set block [ord::get_db_block]
+
+# Diodes at the SRAM edges
+# The macros' abstracts carry no antenna values, so check_antennas cannot see a long net into or
+# out of one. Each macro input, and each gate that a macro output drives, gets its own diode.
+# Inputs held by a tie cell are left out, since the tie's own diffusion sits beside the pin.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net box} {
+    global block diode_master diodes
+    set diode [odb::dbInst_create $block $diode_master macro_diode_$diodes]
+    incr diodes
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set tied 0
+            foreach driver [$net getITerms] {
+                if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {!$tied} {
+                add_diode $net [$iterm getBBox]
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    add_diode $net [[$load getInst] getBBox]
+                }
+            }
+        }
+    }
+}
+utl::info FLW 90 "$diodes diodes at macro pins"
+global_connect
+detailed_placement
+check_placement
+
+# Global route
+# Metal2 and Metal3 carry most pin access, so they are derated. The layers above are left at full
+# capacity, because over the banks and tables only Metal5 and TopMetal1 are free, and a 15% derate
+# there left about 1,400 gcells of overflow around the second lane's bank.
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-${max_routing_layer} 0.0
+global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+write_report $reports/route_global_slack.txt [corner_slack_table]
+
+# Repair against global-route parasitics
+set setup_margin 0.0
+set hold_margin 0.08
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+estimate_parasitics -global_routing
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement
+
+# Fill before detailed routing keeps the fill cells clear of the wires
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_report $reports/route_global_repaired.txt [corner_slack_table]
+utl::redirectStringBegin
+report_wire_length -global_route -summary
+write_report $reports/route_global_wire.txt [utl::redirectStringEnd]
+
+write_db $build/9_global_route.odb
+
+# Detailed route, nothing on TopMetal2
+set_routing_layers -signal Metal1-${max_routing_layer} -clock Metal1-${max_routing_layer}
+detailed_route \
+    -output_drc $reports/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+# Antenna round after detailed routing
+check_antennas -report_file $reports/route_antenna_first.rpt
+if {[ant::antenna_violation_count] > 0} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    detailed_placement
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route \
+        -output_drc $reports/route_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
+check_antennas -report_file $reports/route_antenna.rpt
+set antenna_nets [ant::antenna_violation_count]
+
+write_db $build/9_route.odb
+write_def $build/9_route.def
+
+# Reports on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set drc_count 0
+if {[file exists $reports/route_drc.rpt]} {
+    set drc_count [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/route_drc.rpt]]]
+}
+utl::redirectStringBegin
+report_wire_length -detailed_route -summary
+set wire_length [utl::redirectStringEnd]
+write_report $reports/route_summary.txt "drc_violations $drc_count\nantenna_nets $antenna_nets\n$wire_length"
+write_report $reports/route_slack.txt [corner_slack_table]
+write_report $reports/route_tree.txt [clock_tree_table]
+write_report $reports/route_lanes.txt [lane_clock_table]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/route_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/route_hold.txt

@@ -1,0 +1,37 @@
+# Clock tree, routing, finishing and GDS for fce, after detailed placement
+
+PYTHON_EXE ?= python3
+BACKEND_REPORTS = flow/report_clocks.tcl
+
+.PHONY: cts route finish gds layout
+
+cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/9_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+layout: $(BUILD)/final.gds runs/routed.png
+
+$(BUILD)/8.inputs: $(BUILD)/7_place.odb FORCE
+	$(call stamp,flow/8_cts.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/7_place.odb,$(SDC))
+$(BUILD)/9.inputs: $(BUILD)/8_cts.odb FORCE
+	$(call stamp,flow/9_route.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/8_cts.odb,$(SDC))
+$(BUILD)/10.inputs: $(BUILD)/9_route.odb FORCE
+	$(call stamp,flow/10_finish.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_route.odb,$(SDC))
+$(BUILD)/11.inputs: $(BUILD)/final.odb FORCE
+	$(call stamp,flow/stream_gds.py $(BUILD)/final.def,)
+
+$(BUILD)/8_cts.odb: $(BUILD)/8.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/8_cts.tcl > $(BUILD)/8_cts.log 2>&1 || { tail -20 $(BUILD)/8_cts.log; exit 1; }
+$(BUILD)/9_route.odb: $(BUILD)/9.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/9_route.tcl > $(BUILD)/9_route.log 2>&1 || { tail -20 $(BUILD)/9_route.log; exit 1; }
+
+# The layout picture is drawn without a display
+$(BUILD)/final.odb: $(BUILD)/10.inputs
+	$(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/10_finish.tcl > $(BUILD)/10_finish.log 2>&1 || { tail -20 $(BUILD)/10_finish.log; exit 1; }
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_layout.png: $(BUILD)/final.odb
+
+$(BUILD)/final.gds: $(BUILD)/11.inputs
+	BUILD=$(BUILD) $(PYTHON_EXE) flow/stream_gds.py > $(BUILD)/11_stream.log 2>&1 || { tail -20 $(BUILD)/11_stream.log; exit 1; }
+
+runs/routed.png: $(BUILD)/final_layout.png
+	convert $< -resize 900x -colors 32 $@

@@ -1,0 +1,153 @@
+Runs
+====
+
+These are the flow runs of ``fce`` from the RTL to a detailed-placed database
+(``make dpl``), on 8 threads. Setup is at the slow corner and hold at the fast
+corner, both in the functional mode with ideal clocks, estimated parasitics, the
+SDC's uncertainty and 5% derates. Each run that decided something has a record
+beside this file. The RTL changed between most runs, so the flop count is given
+with each.
+
+.. image:: placed.png
+   :width: 100%
+
+The picture shows the last run: the fail banks on the north edge, the compactor
+tables under them, the record buffers on the south edge, and each lane's strobe
+block under its pins in the gap beside its bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - flops
+     - stage
+     - core_clk WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells
+     - util.
+     - time
+   * - 01_first_placement
+     - 8,728
+     - placed
+     - -5.270
+     - -2442.68
+     - -0.220
+     - not run
+     - not run
+     - 72,719
+     - 56.5%
+     - 20 min
+   * - 02_prefix_adders
+     - 7,993
+     - placed
+     - -0.340
+     - -5.28
+     - -0.210
+     - not run
+     - not run
+     - 59,929
+     - 52.7%
+     - 8 min
+   * - 03_lane_blocks
+     - 8,158
+     - placed
+     - -0.030
+     - -0.11
+     - -0.220
+     - not run
+     - not run
+     - 62,383
+     - 53.3%
+     - 7 min
+   * - 05_test_controls, clock gates on scan_en
+     - 8,188
+     - placed
+     - -0.020
+     - -0.02
+     - -0.220
+     - not run
+     - not run
+     - 61,116
+     - 52.8%
+     - 7 min
+   * - 05_test_controls, clock gates fixed
+     - 8,188
+     - placed
+     - -0.040
+     - -0.29
+     - -0.230
+     - not run
+     - not run
+     - 61,053
+     - 52.9%
+     - 6 min
+   * - 05_test_controls, scan_en buffered
+     - 8,188
+     - placed
+     - -0.050
+     - -0.31
+     - -0.230
+     - 114
+     - not run
+     - 62,540
+     - 53.1%
+     - 7 min 25 s
+   * - 06_shared_ties, flow as it stood
+     - 7,966
+     - placed
+     - -0.030
+     - -0.05
+     - -0.210
+     - not known
+     - not run
+     - 58,901
+     - 51.9%
+     - 6 min 34 s, 4 threads
+   * - 06_shared_ties, ties shared
+     - 7,966
+     - placed
+     - +0.040
+     - 0.00
+     - -0.210
+     - 9
+     - not run
+     - 52,285
+     - 50.6%
+     - 6 min 50 s
+   * - 07_lane_channel
+     - 7,966
+     - placed
+     - +0.060
+     - 0.00
+     - -0.190
+     - 0
+     - not run
+     - 52,209
+     - 50.6%
+     - 7 min 55 s
+
+The last run's other clocks and the shift mode:
+
+========== ============= ============= ============
+clock      setup WNS     setup TNS     hold WNS
+========== ============= ============= ============
+stb_clk0   +0.240 ns     0             +0.120 ns
+stb_clk1   +0.240 ns     0             +0.150 ns
+stb_clk2   +0.240 ns     0             +0.160 ns
+stb_clk3   +0.240 ns     0             +0.140 ns
+fab_clk    +7.020 ns     0             +0.090 ns
+test_clk   +15.710 ns    0             -0.190 ns
+========== ============= ============= ============
+
+The last three runs have the window at 12 entries. Tie cells are shared after
+global placement, at most 8 pins to a cell (``06_shared_ties``), and a short
+timing repair follows legalization. ``make congestion`` routed the last run
+globally in 1 minute 30 seconds with no overflow, with Metal2 and Metal3 reduced
+by 65% and 50% and the layers above by 15% (``07_lane_channel``). Nothing has been
+routed in detail, so there is no DRC count. The hold misses are the record buffer
+and compactor table write inputs at the fast corner, which wait for the clock tree
+and hold repair. ``04_ci_checks`` records the CI checks on bad inputs, and
+``08_ci_early`` the early sign-off run that ``make ci-flow`` now ends with.
