@@ -145,3 +145,7 @@ ci:
 signoff: layout
 	$(MAKE) own-checks
 	signoff run signoff/fce.toml --out build/signoff/fce -j $(NUM_THREADS)
+
+# Sign-off's IR-drop feed points, from the power grid (the output is committed)
+power-sources: $(BUILD)/4_pdn.odb
+	ODB=$(BUILD)/4_pdn.odb OUTPUT=signoff/fce.power.toml $(OPENROAD) flow/power_sources.tcl

@@ -1,11 +1,15 @@
 # FCE block sign-off
-include = "signoff/fce.limits.toml"
+include = ["signoff/fce.limits.toml", "signoff/fce.power.toml"]
 design = "design.json"
 
+# The flow's build folder; another run can be judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]
