@@ -24,15 +24,17 @@ R4        serious  ``core_rst_n`` rises while a strobe is stopped,  Integration 
                    count trails by one.                             ``STATUS.lane_ready``.
 R5        serious  Head buffers of 4 entries drained a one-lane     Head buffers one entry deeper than the   ``workload`` (backlog on one lane,
                    backlog at 0.67 to 0.8 records a cycle.          credit round trip (6).                   one chain per table entry)
-R6        serious  A 110 um lane channel left 30 um for 42,000 um2  Lane channel 165 um, central channel     placement run: density by region
-                   of lane logic.                                   245 um, core sized from the scan         and the layout picture
-                                                                    netlist.
+R6        serious  A 110 um lane channel left 30 um for 42,000 um2  Lane channel 165 um, central channel     placement runs ``03_lane_blocks`` and
+                   of lane logic.                                   245 um, core sized from the scan         ``07_lane_channel`` (congestion in
+                                                                    netlist.                                 lane 1's channel, and the picture)
 R7        minor    A gate between an SRAM output and its register   No gate before the read register,        placed timing of every SRAM read
-                   leaves negative slack (0.82 ns margin).          macro and register on one leaf.          path
+                   leaves negative slack (0.82 ns margin).          macro and register on one leaf.          path (``05_test_controls``: +0.47,
+                                                                                                             +0.80 and +0.68 ns)
 R8        serious  The latency budget left out the wait for the     Budget rewritten, 16.4 cycles for one    ``latency`` prints the worst case
                    window to close (19.5 to 23 cycles).             group.
-R9        minor    A core sized from 550,000 um2 of cells sits at   Core estimated at 3.36 mm2, outline set  utilization check at freeze (not
-                   57%, not 53%.                                    at freeze from the scan netlist.         yet run: the outline is not frozen)
+R9        minor    A core sized from 550,000 um2 of cells sits at   Core estimated at 3.36 mm2, outline set  outline derived from the stitched
+                   57%, not 53%.                                    at freeze from the scan netlist.         scan netlist (53.0%), and the
+                                                                                                             utilization check
 S1        serious  Windows alternating between 16 candidates and 1  One pool of entries tagged by window,    ``workload`` (alternating 16/1
                    in two fixed banks drain at 0.53 records a       at most DEDUP_ENTRIES per window.        channel case)
                    cycle, so the fail banks overflow at 0.83.
@@ -44,6 +46,7 @@ S3        serious  A marker dropped by a full bank put later fails  A marker is 
                    in the previous pattern and mode.                the newest pattern and fail words are    pattern start)
                                                                     dropped until it is stored.
 S4        serious  A fab reset during an AHB write cleared the      Request address, data and write flag in  ``fab_reset`` (reset in the middle of
-                   held address and data while the core sampled     flops without reset, loaded only with    a table write)
-                   them, writing a mixed entry.                     no request active and acknowledge low.
+                   held address and data while the core sampled     flops without reset, loaded only with    a table write). RTL simulation
+                   them, writing a mixed entry.                     no request active and acknowledge low.   clears all bits at once, so no run
+                                                                                                             shows the original fault itself
 ========= ======== ================================================ ======================================== ==================================

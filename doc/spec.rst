@@ -121,13 +121,13 @@ For a fail word the expander takes the failing channels one a cycle, lowest chan
 compactor table at address {mode[2:0], channel[2:0]} and forms one candidate group per channel. A table entry
 holds three slots in bits 62:0 (bit 63 is unused):
 
-=========== =========================================================
-bits        slot s (s = 0, 1, 2 at bits 21s+20 .. 21s)
-=========== =========================================================
-21s+20      valid
-21s+19:21s+14 chain[5:0]
-21s+13:21s  pad offset[13:0]
-=========== =========================================================
+================ =====================================================
+bits             slot s (s = 0, 1, 2)
+================ =====================================================
+21s+20           valid
+21s+19 to 21s+14 chain[5:0]
+21s+13 to 21s    pad offset[13:0]
+================ =====================================================
 
 For each valid slot the cell is ``cycle - pad_offset``. A slot whose pad offset is larger than the cycle
 points at a pad shift before the chain's first cell and is dropped. A group with no valid slot left is not
@@ -284,6 +284,17 @@ with a lockup latch where a chain passes from one clock tree to another. ``test_
 synchronizer output follow its reset pin and holds every clock gate's test enable, so that scan controls
 both. ``scan_in[7:0]`` and ``scan_out[7:0]`` are connected by the flow, and the RTL ties ``scan_out`` low.
 
+In shift all six clock ports carry one test clock, so the functional paths from the short lane and fab
+trees into core flops become paths inside one clock, and they would need hold delay that only shift can
+see. The shift constraints drop the hold check, and only the hold check, on three groups of them: the first
+synchronizer stages, the FIFO words into the extractors and the held AHB request into the bridge. These
+paths are never captured in shift. Each endpoint is the D pin of a scan flop or the GATE pin of a clock
+gate. The kit's scan flop takes ``(SCE & SCD) | (!SCE & D)`` at its clock edge, and every SCE is driven by
+``scan_en``, which is 1 for the whole shift, so D is never sampled. The clock gate passes its clock while
+its SCE (``test_mode``) is 1, whatever GATE holds. The scan shift check runs the stitched netlist with
+``scan_en`` high and shows every chain shifting exactly its length, and the setup checks of these paths
+stay in place.
+
 Latency
 -------
 
@@ -333,8 +344,8 @@ the middle of lane n's pins and drives only its receiver (about 110 flops), with
 and 0.15 ns or less of skew over the capture flops. ``fab_clk`` enters at the west edge and stays local to
 the AHB slave.
 
-The strip is about 3,665 x 916 um at the planned 53% utilization, with the outline fixed from the scan
-netlist at RTL freeze. Fail banks sit on the north edge at the outer side of each quarter, with the lane's
+The plan estimated the strip at 3,665 x 916 um. At RTL freeze the outline was derived from the stitched scan
+netlist instead (see Sizing) and is 3,872.64 x 967.68 um. Fail banks sit on the north edge at the outer side of each quarter, with the lane's
 receiver in the gap beside the bank, right under its pins. The compactor tables form a row under the banks
 with their pins facing north, and the lane logic sits in the 165 um channel between bank and table. The
 central channel (about 245 um) carries the lane buses to the merge and window in the centre, and holds the
@@ -349,5 +360,15 @@ and leaves about 2.3 ns.
 Sizing
 ------
 
-The dedup window is planned at ``DEDUP_ENTRIES`` = 16 and may be set from 12 to 24. Its value is chosen at
-trial synthesis from the cell count.
+The dedup window was planned at ``DEDUP_ENTRIES`` = 16 and may be set from 12 to 24. Trial synthesis gave
+62,540 cells as placed at 16, against the planned 31,000, and every allowed size stays far above the plan,
+so the window is set to 12, the size nearest it. With the tie cells shared by location, the 12-entry design
+places about 52,500 cells.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 20c572e. The stitched scan netlist of that RTL has 50,342 cells of 881,437 um2
+besides the ten macros of 1,105,857 um2. At 53% utilization and 4:1 that gives a core of 3,873 x 968 um,
+rounded to whole rows and sites as 3,872.64 x 967.68 um, so the die is 3,747,476 um2. The floorplan script
+holds these figures. A later RTL change needs a reason from a report, a review finding or a failing test.

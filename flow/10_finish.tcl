@@ -23,16 +23,6 @@ write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $buil
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 write_report $reports/final_slack.txt [corner_slack_table]
-set bounded [format "%-13s %-6s %10s %10s %8s %10s %10s %8s" group corner setup_wns setup_tns failing hold_wns hold_tns failing]
-foreach group {{path delay} asynchronous} {
-    foreach corner {slow fast} {
-        lassign [path_slacks $group max $corner] setup_wns setup_tns setup_failing
-        lassign [path_slacks $group min $corner] hold_wns hold_tns hold_failing
-        append bounded "\n" [format "%-13s %-6s %10.3f %10.2f %8d %10.3f %10.2f %8d" [string map {{ } _} $group] $corner \
-            $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing]
-    }
-}
-write_report $reports/final_bounded.txt $bounded
 write_report $reports/final_tree.txt [clock_tree_table]
 write_report $reports/final_lanes.txt [lane_clock_table]
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/final_setup.txt

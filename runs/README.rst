@@ -1,17 +1,18 @@
 Runs
 ====
 
-These are the flow runs of ``fce`` from the RTL to a detailed-placed database
-(``make dpl``), on 8 threads. Setup is at the slow corner and hold at the fast
+These are the flow runs of ``fce``, from the RTL to a detailed-placed database
+(``make dpl``) and, in the last two, on through the clock trees and routing
+(``make layout``), on 8 threads unless a record says otherwise. Setup is at the slow corner and hold at the fast
 corner, both in the functional mode with ideal clocks, estimated parasitics, the
-SDC's uncertainty and 5% derates. Each run that decided something has a record
+SDC's uncertainty and 5% derates, and with propagated clocks once the trees are built. Each run that decided something has a record
 beside this file. The RTL changed between most runs, so the flop count is given
 with each.
 
 .. image:: placed.png
    :width: 100%
 
-The picture shows the last run: the fail banks on the north edge, the compactor
+The picture shows the placement of ``10_frozen_outline``: the fail banks on the north edge, the compactor
 tables under them, the record buffers on the south edge, and each lane's strobe
 block under its pins in the gap beside its bank.
 
@@ -128,8 +129,30 @@ block under its pins in the gap beside its bank.
      - 52,209
      - 50.6%
      - 7 min 55 s
+   * - 09_first_route (16 entries, old outline)
+     - 8,188
+     - detailed route, stopped
+     - -0.250 (after global route)
+     - -0.46
+     - -0.060
+     - 0
+     - 1,832 (iteration 7)
+     - 62,540 (placed)
+     - 53.1% (placed), 58.0% (tree)
+     - 1 h 20 min
+   * - 10_frozen_outline
+     - 7,966
+     - detailed route, not converged
+     - -0.080 (after global route)
+     - -0.39
+     - +0.060
+     - 0
+     - 2,394 (iteration 7)
+     - 52,484 (placed)
+     - 53.6% (placed), 58.8% (tree)
+     - over 1 h
 
-The last run's other clocks and the shift mode:
+The other clocks and the shift mode of ``07_lane_channel``:
 
 ========== ============= ============= ============
 clock      setup WNS     setup TNS     hold WNS
