@@ -62,6 +62,9 @@ foreach root [dict keys $domains] {
     while {$position < [llength $sequence] && [lindex $sequence $position 2] < $mean} {
         incr position
     }
+    # Chains begin and end on core flops, because the scan ports are timed on core_clk and a
+    # piece at either end would put the port path under the 8.0 ns crossing bound instead
+    set position [expr {max(1, min($position, [llength $sequence] - 1))}]
     set piece {}
     foreach inst [snake [dict get $domains $root] $column] {
         lappend piece [list $inst $root $mean]

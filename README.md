@@ -56,9 +56,10 @@ What is open, each with its row in `signoff/pending`:
   (`runs/09_first_route.rst`, `runs/10_frozen_outline.rst`).
 - The core clock tree is the stock one and misses insertion (3.6 ns) and skew (0.78 ns). A hand-built trunk
   was tried and needs its gated branches balanced.
-- In the first routing trial chain 0 started at the west end of the strip, and its path from `scan_in[0]`
-  missed the 8.0 ns crossing bound by 0.80 ns after the tree (`runs/09_first_route.rst`). The stitch still
-  orders chains from the west. Starting each chain at the east end, near the scan pins, cures it.
+- In the first routing trial chain 0 began on an AHB slave flop at the west end of the strip, and its path
+  from `scan_in[0]` missed the 8.0 ns crossing bound by 0.80 ns after the tree (`runs/09_first_route.rst`).
+  The stitch now begins and ends every chain on a core flop. In the frozen-outline build chain 0 already
+  began on one, so no tree or routing run has shown the fix yet.
 - The placed cell count is far above the plan's estimate of 31,000, which no allowed window size reaches.
 
 ## Building and testing
