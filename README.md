@@ -62,6 +62,28 @@ What is open, each with its row in `signoff/pending`:
   began on one, so no tree or routing run has shown the fix yet.
 - The placed cell count is far above the plan's estimate of 31,000, which no allowed window size reaches.
 
+## Known weaknesses
+
+These were found by probes, unit benches and reasoning, and are not yet answered by a test or a fix.
+
+- `STATUS.lane_busy` is formed from the progress key against the last key, so once a lane's cycle counter
+  has saturated (with `ERROR.cycle_overflow` set) it can read 0 while a table read of that lane is still
+  in flight.
+- The bench cannot read `DEDUP_ENTRIES` (ports only), so its constant must follow the RTL's; the directed
+  cases check the value. The extra cycle of a split is not observable at the ports and is not checked.
+- An AHB access in the first cycle after a core reset was only ever answered with ERROR, so the accepted
+  outcome is not exercised. Ranges change only between phases, and the 32-bit counters never saturate.
+- Drawing mutants with `--seed 2` left survivors in the lane path, among them a lost marker on lane 3 and
+  `bank_ready` on lane 2, because only lane 0 is overflowed and only lane 0's backlog rate is measured.
+- The assertion in `rtl/compactor_expander.sv` fires before reset in RTL runs that start from random
+  values; netlist simulations carry no assertions.
+- The scan shift check proves connectivity and chain length with zero delays, not shift timing, and a swap
+  of cells that keeps the lengths shifts identically. The four-state check covers idle lanes and one AHB
+  read. The kit's cell models do not clock in Verilator as shipped, so the check simulates a run-time copy
+  with renamed pins.
+- Clock skew in the own clock report is the spread of late arrivals, so the 5% derates do not count as
+  skew. Gate-level simulation of the netlists has not been run.
+
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls it). It runs the reference
