@@ -4,8 +4,8 @@ Frozen outline, through global routing
 This is the run of the frozen RTL (commit 20c572e, DEDUP_ENTRIES = 12) on the
 outline derived from its stitched scan netlist, 3,872.64 x 967.68 um, built with
 ``make BUILD=build/final NUM_THREADS=6 layout``. It reached detailed routing,
-which had not converged when the session's time ran out, so there is no routed
-database, GDS or sign-off run of it yet.
+which did not converge and was stopped, so there is no routed database, GDS or
+sign-off run of it yet.
 
 Placement and the trees::
 
@@ -32,9 +32,11 @@ hold WNS, fast   -0.22 ns      +0.06 ns      -0.20 ns      +0.06 ns
 
 Global routing converged with no overflow (6.85 m of wire). Antenna repair found
 85 violations, added 46 diodes and left none, besides 1,255 diodes at the SRAM
-pins. Detailed routing left 18,586, 6,942, 6,813, 2,869, 2,682, 2,525 and 2,394
-violations after its first seven iterations, at about seven minutes each, the
-same slow tail as ``09_first_route``. Its cause there was Metal4 over the SRAMs,
+pins. Detailed routing left 18,586, 6,942, 6,813, 2,869, 2,682, 2,525, 2,394,
+2,274, 2,173 and 1,180 violations after its first ten iterations, at about seven
+minutes each. The eleventh iteration still had 1,170 after 40 minutes and 70% of
+the die, so we stopped the run as not converging, the same slow tail as
+``09_first_route``. Its cause there was Metal4 over the SRAMs,
 where global routing had no reduction on Metal4 and above.
 
 Running the own checks on this build found a fault in one of them: the scan shift

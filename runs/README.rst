@@ -147,10 +147,10 @@ block under its pins in the gap beside its bank.
      - -0.39
      - +0.060
      - 0
-     - 2,394 (iteration 7)
+     - 1,170 (iteration 11, stopped)
      - 52,484 (placed)
      - 53.6% (placed), 58.8% (tree)
-     - over 1 h
+     - 2 h 10 min
 
 The other clocks and the shift mode of ``07_lane_channel``:
 

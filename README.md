@@ -51,9 +51,9 @@ checks, the outline at RTL freeze (commit 20c572e), and the lane clocks and wind
 
 What is open, each with its row in `signoff/pending`:
 
-- Detailed routing has not converged (2,394 violations after seven iterations, mostly Metal4 over the
-  SRAMs in the earlier run), so there is no routed database, GDS or whole sign-off run yet
-  (`runs/09_first_route.rst`, `runs/10_frozen_outline.rst`).
+- Detailed routing did not converge and was stopped: 1,180 violations after ten iterations and still 1,170
+  forty minutes into the eleventh, mostly Metal4 over the SRAMs in the earlier run. So there is no routed
+  database, GDS or whole sign-off run yet (`runs/09_first_route.rst`, `runs/10_frozen_outline.rst`).
 - The core clock tree is the stock one and misses insertion (3.6 ns) and skew (0.78 ns). A hand-built trunk
   was tried and needs its gated branches balanced.
 - In the first routing trial chain 0 began on an AHB slave flop at the west end of the strip, and its path
