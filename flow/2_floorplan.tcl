@@ -22,7 +22,10 @@ initialize_floorplan -site $site \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1 at the technology's own pitch: 1.64 um wires at 1.64 um spacing. Tracks at 2.28 um
+# let global routing count 44% more upright capacity over the SRAMs than fits, and detailed
+# routing then stalled on TopMetal1 shorts and spacing.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
 # Macros
 set block [ord::get_db_block]

@@ -51,14 +51,29 @@ global_connect
 detailed_placement
 check_placement
 
+# Metal4 over the SRAMs
+# The macros leave narrow Metal4 gaps between their upright supply bars. Global routing counts
+# almost none of them, but detailed routing used them for nets crossing a table and shorted
+# against the bars there. An obstruction over each macro keeps Metal4 outside.
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
 # Global route
-# Metal2 and Metal3 carry most pin access, so they are derated. The layers above are left at full
-# capacity, because over the banks and tables only Metal5 and TopMetal1 are free, and a 15% derate
-# there left about 1,400 gcells of overflow around the second lane's bank.
+# Metal2 and Metal3 carry most pin access, so they are derated most. Metal4 and Metal5 get a small
+# derate, so that detailed routing finds room beside the SRAM supply pins and the macro straps;
+# TopMetal1 keeps full capacity, since over the banks and tables it is the only upright layer.
+# With these, global routing of the frozen outline ends with no overflow, using 57% of Metal2,
+# 63% of Metal3, 18% of Metal4 and 30% of Metal5; derating the three upper layers by 15%
+# still overflowed after 24 extra iterations.
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-${max_routing_layer} 0.0
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_report $reports/route_global_slack.txt [corner_slack_table]
@@ -94,6 +109,7 @@ write_db $build/9_global_route.odb
 set_routing_layers -signal Metal1-${max_routing_layer} -clock Metal1-${max_routing_layer}
 detailed_route \
     -output_drc $reports/route_drc.rpt \
+    -drc_report_iter_step 4 \
     -droute_end_iter 64 \
     -verbose 1
 

@@ -63,8 +63,10 @@ set strap_layer TopMetal1
 set strap_width 2.2
 set strap_pitch 75.6
 set strap_offset 13.6
+# Over a table only Metal5 runs across, so its straps are kept sparse: at a 10 um pitch they
+# took over a third of the table's Metal5, and detailed routing stalled over the lane 0 table.
 set macro_strap_width 2.0
-set macro_strap_pitch 10.0
+set macro_strap_pitch 25.0
 
 # Placement
 # Global placement packs the centre of the strip up to this density. At 0.62 the buses
@@ -72,6 +74,8 @@ set macro_strap_pitch 10.0
 set place_density 0.55
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
+# Global-route capacity derates
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.1 Metal5 0.05 TopMetal1 0.0}
 set scan_chains 8
 set lockup_latch sg13g2_dllrq_1
 
