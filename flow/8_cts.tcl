@@ -3,18 +3,34 @@ source flow/report_clocks.tcl
 load_stage $build/7_place.odb
 estimate_parasitics -placement
 
+# Core clock trunk
+source flow/clock_trunk.tcl
+
 # Scan enable and test mode fanout
 # repair_design leaves nets under case analysis alone, so scan_en still drives every scan flop
 # straight from its port. Lift the case analysis while these nets are buffered; the SDC is read
-# again after the tree and sets it back.
+# again after the tree and sets it back. This runs after the trunk, whose gate copies lengthen
+# the enable and test enable nets.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 400
 estimate_parasitics -placement
 
-# Clock trees
-# The Liberty fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks.
-# Non-default rules are left off because repair_timing on such trees stops with ODB-0445.
+# Leaf trees
+# Only the listed nets get a tree: the core taps, every gated clock and the lane and fab clocks.
+# The trunk above the taps is left as built. The Liberty fanout limit of 8 binds clock nets too,
+# so leaf clusters hold at most 8 sinks. Non-default rules are left off because repair_timing
+# on such trees stops with ODB-0445.
+set leaf_nets $tap_nets
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+foreach port {fab_clk stb_clk0 stb_clk1 stb_clk2 stb_clk3} {
+    lappend leaf_nets $port
+}
 clock_tree_synthesis \
+    -clk_nets [join $leaf_nets " "] \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable \
@@ -28,24 +44,6 @@ clock_tree_synthesis \
 # On small trees the builder lets the first buffer drive every cluster, up to 16 of them.
 # Each such net gets one more level, a buffer per group of at most 8 loads, so that its
 # branches stay equal.
-proc load_groups {iterms} {
-    if {[llength $iterms] <= 8} {
-        return [list $iterms]
-    }
-    set points {}
-    foreach iterm $iterms {
-        set box [$iterm getBBox]
-        lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
-}
-
-set block [ord::get_db_block]
 set split 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {

@@ -12,7 +12,7 @@ gds: $(BUILD)/final.gds
 layout: $(BUILD)/final.gds runs/routed.png
 
 $(BUILD)/8.inputs: $(BUILD)/7_place.odb FORCE
-	$(call stamp,flow/8_cts.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/7_place.odb,$(SDC))
+	$(call stamp,flow/8_cts.tcl flow/clock_trunk.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/7_place.odb,$(SDC))
 $(BUILD)/9.inputs: $(BUILD)/8_cts.odb FORCE
 	$(call stamp,flow/9_route.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/8_cts.odb,$(SDC))
 $(BUILD)/10.inputs: $(BUILD)/9_route.odb FORCE

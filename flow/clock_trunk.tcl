@@ -1,0 +1,361 @@
+# Core clock trunk, branches and taps
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc iterm_x {iterm} {
+    set box [$iterm getBBox]
+    return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc iterm_y {iterm} {
+    set box [$iterm getBBox]
+    return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Groups of at most 8 loads, split in halves across the longer side
+proc load_groups {iterms} {
+    if {[llength $iterms] <= 8} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lappend points [list $iterm [iterm_x $iterm] [iterm_y $iterm]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+
+# One clock buffer in front of the given loads, returned as its output net
+proc clock_buffer {name loads x y} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $loads {sta_pin $iterm}] \
+        -location [list $x $y] -buffer_name $name -net_name $name]
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 84 "clock buffer $name was not created"
+    }
+    # insert_buffer appends a number to both names. Its buffers are also marked as timing
+    # repair, and the tree builder skips any net that such a buffer drives.
+    $inst rename $name
+    $inst setSourceType USER
+    set net [[$inst findITerm X] getNet]
+    $net rename $name
+    $net setSigType CLOCK
+    return $net
+}
+
+# Buffers in front of the loads, at most 8 a net and the same depth to every load. Returns the
+# input of the first one and the depth.
+proc fanout_tree {name loads} {
+    set level 0
+    while {1} {
+        set groups [load_groups $loads]
+        set inputs {}
+        set index 0
+        foreach group $groups {
+            set x 0.0
+            set y 0.0
+            foreach iterm $group {
+                set x [expr {$x + [iterm_x $iterm] / [llength $group]}]
+                set y [expr {$y + [iterm_y $iterm] / [llength $group]}]
+            }
+            clock_buffer ${name}_${level}_$index $group $x $y
+            lappend inputs [[[ord::get_db_block] findInst ${name}_${level}_$index] findITerm A]
+            incr index
+        }
+        if {[llength $inputs] == 1} {
+            return [list [lindex $inputs 0] [expr {$level + 1}]]
+        }
+        set loads $inputs
+        incr level
+    }
+}
+
+# Clock pins of the core flops that a net reaches at D, through repair buffers
+proc read_registers {net} {
+    set found {}
+    foreach load [net_loads $net] {
+        set inst [$load getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend found {*}[read_registers [[$inst findITerm X] getNet]]
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {[[$load getMTerm] getName] ne "D" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        if {[[$clock_pin getNet] getName] eq "core_clk"} {
+            lappend found $clock_pin
+        }
+    }
+    return $found
+}
+
+set block [ord::get_db_block]
+set core_port [$block findBTerm core_clk]
+set port_box [$core_port getBBox]
+set port_x [microns [$port_box xMin]]
+set port_y [microns [$port_box yMin]]
+
+# Sinks by kind
+# Every SRAM clock pin goes with the flops that its read data enters, so that both hang on the
+# same leaf buffers and the read path sees no skew from the tree.
+set macro_groups {}
+set grouped {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clocks {}
+    set readers {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$net getName] eq "core_clk"} {
+            lappend clocks $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            lappend readers {*}[read_registers $net]
+        }
+    }
+    if {[llength $clocks] == 0} {
+        continue
+    }
+    set readers [lsort -unique $readers]
+    lappend macro_groups [list [$inst getName] [concat $clocks $readers]]
+    lappend grouped {*}$clocks {*}$readers
+    utl::info FLW 82 "[$inst getName]: [llength $clocks] clock pins, [llength $readers] read registers"
+}
+
+set core_net [$block findNet core_clk]
+set region_width [expr {$core_width / 8}]
+proc region_of {iterm} {
+    global region_width
+    return [expr {min(7, max(0, int([iterm_x $iterm] / $region_width)))}]
+}
+
+# Wide clock gates
+# A gate whose registers spread over more than 600 um gets a copy in each eighth of the strip
+# that holds at least 4 of them, placed at their centre, so that each tree stays local and
+# arrives with its neighbours. A single tree across 2.7 mm of the strip arrives about 0.6 ns
+# late, with 0.6 ns of slew at its registers. Registers in other eighths join the nearest copy.
+set gates {}
+foreach iterm [net_loads $core_net] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates [$iterm getInst]
+    }
+}
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set xs [lmap iterm [net_loads $gated_net] {iterm_x $iterm}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < 600.0} {
+        continue
+    }
+    set by_region {}
+    foreach iterm [net_loads $gated_net] {
+        dict lappend by_region [region_of $iterm] $iterm
+    }
+    set homes {}
+    dict for {index sinks} $by_region {
+        if {[llength $sinks] >= 4} {
+            lappend homes $index
+        }
+    }
+    if {[llength $homes] < 2} {
+        continue
+    }
+    set groups {}
+    dict for {index sinks} $by_region {
+        set nearest [lindex [lsort -command [list apply {{index a b} {expr {abs($a - $index) - abs($b - $index)}}} $index] $homes] 0]
+        dict lappend groups $nearest {*}$sinks
+    }
+    set largest [lindex [lsort -decreasing -command [list apply {{groups a b} {expr {[llength [dict get $groups $a]] - [llength [dict get $groups $b]]}}} $groups] $homes] 0]
+    foreach index $homes {
+        set sinks [dict get $groups $index]
+        set x 0.0
+        set y 0.0
+        foreach iterm $sinks {
+            set x [expr {$x + [iterm_x $iterm] / [llength $sinks]}]
+            set y [expr {$y + [iterm_y $iterm] / [llength $sinks]}]
+        }
+        if {$index == $largest} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] [regsub {(\.u_cell)?$} [$gate getName] "_region$index\\1"]]
+            foreach pin {GATE SCE CLK} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block "[$gated_net getName]_region$index"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach iterm $sinks {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+        }
+        $copy setLocation [dbu $x] [dbu $y]
+        $copy setPlacementStatus PLACED
+    }
+    utl::info FLW 85 "[$gate getName]: [llength $homes] copies for [llength [net_loads $gated_net]] local registers"
+}
+
+# The copies were made in the database directly, so the estimate is stale
+estimate_parasitics -placement
+
+set gate_pins {}
+set early_gates {}
+foreach iterm [net_loads $core_net] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gate_pins $iterm
+        if {[llength [net_loads [[[$iterm getInst] findITerm GCLK] getNet]]] >= 64} {
+            lappend early_gates $iterm
+        }
+    }
+}
+
+# Trunk from the east pin to the middle
+# The buffers sit in the central channel, about 640 um apart. Such a stage takes about 0.3 ns at
+# the slow corner, which is less than two stages of half the length.
+set trunk_y 400.0
+set middle_x [expr {$core_width / 2}]
+set trunk_stages 3
+set trunk_start [expr {$port_x - 20.0}]
+set step [expr {($trunk_start - $middle_x) / $trunk_stages}]
+set net $core_net
+for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+    set x [expr {$trunk_start - $stage * $step}]
+    set y [expr {$stage == 0 ? $port_y : $trunk_y}]
+    set net [clock_buffer clock_trunk_$stage [net_loads $net] $x $y]
+}
+
+# Branches west and east, then one node per eighth of the strip
+# Each level halves the span, so every node sees the same wire and buffer count.
+set region {}
+foreach iterm [net_loads $net] {
+    dict set region $iterm [region_of $iterm]
+}
+foreach group $macro_groups {
+    lassign $group name pins
+    set home [region_of [lindex $pins 0]]
+    foreach iterm $pins {
+        dict set region $iterm $home
+    }
+}
+
+proc branch {name net first count x} {
+    global region region_width trunk_y early_gates
+    set half [expr {$count / 2}]
+    foreach side {west east} low [list $first [expr {$first + $half}]] {
+        set loads {}
+        foreach iterm [net_loads $net] {
+            if {![dict exists $region $iterm]} {
+                continue
+            }
+            set home [dict get $region $iterm]
+            if {$half == 1 && [lsearch -exact $early_gates $iterm] >= 0} {
+                continue
+            }
+            if {$home >= $low && $home < $low + $half} {
+                lappend loads $iterm
+            }
+        }
+        set target [expr {($low + $half / 2.0) * $region_width}]
+        set distance [expr {abs($target - $x)}]
+        set repeaters [expr {int($distance / 700.0)}]
+        for {set stage 1} {$stage <= $repeaters} {incr stage} {
+            set at [expr {$x + ($target - $x) * $stage / ($repeaters + 1)}]
+            set loads [net_loads [clock_buffer ${name}_${side}_$stage $loads $at $trunk_y]]
+        }
+        set sub_net [clock_buffer ${name}_$side $loads $target $trunk_y]
+        if {$half > 1} {
+            branch ${name}_$side $sub_net $low $half $target
+        } else {
+            set ::region_nets($low) $sub_net
+            set ::region_parents($low) $net
+        }
+    }
+}
+branch clock_branch $net 0 8 $middle_x
+
+# Taps
+# Gates, SRAM groups and flops leave each region node on buffers of their own. The gates are
+# kept off the flop taps because the builder would otherwise clock them at leaf depth and add
+# their gated trees on top. Gates with 64 registers or more hang one level higher, on the
+# quarter node, since their trees are a level deeper. Their drivers sit beside that node so
+# that the long wire does not slow its other branches. SRAM groups are padded to three buffers
+# below the node, so that they arrive with the flops.
+proc gate_drivers {name gates {at {}}} {
+    if {[llength $gates] == 0} {
+        return
+    }
+    set group_index 0
+    foreach group [load_groups $gates] {
+        set x 0.0
+        set y 0.0
+        foreach iterm $group {
+            set x [expr {$x + [iterm_x $iterm] / [llength $group]}]
+            set y [expr {$y + [iterm_y $iterm] / [llength $group]}]
+        }
+        if {[llength $at] == 2} {
+            lassign $at x y
+        }
+        clock_buffer ${name}_$group_index $group $x $y
+        incr group_index
+    }
+}
+
+set macro_depth 3
+set tap_nets {}
+foreach index [lsort -integer [array names region_nets]] {
+    set node $region_nets($index)
+    foreach group $macro_groups {
+        lassign $group name pins
+        if {[dict get $region [lindex $pins 0]] == $index} {
+            set name clock_macro_[regsub -all {[^A-Za-z0-9]+} $name _]
+            lassign [fanout_tree $name $pins] root depth
+            for {set stage 0} {$stage < $macro_depth - $depth} {incr stage} {
+                clock_buffer ${name}_lead_$stage [list $root] [iterm_x $root] [iterm_y $root]
+                set root [[$block findInst ${name}_lead_$stage] findITerm A]
+            }
+        }
+    }
+    set gates {}
+    set early {}
+    foreach iterm $gate_pins {
+        if {[dict get $region $iterm] != $index} {
+            continue
+        }
+        if {[lsearch -exact $early_gates $iterm] >= 0} {
+            lappend early $iterm
+        } else {
+            lappend gates $iterm
+        }
+    }
+    gate_drivers clock_gates_$index $gates
+    gate_drivers clock_early_gates_$index $early [list [expr {(($index / 2) * 2 + 1) * $region_width}] $trunk_y]
+    set flops {}
+    foreach iterm [net_loads $node] {
+        if {[dict exists $region $iterm] && [lsearch -exact $grouped $iterm] < 0 && [lsearch -exact $gate_pins $iterm] < 0} {
+            lappend flops $iterm
+        }
+    }
+    set tap [clock_buffer clock_tap_$index $flops [expr {($index + 0.5) * $region_width}] $trunk_y]
+    lappend tap_nets [$tap getName]
+    utl::info FLW 83 "region $index: [llength $flops] flops on [$tap getName], [llength $gates] gates, [llength $early] early gates, [llength [net_loads $node]] loads on the node, [llength [net_loads $region_parents($index)]] on its parent"
+}
