@@ -344,10 +344,29 @@ the middle of lane n's pins and drives only its receiver (about 110 flops), with
 and 0.15 ns or less of skew over the capture flops. ``fab_clk`` enters at the west edge and stays local to
 the AHB slave.
 
+The core tree is built by ``flow/clock_trunk.tcl`` before the tree builder runs. Four buffers carry the clock
+from the east pin to the middle of the strip at y = 400 um, about 640 um apart. From there the branches
+split west and east, then once per quarter and once per eighth, so that every eighth of the strip sees
+the same wire length and buffer count. Under each eighth's node the flops, the clock gates and each SRAM
+with its read registers leave on buffers of their own, and the tree builder then grows leaf trees only
+under these taps and under the gated clocks. Each SRAM group is padded to three buffers below its node so
+that it arrives with the flops. A clock gate whose registers spread over more than 600 um gets a copy in
+each eighth that holds at least four of them, because a single gated tree across the strip arrived about
+0.6 ns late with 0.6 ns of slew. Gates with 64 or more registers hang one level higher, on the quarter
+node, since their own trees are a level deeper.
+
+The block's supply pins are TopMetal1 straps (2.2 um at a 75.6 um pitch), fed from the chip grid on
+TopMetal2, with Metal1 rails under the rows. Over each SRAM, Metal5 straps (2.0 um at a 25 um pitch) cross
+the macro's upright Metal4 supply bars and join the TopMetal1 straps. Signals route on Metal2 to TopMetal1,
+with TopMetal1 tracks at its own 3.28 um pitch. Metal4 is kept off the SRAMs, whose supply bars leave only
+narrow gaps.
+
 The plan estimated the strip at 3,665 x 916 um. At RTL freeze the outline was derived from the stitched scan
 netlist instead (see Sizing) and is 3,872.64 x 967.68 um. Fail banks sit on the north edge at the outer side of each quarter, with the lane's
 receiver in the gap beside the bank, right under its pins. The compactor tables form a row under the banks
-with their pins facing north, and the lane logic sits in the 165 um channel between bank and table. The
+with their pins facing north, and the lane logic sits in the 165 um channel between bank and table. Lane 0's
+table is centred in its quarter, which leaves a 92 um channel along the west edge for the register file's
+nets to the lane. The
 central channel (about 245 um) carries the lane buses to the merge and window in the centre, and holds the
 register file and AHB slave at the west end and the clock entry and scan ports at the east end. The record
 buffers sit on the south edge either side of the south pins.

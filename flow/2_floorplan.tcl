@@ -75,12 +75,17 @@ foreach bank $banks {
 }
 
 # Compactor tables one lane channel below, flipped so their pins face the channel
+# Lane 0's table is centred in its quarter. Flush with the west edge it left the register file's
+# nets to lane 0 no way north but over the table, and detailed routing stalled there with
+# Metal4 and Metal5 shorts.
 set tables [instances_of $table_master $table_pattern]
 foreach table $tables {
     set lane [lane_of $table]
     set width [microns [[$table getMaster] getWidth]]
     set height [microns [[$table getMaster] getHeight]]
-    if {$lane < 2} {
+    if {$lane == 0} {
+        set x [expr {$core_left + ($quarter - $width) / 2.0}]
+    } elseif {$lane < 2} {
         set x [expr {$core_left + $lane * $quarter}]
     } else {
         set x [expr {$core_left + ($lane + 1) * $quarter - $width}]
