@@ -63,6 +63,32 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Metal5 along the SRAM pin edges
+# Between the macro straps and the pin edge, Metal5 over a macro leads nowhere, since every
+# layer below is blocked up to the edge. Detailed routing still crowded nets into that strip
+# and shorted them there, so it is closed for the width of a few tracks.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set band [dbu 8.0]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set pin_y {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} {
+            set pin [$iterm getBBox]
+            lappend pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        }
+    }
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y] < $middle} {
+        odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $band}]
+    } else {
+        odb::dbObstruction_create $block $metal5 [$box xMin] [expr {[$box yMax] - $band}] [$box xMax] [$box yMax]
+    }
+}
+
 # Global route
 # Metal2 and Metal3 carry most pin access, so they are derated most. Metal4 and Metal5 get a small
 # derate, so that detailed routing finds room beside the SRAM supply pins and the macro straps;
@@ -107,10 +133,12 @@ write_db $build/9_global_route.odb
 
 # Detailed route, nothing on TopMetal2
 set_routing_layers -signal Metal1-${max_routing_layer} -clock Metal1-${max_routing_layer}
+# Past the first few iterations each takes the router five minutes or more for a few dozen
+# markers, so the stage stops after 12 and reports what remains.
 detailed_route \
     -output_drc $reports/route_drc.rpt \
     -drc_report_iter_step 4 \
-    -droute_end_iter 64 \
+    -droute_end_iter 12 \
     -verbose 1
 
 # Antenna round after detailed routing
@@ -123,7 +151,7 @@ if {[ant::antenna_violation_count] > 0} {
     global_connect
     detailed_route \
         -output_drc $reports/route_drc.rpt \
-        -droute_end_iter 64 \
+        -droute_end_iter 12 \
         -verbose 1
 }
 check_antennas -report_file $reports/route_antenna.rpt

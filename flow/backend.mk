@@ -3,10 +3,11 @@
 PYTHON_EXE ?= python3
 BACKEND_REPORTS = flow/report_clocks.tcl
 
-.PHONY: cts route finish gds layout
+.PHONY: cts route eco finish gds layout
 
 cts: $(BUILD)/8_cts.odb
 route: $(BUILD)/9_route.odb
+eco: $(BUILD)/9_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 layout: $(BUILD)/final.gds runs/routed.png
@@ -15,8 +16,10 @@ $(BUILD)/8.inputs: $(BUILD)/7_place.odb FORCE
 	$(call stamp,flow/8_cts.tcl flow/clock_trunk.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/7_place.odb,$(SDC))
 $(BUILD)/9.inputs: $(BUILD)/8_cts.odb FORCE
 	$(call stamp,flow/9_route.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/8_cts.odb,$(SDC))
-$(BUILD)/10.inputs: $(BUILD)/9_route.odb FORCE
-	$(call stamp,flow/10_finish.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_route.odb,$(SDC))
+$(BUILD)/9_1.inputs: $(BUILD)/9_route.odb FORCE
+	$(call stamp,flow/9_1_eco.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_route.odb,$(SDC))
+$(BUILD)/10.inputs: $(BUILD)/9_eco.odb FORCE
+	$(call stamp,flow/10_finish.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_eco.odb,$(SDC))
 $(BUILD)/11.inputs: $(BUILD)/final.odb FORCE
 	$(call stamp,flow/stream_gds.py $(BUILD)/final.def,)
 
@@ -24,6 +27,8 @@ $(BUILD)/8_cts.odb: $(BUILD)/8.inputs
 	$(STAGE_ENV) $(OPENROAD) flow/8_cts.tcl > $(BUILD)/8_cts.log 2>&1 || { tail -20 $(BUILD)/8_cts.log; exit 1; }
 $(BUILD)/9_route.odb: $(BUILD)/9.inputs
 	$(STAGE_ENV) $(OPENROAD) flow/9_route.tcl > $(BUILD)/9_route.log 2>&1 || { tail -20 $(BUILD)/9_route.log; exit 1; }
+$(BUILD)/9_eco.odb: $(BUILD)/9_1.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/9_1_eco.tcl > $(BUILD)/9_1_eco.log 2>&1 || { tail -20 $(BUILD)/9_1_eco.log; exit 1; }
 
 # The layout picture is drawn without a display
 $(BUILD)/final.odb: $(BUILD)/10.inputs
