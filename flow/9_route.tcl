@@ -63,32 +63,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Metal5 along the SRAM pin edges
-# Between the macro straps and the pin edge, Metal5 over a macro leads nowhere, since every
-# layer below is blocked up to the edge. Detailed routing still crowded nets into that strip
-# and shorted them there, so it is closed for the width of a few tracks.
-set metal5 [[[ord::get_db] getTech] findLayer Metal5]
-set band [dbu 8.0]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set pin_y {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL"} {
-            set pin [$iterm getBBox]
-            lappend pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        }
-    }
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y] < $middle} {
-        odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $band}]
-    } else {
-        odb::dbObstruction_create $block $metal5 [$box xMin] [expr {[$box yMax] - $band}] [$box xMax] [$box yMax]
-    }
-}
-
 # Global route
 # Metal2 and Metal3 carry most pin access, so they are derated most. Metal4 and Metal5 get a small
 # derate, so that detailed routing finds room beside the SRAM supply pins and the macro straps;
