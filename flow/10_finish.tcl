@@ -13,6 +13,18 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $reports/final_grid_$net.rpt
 }
 
+# Names
+# The clock trunk names each buffer and its output net alike. Verilog keeps nets and instances
+# in one namespace, so such a net takes a suffix before the netlists are written.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+utl::info FLW 110 "$renamed nets renamed apart from their driving instances"
+
 # Views
 write_db $build/final.odb
 write_def $build/final.def
