@@ -2,19 +2,20 @@ Runs
 ====
 
 These are the flow runs of ``fce``, from the RTL to a detailed-placed database
-(``make dpl``) and, in the last two, on through the clock trees and routing
+(``make dpl``) and, in the last three, on through the clock trees and routing
 (``make layout``), on 8 threads unless a record says otherwise. Setup is at the slow corner and hold at the fast
 corner, both in the functional mode with ideal clocks, estimated parasitics, the
 SDC's uncertainty and 5% derates, and with propagated clocks once the trees are built. Each run that decided something has a record
 beside this file. The RTL changed between most runs, so the flop count is given
 with each.
 
-.. image:: placed.png
+.. image:: routed.png
    :width: 100%
 
-The picture shows the placement of ``10_frozen_outline``: the fail banks on the north edge, the compactor
-tables under them, the record buffers on the south edge, and each lane's strobe
-block under its pins in the gap beside its bank.
+The picture shows the routed layout of ``12_first_signoff``: the fail banks on the north edge, the compactor
+tables under them (lane 0's centred in its quarter), the record buffers on the south edge, and each lane's
+strobe block under its pins in the gap beside its bank. ``placed.png`` shows the placement of
+``10_frozen_outline``.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +152,17 @@ block under its pins in the gap beside its bank.
      - 52,484 (placed)
      - 53.6% (placed), 58.8% (tree)
      - 2 h 10 min
+   * - 12_first_signoff
+     - 7,966
+     - routed, whole sign-off run
+     - -1.075 (sign-off)
+     - -36.0
+     - met (func); -0.496 (shift outputs)
+     - 0
+     - 63 markers, 12 shorts
+     - 52,431 (placed), 61,386 (finished)
+     - 53.6% (placed), 58.4% (finished)
+     - 15 min to the tree, 1 h 50 min routing (6 threads)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -174,3 +186,7 @@ routed in detail, so there is no DRC count. The hold misses are the record buffe
 and compactor table write inputs at the fast corner, which wait for the clock tree
 and hold repair. ``04_ci_checks`` records the CI checks on bad inputs, and
 ``08_ci_early`` the early sign-off run that ``make ci-flow`` now ends with.
+
+``11_route_trials`` records the routing trials between ``10_frozen_outline`` and
+``12_first_signoff``: TopMetal1 tracks, upper-layer derates, Metal4 kept off the
+macros, sparser macro straps, and lane 0's table centred in its quarter.

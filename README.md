@@ -9,36 +9,39 @@ the 120 MHz core clock. An AHB-Lite slave on a 50 MHz fabric clock loads the tab
 It is one flat block in IHP SG13G2, a 4:1 strip with ten SRAM macros, taken from SystemVerilog to GDS by
 the Yosys and OpenROAD scripts in `flow/`.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture shows the placed design on the frozen outline (`runs/10_frozen_outline.rst`): fail banks on the north
-edge, compactor tables under them, record buffers on the south edge either side of the record pins.
+The picture shows the routed design (`runs/12_first_signoff.rst`): fail banks on the north edge, compactor
+tables under them, record buffers on the south edge either side of the record pins, and the signal wiring
+without the supply straps.
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the integration
 notes in `doc/integration.rst` and the review findings in `doc/design_review.rst`.
 
 ## Targets and results
 
-Figures come from the runs named, made with the files of commit f9d96b2 (RTL frozen at 20c572e);
-the bench figures were measured again on a clean checkout of commit b1e826f. Timing is at the slow
-corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, hold at the fast corner.
+Layout figures come from the build `final` of commit 9d8bc79 (RTL frozen at 20c572e), described in
+`runs/12_first_signoff.rst`; the bench figures from CI on a clean clone of commit 50af20c. Timing is at
+the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, hold at the fast corner.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| core_clk 120 MHz, setup slack >= 0 | +0.01 ns placed, -0.08 ns after global-route repair | `10_frozen_outline` | open: not routed |
-| core_clk hold slack >= 0 (fast) | +0.06 ns after global-route repair | `10_frozen_outline` | open: not routed |
-| core_clk insertion <= 3.0 ns | 3.597 ns (stock tree) | `10_frozen_outline`, `make clock-report` | open |
-| core_clk skew <= 0.6 ns | 0.782 ns | `10_frozen_outline`, `make clock-report` | open |
-| stb_clk insertion <= 0.8 ns to every lane flop | 0.460 ns worst lane | `10_frozen_outline`, `make lane-window` | met on the tree, estimated parasitics |
-| stb_clk skew <= 0.15 ns over capture flops | 0.012 ns worst lane | `10_lane_window.csv` | met on the tree, estimated parasitics |
-| lane window met at setup and hold, both corners | setup 0.630 ns, hold 0.820 ns worst margins | `10_lane_window.csv` | met on the tree, estimated parasitics |
+| core_clk 120 MHz, setup slack >= 0 | -1.075 ns (func, slow), 144 endpoints from lane registers to the register file's read data | sign-off, `12_first_signoff` | open |
+| hold slack >= 0, both modes | met in func; shift output hold -0.496 ns at `ahb_hrdata` | sign-off, `12_first_signoff` | open |
+| core_clk insertion <= 3.0 ns | 2.864 ns (extracted, slow) | `make clock-report`, `12_first_signoff` | met |
+| core_clk skew <= 0.6 ns | 0.759 ns (extracted, slow) | `make clock-report`, `12_first_signoff` | open |
+| stb_clk insertion <= 0.8 ns to every lane flop | 0.470 ns worst lane | `12_lane_window.csv` | met, extracted |
+| stb_clk skew <= 0.15 ns over capture flops | 0.011 ns worst lane | `12_lane_window.csv` | met, extracted |
+| lane window met at setup and hold, both corners | setup 0.640 ns, hold 0.805 ns worst margins | `12_lane_window.csv` | met, extracted |
 | latency <= 20 core cycles | 17.12 cycles (19.16 to a key's last record) | bench `+test=latency` | met |
 | throughput 1 record per core cycle | 1.0000 records per cycle | bench `+test=workload` | met |
-| utilization 53% at freeze | 53.0% scan netlist, 53.6% placed, 58.8% after the tree | `10_frozen_outline` | met |
-| about 31,000 cells as placed | 52,484 placed, 50,070 synthesized (DEDUP_ENTRIES 12) | `10_frozen_outline` | over the estimate |
-| static IR drop <= 3% per rail | not run | | open |
-| layers Metal1 to TopMetal1, nothing on TopMetal2 | set in the flow and checked by `flow/check_floorplan.tcl` | `make ci-flow` | not yet on a routed database |
-| SIGNOFF PASS | whole run not made: no routed database yet | `signoff/pending` | open |
+| utilization 53% at freeze | 53.0% scan netlist, 53.6% placed, 58.4% finished | `12_first_signoff`, `make utilization` | met |
+| about 31,000 cells as placed | 52,431 placed, 61,386 finished (DEDUP_ENTRIES 12) | `12_first_signoff` | over the estimate |
+| static IR drop <= 3% per rail | passes | sign-off `ir`, `12_first_signoff` | met |
+| layers Metal1 to TopMetal1, nothing on TopMetal2 | 5.54 m of wire, none on TopMetal2 | sign-off `routing`, `12_first_signoff` | met |
+| routing and LVS clean | 63 router markers, 12 shorts, LVS 7 shorts | sign-off, `12_first_signoff` | open |
+| gate-level simulation | 22 of 24 runs fail from a random start | sign-off `gatesim` | open |
+| SIGNOFF PASS | not signed off; every miss is a row of `signoff/pending` | `12_first_signoff` | open |
 
 The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst`, RTL freeze).
 
@@ -46,20 +49,23 @@ The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst
 
 The block is **not signed off**. What is closed: the specification, reference model, RTL, the
 self-checking testbench (twelve runs, 100% line and branch coverage, 30 of 30 and 20 of 20 mutants caught),
-the constraints of both modes (the early sign-off passes), the flow to detailed placement with its CI
-checks, the outline at RTL freeze (commit 20c572e), and the lane clocks and windows on the clock tree.
+the constraints of both modes, the outline at RTL freeze (commit 20c572e), the designed core clock tree,
+the lane clocks and windows, and the first pass to GDS. In the first whole sign-off run
+(`runs/12_first_signoff.rst`) the checks of placement, macros, grid, antennas, IR drop, power, parasitics,
+corners, equivalence, structure, crossings, constraints and exceptions pass.
 
 What is open, each with its row in `signoff/pending`:
 
-- Detailed routing did not converge and was stopped: 1,180 violations after ten iterations and still 1,170
-  forty minutes into the eleventh, mostly Metal4 over the SRAMs in the earlier run. So there is no routed
-  database, GDS or whole sign-off run yet (`runs/09_first_route.rst`, `runs/10_frozen_outline.rst`).
-- The core clock tree is the stock one and misses insertion (3.6 ns) and skew (0.78 ns). A hand-built trunk
-  was tried and needs its gated branches balanced.
-- In the first routing trial chain 0 began on an AHB slave flop at the west end of the strip, and its path
-  from `scan_in[0]` missed the 8.0 ns crossing bound by 0.80 ns after the tree (`runs/09_first_route.rst`).
-  The stitch now begins and ends every chain on a core flop. In the frozen-outline build chain 0 already
-  began on one, so no tree or routing run has shown the fix yet.
+- Routing ends with 63 markers (12 shorts), nearly all where nets cross the compactor tables, so LVS finds
+  7 shorts and the GDS is not clean.
+- Setup misses by 1.075 ns on paths from lane registers to the register file's read data across the strip,
+  which the flow's own extraction does not show. The ECO stage exists but times the block on the flow's
+  extraction; it has to read sign-off's parasitics before it can close these.
+- Core clock skew is 0.759 ns against 0.6 ns on the routed database, although it met 0.528 ns on
+  estimated parasitics.
+- SRAM pins break slew (0.835 ns) and load (84.4 fF) limits, and the shift mode's port skew is 1.809 ns.
+- Gate-level simulation fails from a random start on both netlists, which the RTL bench does not show.
+  The cause is not yet traced.
 - The placed cell count is far above the plan's estimate of 31,000, which no allowed window size reaches.
 
 ## Known weaknesses
@@ -82,7 +88,12 @@ These were found by probes, unit benches and reasoning, and are not yet answered
   read. The kit's cell models do not clock in Verilator as shipped, so the check simulates a run-time copy
   with renamed pins.
 - Clock skew in the own clock report is the spread of late arrivals, so the 5% derates do not count as
-  skew. Gate-level simulation of the netlists has not been run.
+  skew.
+- The clock tree copies wide clock gates per eighth of the strip (28 copies). Each copy shares the
+  original's enable, so the enable net now spans the strip, and the copy thresholds (600 um, four
+  registers, 64 registers for an early gate) were tuned on one placement.
+- Detailed routing is bounded at 12 iterations and the ECO stage leaves routing markers alone, so the flow
+  can end with markers, which sign-off then fails.
 
 ## Building and testing
 
@@ -96,7 +107,7 @@ the synthesized netlist with its bad input. It takes about 20 minutes on 8 threa
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement, checkpoints in `build/flow/` |
-| `make layout` | on to clock trees, routing, finishing and the GDS (`build/flow/final.gds`) |
+| `make layout` | on to clock trees, routing, the ECO stage, finishing and the GDS (`build/flow/final.gds`) |
 | `make own-checks` | scan shift through every chain, four-state reset, lane window table, clock report, utilization |
 | `make test-own-checks` | each own check against its bad input, which must fail |
 | `make signoff` | the layout from a clean checkout, the own checks and the whole `signoff run` |
