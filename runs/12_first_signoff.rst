@@ -86,7 +86,8 @@ clocks        open: shift mode port skew 1.809 ns against 1.2 ns, lane registers
 routing       open: 18 rule markers and 12 shorts (Metal4, Metal5, TopMetal1)
 lvs           open: 7 shorts, the routing shorts
 gatesim       open: 22 of 24 runs fail from the first random start, on the synthesized
-              and the final netlist alike; the first wrong record names chain 50
+              and the final netlist alike; an extra lane 0 record (chain 50) comes out
+              first and shifts every later one, so some state is not cleared by reset
 drc           not finished when this record was written
 ============= ============================================================================
 

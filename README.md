@@ -64,8 +64,9 @@ What is open, each with its row in `signoff/pending`:
 - Core clock skew is 0.759 ns against 0.6 ns on the routed database, although it met 0.528 ns on
   estimated parasitics.
 - SRAM pins break slew (0.835 ns) and load (84.4 fF) limits, and the shift mode's port skew is 1.809 ns.
-- Gate-level simulation fails from a random start on both netlists, which the RTL bench does not show.
-  The cause is not yet traced.
+- Gate-level simulation fails from a random start on both netlists, which the RTL bench does not show:
+  an extra lane 0 record comes out first and shifts every later one, so some state that a record
+  depends on is not cleared by reset. It is not yet traced to its register, and it is an RTL fault.
 - The placed cell count is far above the plan's estimate of 31,000, which no allowed window size reaches.
 
 ## Known weaknesses
