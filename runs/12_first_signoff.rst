@@ -88,7 +88,9 @@ lvs           open: 7 shorts, the routing shorts
 gatesim       open: 22 of 24 runs fail from the first random start, on the synthesized
               and the final netlist alike; an extra lane 0 record (chain 50) comes out
               first and shifts every later one, so some state is not cleared by reset
-drc           not finished when this record was written
+drc           front-end and well decks clean, back-end deck 2 TM1.b markers (the
+              TopMetal1 routing markers); two of the six extra-rule tiles were still
+              running an hour into the deck, so the run had no verdict yet
 ============= ============================================================================
 
 The own checks on the same database: scan shift passes (all 8 chains, 10 lockup

@@ -39,7 +39,7 @@ the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty,
 | about 31,000 cells as placed | 52,431 placed, 61,386 finished (DEDUP_ENTRIES 12) | `12_first_signoff` | over the estimate |
 | static IR drop <= 3% per rail | passes | sign-off `ir`, `12_first_signoff` | met |
 | layers Metal1 to TopMetal1, nothing on TopMetal2 | 5.54 m of wire, none on TopMetal2 | sign-off `routing`, `12_first_signoff` | met |
-| routing and LVS clean | 63 router markers, 12 shorts, LVS 7 shorts | sign-off, `12_first_signoff` | open |
+| routing, DRC and LVS clean | 63 router markers, 12 shorts; DRC 2 TM1.b markers so far; LVS 7 shorts | sign-off, `12_first_signoff` | open |
 | gate-level simulation | 22 of 24 runs fail from a random start | sign-off `gatesim` | open |
 | SIGNOFF PASS | not signed off; every miss is a row of `signoff/pending` | `12_first_signoff` | open |
 
