@@ -433,11 +433,12 @@ module fce_tb;
             fail($sformatf("%s: %s at %03h size %0d got OKAY, expected ERROR", name, write ? "write" : "read", address, size));
     endtask
 
-    // Writes only the halves that differ from what the table is known to hold
+    // Writes only the halves that differ from what the table is known to hold. Each half is
+    // known on its own, since the macro powers up with random contents.
     task automatic table_put(input int lane, input int entry, input logic [63:0] value);
-        if (!sb.table_known[lane][entry] || sb.tables[lane][entry][31:0] != value[31:0])
+        if (!sb.table_known[lane][entry][0] || sb.tables[lane][entry][31:0] != value[31:0])
             write_reg(table_address(lane, entry, 1'b0), value[31:0]);
-        if (!sb.table_known[lane][entry] || sb.tables[lane][entry][63:32] != value[63:32])
+        if (!sb.table_known[lane][entry][1] || sb.tables[lane][entry][63:32] != value[63:32])
             write_reg(table_address(lane, entry, 1'b1), value[63:32]);
     endtask
 

@@ -247,7 +247,7 @@ package fce_tb_pkg;
     class fce_scoreboard;
 
         logic [63:0] tables [LANES][64];
-        bit          table_known [LANES][64];
+        bit [1:0]    table_known [LANES][64];
         logic [31:0] ranges [8];
         bit          enabled [LANES];
         bit          keep_uncertain [LANES];
@@ -393,7 +393,7 @@ package fce_tb_pkg;
             for (int lane = 0; lane < LANES; lane++) begin
                 for (int entry = 0; entry < 64; entry++) begin
                     tables[lane][entry] = 64'd0;
-                    table_known[lane][entry] = 1'b0;
+                    table_known[lane][entry] = 2'b00;
                 end
             end
             for (int index = 0; index < 8; index++)
@@ -433,7 +433,7 @@ package fce_tb_pkg;
                 tables[lane][entry][63:32] = value;
             else
                 tables[lane][entry][31:0] = value;
-            table_known[lane][entry] = 1'b1;
+            table_known[lane][entry][high] = 1'b1;
         endfunction
 
         function logic [7:0][31:0] packed_ranges();
@@ -514,7 +514,7 @@ package fce_tb_pkg;
                 for (int channel = 0; channel < 8; channel++) begin
                     if (!word.fail[channel])
                         continue;
-                    if (!table_known[lane][{state.mode, channel[2:0]}])
+                    if (table_known[lane][{state.mode, channel[2:0]}] != 2'b11)
                         unknown_reads++;
                     entry = tables[lane][{state.mode, channel[2:0]}];
                     group = '0;
