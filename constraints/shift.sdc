@@ -17,6 +17,9 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 # Test mode is high, so the resets reach every flop straight from their pins and the clock gates stay open.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets inactive for the whole shift. With test_mode high they reach every flop's reset
+# pin straight from the ports, so a switching reset would be timed against all three clock trees at once.
+set_case_analysis 1 [get_ports {core_rst_n fab_rst_n}]
 
 # Port drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -25,7 +28,7 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # test_clk: every port
-# The tester drives and samples every port on test_clk, resets included, at 40% of the period.
+# The tester drives and samples every other port on test_clk at 40% of the period.
 set test_outside [at_mean_arrival test_clk]
 set_input_delay {*}$test_outside -max 16.0 [all_inputs -no_clocks]
 set_input_delay {*}$test_outside -min 0.0 [all_inputs -no_clocks]

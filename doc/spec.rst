@@ -295,6 +295,10 @@ its SCE (``test_mode``) is 1, whatever GATE holds. The scan shift check runs the
 ``scan_en`` high and shows every chain shifting exactly its length, and the setup checks of these paths
 stay in place.
 
+The tester holds both resets inactive for the whole shift, and the shift constraints set them so by case
+analysis. With ``test_mode`` high a reset reaches every flop's reset pin straight from its port, so a
+switching reset would be timed against all three clock trees at once.
+
 Latency
 -------
 
@@ -342,7 +346,13 @@ leaf trees under taps in each lane region, the centre and the register file (ins
 0.6 ns or less). Each SRAM hangs on the same leaf buffers as its read register. Each ``stb_clk<n>`` enters in
 the middle of lane n's pins and drives only its receiver (about 110 flops), with insertion 0.8 ns or less
 and 0.15 ns or less of skew over the capture flops. ``fab_clk`` enters at the west edge and stays local to
-the AHB slave.
+the AHB slave. In shift one test clock reaches every clock port, and the port budgets count from the mean
+arrival at the registers, which the core tree sets. The repair after routing therefore adds buffers at the
+``fab_clk`` pin until the fab tree arrives within 0.4 ns of the core tree's mean at the slow corner, so that
+the AHB outputs hold against the test clock. In functional mode the AHB budgets count from the fab tree
+itself, so they do not move. The same repair delays the clock of the read answer registers by at least
+0.6 ns, because their STATUS and table inputs cross the strip twice, and the registers feed only the fab
+domain through a crossing that is bounded without clock latency.
 
 The core tree is built by ``flow/clock_trunk.tcl`` before the tree builder runs. Four buffers carry the clock
 from the east pin to the middle of the strip at y = 400 um, about 640 um apart. From there the branches

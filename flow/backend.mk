@@ -17,7 +17,9 @@ $(BUILD)/8.inputs: $(BUILD)/7_place.odb FORCE
 $(BUILD)/9.inputs: $(BUILD)/8_cts.odb FORCE
 	$(call stamp,flow/9_route.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/8_cts.odb,$(SDC))
 $(BUILD)/9_1.inputs: $(BUILD)/9_route.odb FORCE
-	$(call stamp,flow/9_1_eco.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_route.odb,$(SDC))
+	$(call stamp,flow/9_1_extract.tcl $(COMMON) $(SDC) $(BUILD)/9_route.odb,$(SDC))
+$(BUILD)/9_2.inputs: $(BUILD)/9_1_named.odb FORCE
+	$(call stamp,flow/9_2_eco.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_1_named.odb,$(SDC))
 $(BUILD)/10.inputs: $(BUILD)/9_eco.odb FORCE
 	$(call stamp,flow/10_finish.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_eco.odb,$(SDC))
 $(BUILD)/11.inputs: $(BUILD)/final.odb FORCE
@@ -27,8 +29,11 @@ $(BUILD)/8_cts.odb: $(BUILD)/8.inputs
 	$(STAGE_ENV) $(OPENROAD) flow/8_cts.tcl > $(BUILD)/8_cts.log 2>&1 || { tail -20 $(BUILD)/8_cts.log; exit 1; }
 $(BUILD)/9_route.odb: $(BUILD)/9.inputs
 	$(STAGE_ENV) $(OPENROAD) flow/9_route.tcl > $(BUILD)/9_route.log 2>&1 || { tail -20 $(BUILD)/9_route.log; exit 1; }
-$(BUILD)/9_eco.odb: $(BUILD)/9_1.inputs
-	$(STAGE_ENV) $(OPENROAD) flow/9_1_eco.tcl > $(BUILD)/9_1_eco.log 2>&1 || { tail -20 $(BUILD)/9_1_eco.log; exit 1; }
+$(BUILD)/9_1_named.odb: $(BUILD)/9_1.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/9_1_extract.tcl > $(BUILD)/9_1_extract.log 2>&1 || { tail -20 $(BUILD)/9_1_extract.log; exit 1; }
+$(BUILD)/eco_slow.spef $(BUILD)/eco_fast.spef: $(BUILD)/9_1_named.odb
+$(BUILD)/9_eco.odb: $(BUILD)/9_2.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/9_2_eco.tcl > $(BUILD)/9_2_eco.log 2>&1 || { tail -20 $(BUILD)/9_2_eco.log; exit 1; }
 
 # The layout picture is drawn without a display
 $(BUILD)/final.odb: $(BUILD)/10.inputs

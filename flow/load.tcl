@@ -39,6 +39,21 @@ proc load_stage {odb} {
     set_dont_use $dont_use_cells
 }
 
+# Extraction by corner
+# The kit's extraction rules are nominal. The slow corner takes their capacitance times 1.12 and
+# the fast corner times 0.88, the kit's corner spread, so that repair sees the wires as sign-off
+# does. Both SPEF files are read back into their corners.
+proc extract_corners {prefix} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+    write_spef ${prefix}_slow.spef
+    adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+    write_spef ${prefix}_fast.spef
+    read_spef -corner slow ${prefix}_slow.spef
+    read_spef -corner fast ${prefix}_fast.spef
+}
+
 proc instances_of {master pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -29,13 +29,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# Resets in shift
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fab_rst_n"]
-modes = ["shift"]
-reason = "In shift, test_mode takes both resets straight to every flop's reset pin, and the tester holds them inactive while it shifts."
-
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -130,3 +123,8 @@ reason = "The five transfer states use five of the eight codes of state_t, and e
 module = "register_bridge"
 text = ["default: begin"]
 reason = "The three access states use three of the four codes of state_t, and every arm loads a named state, so the recovery arm for the unused code has no input that reaches it."
+
+# Lane capture registers
+[[timing.offset]]
+name = ["u_receiver*.capture_*"]
+reason = "Each lane's capture registers sit on a short local strobe tree, about 0.5 ns from the pin, so that the lane word is taken inside its window at the pins. In scan shift the same registers see the test clock about 1.8 ns ahead of the core tree's mean, by design."

@@ -1,0 +1,229 @@
+source flow/load.tcl
+source flow/report_clocks.tcl
+set ::clock_tree_built 1
+load_stage $build/9_1_named.odb
+set block [ord::get_db_block]
+
+proc worst_slacks {} {
+    return [list [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+
+proc shift_hold {} {
+    set_case_analysis 1 [get_ports scan_en]
+    set slack [worst_slack -min -corner fast]
+    set_case_analysis 0 [get_ports scan_en]
+    return $slack
+}
+
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Mean rising arrival over a clock's register clock pins, midway between early and late
+proc mean_arrival {clock corner} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set arrivals [pin_arrivals $pin]
+        if {[dict exists $arrivals [list $clock $corner min]]} {
+            set total [expr {$total + ([dict get $arrivals [list $clock $corner min]] + [dict get $arrivals [list $clock $corner max]]) / 2.0}]
+            incr count
+        }
+    }
+    return [expr {$count > 0 ? $total / $count : 0.0}]
+}
+
+read_spef -corner slow $build/eco_slow.spef
+read_spef -corner fast $build/eco_fast.spef
+write_report $reports/eco_before.txt [corner_slack_table]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/eco_before_setup.txt
+lassign [worst_slacks] setup hold
+set shift [shift_hold]
+set electrical [electrical_misses]
+utl::info FLW 100 "extracted worst setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, shift hold [format %.3f $shift] ns, $electrical slew or load misses"
+
+# Markers that detailed routing left, by net
+set marked {}
+if {[file exists $reports/route_drc.rpt]} {
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $reports/route_drc.rpt]] {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet [string map {\\ ""} $name]]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set marked [$net getName] $net
+                }
+            }
+        }
+    }
+}
+utl::info FLW 104 "[dict size $marked] signal nets carry markers left by the route stage"
+
+# Mean clock arrivals, with the fab tree's target
+set core_mean [mean_arrival core_clk slow]
+set fab_mean [mean_arrival fab_clk slow]
+set fab_short [expr {$fab_mean < $core_mean - 0.4}]
+utl::info FLW 105 "mean clock arrival at the slow corner: core_clk [format %.3f $core_mean] ns, fab_clk [format %.3f $fab_mean] ns"
+
+# A clean routed database stands as it is
+if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0 && $electrical == 0 && [dict size $marked] == 0 && !$fab_short} {
+    utl::info FLW 101 "no timing, load or routing miss after routing, so the routed database stands"
+    write_db $build/9_eco.odb
+    exit
+}
+
+# Cells before the repair
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Fab clock delay
+# In scan shift one test clock reaches every clock port, and the port budgets count from the
+# mean arrival at the registers, which the long core tree sets. The fab tree is short, so the AHB
+# outputs change before that mean and miss their hold check in shift. Buffers at the fab_clk pin
+# bring the fab tree to within 0.4 ns of the core tree's mean at the slow corner. In functional
+# mode the AHB budgets count from the fab tree itself, and its crossings are bounded without
+# clock latency, so nothing else moves.
+
+# The buffers stand 20 um inside the pin's edge
+set port_box [[lindex [[$block findBTerm fab_clk] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set port_x [expr {min(max($port_x, [microns [$core_box xMin]] + 20.0), [microns [$core_box xMax]] - 20.0)}]
+set port_y [expr {min(max($port_y, [microns [$core_box yMin]] + 20.0), [microns [$core_box yMax]] - 20.0)}]
+# The buffers stand together, so the nets between them are left without wires when the
+# arrival is taken again.
+set delay_buffers 0
+while {$fab_mean < $core_mean - 0.4 && $delay_buffers < 12} {
+    insert_buffer -net fab_clk -buffer_cell sg13g2_buf_8 -location [list $port_x $port_y] \
+        -buffer_name fab_clk_delay_$delay_buffers -net_name fab_clk_delay_$delay_buffers
+    incr delay_buffers
+    set fab_mean [mean_arrival fab_clk slow]
+}
+utl::info FLW 106 "$delay_buffers delay buffers at fab_clk, whose mean arrival is now [format %.3f $fab_mean] ns"
+
+# Answer clock delay
+# A read answer takes STATUS bits that each lane computes from its enable, and table words from
+# all four tables, so these paths cross the strip twice and are the longest in the block. The
+# answer registers feed only the fab domain, whose crossing is bounded without clock latency,
+# so their clock can come later for free. Buffers at the answer gate's output delay it by at
+# least 0.6 ns at the slow corner before setup repair, and hold repair covers their inputs.
+proc mean_of {pins clock corner} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrivals [pin_arrivals $pin]
+        if {[dict exists $arrivals [list $clock $corner max]]} {
+            set total [expr {$total + [dict get $arrivals [list $clock $corner max]]}]
+            incr count
+        }
+    }
+    return [expr {$count > 0 ? $total / $count : 0.0}]
+}
+
+set answer_pins [clock_pins_of {bridge_read_data*/CLK bridge_read_error*/CLK}]
+set answer_gate [$block findInst u_bridge.u_answer_gate.u_cell]
+set answer_net [[$answer_gate findITerm GCLK] getNet]
+set answer_start [mean_of $answer_pins core_clk slow]
+set answer_now $answer_start
+set gate_box [$answer_gate getBBox]
+set gate_x [microns [$gate_box xMax]]
+set gate_y [microns [$gate_box yMin]]
+set answer_buffers 0
+while {$answer_now < $answer_start + 0.6 && $answer_buffers < 6} {
+    insert_buffer -net [$answer_net getName] -buffer_cell sg13g2_buf_8 -location [list $gate_x $gate_y] \
+        -buffer_name answer_clock_delay_$answer_buffers -net_name answer_clock_delay_$answer_buffers
+    incr answer_buffers
+    set answer_now [mean_of $answer_pins core_clk slow]
+}
+utl::info FLW 109 "$answer_buffers delay buffers at the answer gate: [llength $answer_pins] registers from [format %.3f $answer_start] to [format %.3f $answer_now] ns"
+
+# Repair against extracted parasitics
+# Slew and load first, the SRAM pins among them, then setup at the slow corner and hold at the
+# fast one, in functional mode and with scan_en high for the chains.
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
+set_case_analysis 0 [get_ports scan_en]
+
+# Only new and resized cells move
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets whose pins changed or moved lose their wires, and so do the nets with markers
+set touched $marked
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 102 "[dict size $touched] nets rerouted after the repair"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+set_routing_layers -signal Metal1-${max_routing_layer} -clock Metal1-${max_routing_layer}
+detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -droute_end_iter 12 \
+    -verbose 1
+
+# Antennas on the rerouted nets
+check_antennas -report_file $reports/eco_antenna_first.rpt
+if {[ant::antenna_violation_count] > 0} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+    detailed_placement
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route \
+        -output_drc $reports/eco_drc.rpt \
+        -droute_end_iter 12 \
+        -verbose 1
+}
+check_antennas -report_file $reports/eco_antenna.rpt
+utl::info FLW 107 "[ant::antenna_violation_count] nets break the antenna rule after the repair"
+
+write_db $build/9_eco.odb
+
+extract_corners $build/eco_after
+write_report $reports/eco_after.txt [corner_slack_table]
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/eco_after_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+lassign [worst_slacks] setup hold
+utl::info FLW 103 "after the repair: worst setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, shift hold [format %.3f [shift_hold]] ns, [electrical_misses] slew or load misses"
