@@ -146,9 +146,11 @@ utl::info FLW 109 "$answer_buffers delay buffers at the answer gate: [llength $a
 
 # Repair against extracted parasitics
 # Slew and load first, the SRAM pins among them, then setup at the slow corner and hold at the
-# fast one, in functional mode and with scan_en high for the chains.
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+# fast one, in functional mode and with scan_en high for the chains. The margins cover what the
+# new wires add once they are routed: without them 23 slew and load misses and -0.2 ns of setup
+# came back after routing.
+repair_design -slew_margin 20 -cap_margin 25
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
@@ -197,10 +199,12 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
+# Routing stops after nine iterations a round, because the later ones over the tables ran
+# for 15 to 40 minutes on one thread and removed almost nothing.
 set_routing_layers -signal Metal1-${max_routing_layer} -clock Metal1-${max_routing_layer}
 detailed_route \
     -output_drc $reports/eco_drc.rpt \
-    -droute_end_iter 12 \
+    -droute_end_iter 8 \
     -verbose 1
 
 # Antennas on the rerouted nets
@@ -213,7 +217,7 @@ if {[ant::antenna_violation_count] > 0} {
     global_connect
     detailed_route \
         -output_drc $reports/eco_drc.rpt \
-        -droute_end_iter 12 \
+        -droute_end_iter 8 \
         -verbose 1
 }
 check_antennas -report_file $reports/eco_antenna.rpt
