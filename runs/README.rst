@@ -12,7 +12,7 @@ with each.
 .. image:: routed.png
    :width: 100%
 
-The picture shows the routed layout of ``12_first_signoff``: the fail banks on the north edge, the compactor
+The picture shows the routed layout of ``13_eco_signoff`` (build ``eco1``): the fail banks on the north edge, the compactor
 tables under them (lane 0's centred in its quarter), the record buffers on the south edge, and each lane's
 strobe block under its pins in the gap beside its bank. ``placed.png`` shows the placement of
 ``10_frozen_outline``.
@@ -163,6 +163,28 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 52,431 (placed), 61,386 (finished)
      - 53.6% (placed), 58.4% (finished)
      - 15 min to the tree, 1 h 50 min routing (6 threads)
+   * - 13_eco_signoff, ``eco1``
+     - 7,966
+     - repaired after routing, whole sign-off run
+     - -0.033 (sign-off)
+     - -0.033
+     - met, both modes
+     - 0
+     - 110 markers, 21 shorts
+     - 61,436 (finished)
+     - 58.4% (finished)
+     - 3 min extraction, 1 h 50 min repair and routing (6 threads)
+   * - 13_eco_signoff, ``eco2``, margins
+     - 7,966
+     - repaired after routing, partial sign-off run
+     - +0.167 (sign-off)
+     - 0.00
+     - +0.048 (sign-off)
+     - 0
+     - 188 markers, 24 shorts
+     - 61,482 (finished)
+     - 58.5% (finished)
+     - 40 min repair and routing (4 threads)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -186,6 +208,10 @@ routed in detail, so there is no DRC count. The hold misses are the record buffe
 and compactor table write inputs at the fast corner, which wait for the clock tree
 and hold repair. ``04_ci_checks`` records the CI checks on bad inputs, and
 ``08_ci_early`` the early sign-off run that ``make ci-flow`` now ends with.
+
+``13_eco_signoff`` records the repair stages after routing and the second whole
+sign-off run. ``signoff.csv`` is written by a whole run made with ``--record``;
+neither such run has ended yet, each held up by the extra DRC rules.
 
 ``11_route_trials`` records the routing trials between ``10_frozen_outline`` and
 ``12_first_signoff``: TopMetal1 tracks, upper-layer derates, Metal4 kept off the

@@ -11,37 +11,42 @@ the Yosys and OpenROAD scripts in `flow/`.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed design (`runs/12_first_signoff.rst`): fail banks on the north edge, compactor
-tables under them, record buffers on the south edge either side of the record pins, and the signal wiring
-without the supply straps.
+The picture shows the routed design after the repair stage (`runs/13_eco_signoff.rst`): fail banks on the
+north edge, compactor tables under them, record buffers on the south edge either side of the record pins,
+and the signal wiring without the supply straps.
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the integration
 notes in `doc/integration.rst` and the review findings in `doc/design_review.rst`.
 
 ## Targets and results
 
-Layout figures come from the build `final` of commit 9d8bc79 (RTL frozen at 20c572e), described in
-`runs/12_first_signoff.rst`; the bench figures from CI on a clean clone of commit 50af20c. Timing is at
-the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, hold at the fast corner.
+Layout figures come from the build `eco1` described in `runs/13_eco_signoff.rst`: the routed database of
+`runs/12_first_signoff.rst` (commits 4e28c55 and 9d8bc79, RTL frozen at 20c572e) repaired by the stages of
+commit 60c0480, and judged by a whole `signoff run --record`, whose DRC had two tiles still running
+after 2 h 15 min when these figures were taken. The bench figures come from that run's
+`bench` check. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
+uncertainty, hold at the fast corner.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| core_clk 120 MHz, setup slack >= 0 | -1.075 ns (func, slow), 144 endpoints from lane registers to the register file's read data | sign-off, `12_first_signoff` | open |
-| hold slack >= 0, both modes | met in func; shift output hold -0.496 ns at `ahb_hrdata` | sign-off, `12_first_signoff` | open |
-| core_clk insertion <= 3.0 ns | 2.864 ns (extracted, slow) | `make clock-report`, `12_first_signoff` | met |
-| core_clk skew <= 0.6 ns | 0.759 ns (extracted, slow) | `make clock-report`, `12_first_signoff` | open |
-| stb_clk insertion <= 0.8 ns to every lane flop | 0.470 ns worst lane | `12_lane_window.csv` | met, extracted |
+| core_clk 120 MHz, setup slack >= 0 | -0.033 ns (func, slow), 1 endpoint, `u_bank3.spare_valid` to `u_expander3.mode[0]` | sign-off, `13_eco_signoff` | open |
+| hold slack >= 0, both modes | met at every corner, shift outputs included | sign-off, `13_eco_signoff` | met |
+| port skew and clock-pin slew | met in both modes | sign-off `clocks`, `13_eco_signoff` | met |
+| core_clk insertion <= 3.0 ns | 2.982 ns (extracted, slow) | `make clock-report`, `13_eco_signoff` | met |
+| core_clk skew <= 0.6 ns | 0.878 ns (extracted, slow), with the answer registers 0.6 ns late by design | `make clock-report`, `13_eco_signoff` | open |
+| stb_clk insertion <= 0.8 ns to every lane flop | 0.470 ns worst lane | `12_lane_window.csv`, unchanged in `13_eco_signoff` | met, extracted |
 | stb_clk skew <= 0.15 ns over capture flops | 0.011 ns worst lane | `12_lane_window.csv` | met, extracted |
 | lane window met at setup and hold, both corners | setup 0.640 ns, hold 0.805 ns worst margins | `12_lane_window.csv` | met, extracted |
-| latency <= 20 core cycles | 17.12 cycles (19.16 to a key's last record) | bench `+test=latency` | met |
+| SRAM pin slew and load within the macros' limits | load up to 81.8 fF (limit 64), slew up to 0.664 ns (limit 0.595) | sign-off `electrical`, `13_eco_signoff` | open |
+| latency <= 20 core cycles | 17.12 cycles (19.04 to a key's last record) | bench `+test=latency` | met |
 | throughput 1 record per core cycle | 1.0000 records per cycle | bench `+test=workload` | met |
 | utilization 53% at freeze | 53.0% scan netlist, 53.6% placed, 58.4% finished | `12_first_signoff`, `make utilization` | met |
-| about 31,000 cells as placed | 52,431 placed, 61,386 finished (DEDUP_ENTRIES 12) | `12_first_signoff` | over the estimate |
-| static IR drop <= 3% per rail | passes | sign-off `ir`, `12_first_signoff` | met |
-| layers Metal1 to TopMetal1, nothing on TopMetal2 | 5.54 m of wire, none on TopMetal2 | sign-off `routing`, `12_first_signoff` | met |
-| routing, DRC and LVS clean | 63 router markers, 12 shorts; DRC 2 TM1.b markers so far; LVS 7 shorts | sign-off, `12_first_signoff` | open |
-| gate-level simulation | 22 of 24 runs fail from a random start | sign-off `gatesim` | open |
-| SIGNOFF PASS | not signed off; every miss is a row of `signoff/pending` | `12_first_signoff` | open |
+| about 31,000 cells as placed | 52,431 placed (DEDUP_ENTRIES 12) | `12_first_signoff` | over the estimate |
+| static IR drop <= 3% per rail | passes | sign-off `ir`, `13_eco_signoff` | met |
+| layers Metal1 to TopMetal1, nothing on TopMetal2 | none on TopMetal2 | sign-off `routing`, `13_eco_signoff` | met |
+| routing, DRC and LVS clean | 21 shorts and 7 spacing markers over the compactor tables; LVS 10 shorts; DRC 8 back-end markers, two extra-rule tiles without a result after 2 h 15 min | sign-off, `13_eco_signoff` | open |
+| gate-level simulation | 24 of 24 runs pass, synthesized and final netlists | sign-off `gatesim`, `13_eco_signoff` | met |
+| SIGNOFF PASS | not signed off; every miss is a row of `signoff/pending` | `13_eco_signoff` | open |
 
 The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst`, RTL freeze).
 
@@ -50,24 +55,27 @@ The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst
 The block is **not signed off**. What is closed: the specification, reference model, RTL, the
 self-checking testbench (twelve runs, 100% line and branch coverage, 30 of 30 and 20 of 20 mutants caught),
 the constraints of both modes, the outline at RTL freeze (commit 20c572e), the designed core clock tree,
-the lane clocks and windows, and the first pass to GDS. In the first whole sign-off run
-(`runs/12_first_signoff.rst`) the checks of placement, macros, grid, antennas, IR drop, power, parasitics,
-corners, equivalence, structure, crossings, constraints and exceptions pass.
+the lane clocks and windows, the first pass to GDS, and the repair stage after routing. In the second
+whole sign-off run (`runs/13_eco_signoff.rst`) every check passes except slack, electrical, routing and
+LVS, and DRC had no verdict yet.
 
 What is open, each with its row in `signoff/pending`:
 
-- Routing ends with 63 markers (12 shorts), nearly all where nets cross the compactor tables, so LVS finds
-  7 shorts and the GDS is not clean.
-- Setup misses by 1.075 ns on paths from lane registers to the register file's read data across the strip,
-  which the flow's own extraction does not show. The ECO stage exists but times the block on the flow's
-  extraction; it has to read sign-off's parasitics before it can close these.
-- Core clock skew is 0.759 ns against 0.6 ns on the routed database, although it met 0.528 ns on
-  estimated parasitics.
-- SRAM pins break slew (0.835 ns) and load (84.4 fF) limits, and the shift mode's port skew is 1.809 ns.
-- Gate-level simulation fails from a random start on both netlists, which the RTL bench does not show:
-  an extra lane 0 record comes out first and shifts every later one, so some state that a record
-  depends on is not cleared by reset. It is not yet traced to its register, and it is an RTL fault.
+- Routing ends with markers and shorts, all in the row of compactor tables, where north-south nets cross
+  the tables on Metal5 and TopMetal1 only. LVS finds 10 shorts there, one of them joining VDD and VSS
+  through a signal net, and the GDS is not clean. The repair stage makes this worse, because each round
+  reroutes several hundred nets through the same row.
+- One setup endpoint misses by 0.033 ns, from lane 3's fail bank to its expander's mode register through
+  the range comparators.
+- Table read outputs drive up to 81.8 fF against the macros' 64 fF, and four SRAM inputs reach 0.664 ns of
+  slew against 0.595 ns: the repair fixes them on estimated wires, and rerouting makes them long again.
+- Core clock skew is 0.878 ns against 0.6 ns: 0.759 ns from the tree on extracted wires, and the answer
+  registers now arrive 0.6 ns late by design.
 - The placed cell count is far above the plan's estimate of 31,000, which no allowed window size reaches.
+
+The repair stage as committed now (commit ea690f0) adds slew, load and setup margins. On the same routed
+database it closed setup (+0.167 ns) and hold and left one SRAM load and three SRAM slews over, with 24
+routing shorts and 8 LVS shorts, in a partial sign-off run only (`eco2` in `runs/13_eco_signoff.rst`).
 
 ## Known weaknesses
 
@@ -82,19 +90,22 @@ These were found by probes, unit benches and reasoning, and are not yet answered
   outcome is not exercised. Ranges change only between phases, and the 32-bit counters never saturate.
 - Drawing mutants with `--seed 2` left survivors in the lane path, among them a lost marker on lane 3 and
   `bank_ready` on lane 2, because only lane 0 is overflowed and only lane 0's backlog rate is measured.
-- The assertion in `rtl/compactor_expander.sv` fires before reset in RTL runs that start from random
-  values; netlist simulations carry no assertions.
+- The assertion in `rtl/compactor_expander.sv` fires before reset in RTL runs that start from all ones;
+  netlist simulations carry no assertions.
 - The scan shift check proves connectivity and chain length with zero delays, not shift timing, and a swap
   of cells that keeps the lengths shifts identically. The four-state check covers idle lanes and one AHB
   read. The kit's cell models do not clock in Verilator as shipped, so the check simulates a run-time copy
   with renamed pins.
 - Clock skew in the own clock report is the spread of late arrivals, so the 5% derates do not count as
-  skew.
+  skew, and it runs on the flow's nominal extraction, not on the corner-scaled one.
 - The clock tree copies wide clock gates per eighth of the strip (28 copies). Each copy shares the
   original's enable, so the enable net now spans the strip, and the copy thresholds (600 um, four
   registers, 64 registers for an early gate) were tuned on one placement.
-- Detailed routing is bounded at 12 iterations and the ECO stage leaves routing markers alone, so the flow
-  can end with markers, which sign-off then fails.
+- The fab clock delay stops at 12 buffers, and its 0.4 ns target and the answer registers' 0.6 ns were
+  chosen on this build alone. The pre-route stages still time both corners on nominal wire capacitance,
+  so they see about 0.5 ns less setup loss than the repair stage.
+- Detailed routing is bounded at 12 iterations in both stages, and its last iterations over the tables
+  run for 15 to 40 minutes on one thread, so the flow ends with markers, which sign-off then fails.
 
 ## Building and testing
 
@@ -103,12 +114,12 @@ model's tests, then `signoff run signoff/fce.toml --only lock,design,bench,cover
 through global placement and scan stitching with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the floorplan
 check's own bad input), `signoff run --early` on the stitched database, and the four-state reset check on
-the synthesized netlist with its bad input. It takes about 20 minutes on 8 threads.
+the synthesized netlist with its bad input. It took 11 minutes on 8 threads on a clean clone of commit 60c0480.
 
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement, checkpoints in `build/flow/` |
-| `make layout` | on to clock trees, routing, the ECO stage, finishing and the GDS (`build/flow/final.gds`) |
+| `make layout` | on to clock trees, routing, extraction and repair after routing, finishing and the GDS (`build/flow/final.gds`) |
 | `make own-checks` | scan shift through every chain, four-state reset, lane window table, clock report, utilization |
 | `make test-own-checks` | each own check against its bad input, which must fail |
 | `make signoff` | the layout from a clean checkout, the own checks and the whole `signoff run` |
