@@ -65,15 +65,14 @@ foreach inst [$block getInsts] {
 
 # Global route
 # Metal2 and Metal3 carry most pin access, so they are derated most. Metal4 and Metal5 get a small
-# derate, so that detailed routing finds room beside the SRAM supply pins and the macro straps;
-# TopMetal1 keeps full capacity, since over the banks and tables it is the only upright layer.
-# With these, global routing of the frozen outline ends with no overflow, using 57% of Metal2,
-# 63% of Metal3, 18% of Metal4 and 30% of Metal5; derating the three upper layers by 15%
-# still overflowed after 24 extra iterations.
+# derate, so that detailed routing finds room beside the SRAM supply pins and the macro straps.
+# TopMetal1 keeps full capacity, since over the banks and tables it is the only upright layer,
+# except over the tables themselves (see set_route_capacity). Before that exception, global
+# routing of the frozen outline ended with no overflow, using 57% of Metal2, 63% of Metal3, 18%
+# of Metal4 and 30% of Metal5; derating the three upper layers by 15% still overflowed after 24
+# extra iterations.
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_capacity
 global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_report $reports/route_global_slack.txt [corner_slack_table]

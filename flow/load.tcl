@@ -54,6 +54,28 @@ proc extract_corners {prefix} {
     read_spef -corner fast ${prefix}_fast.spef
 }
 
+# Global-route capacity, the same in the route stage and in the repair after routing
+# Over a compactor table only TopMetal1 runs upright, and global routing counted every one of its
+# tracks there: the power straps, which it does not deduct, and the TopVia1 landings take about
+# half of them. Routed, lane 0 and lane 3 carried up to 14 crossings per 50 um over their tables,
+# and detailed routing left its shorts there, some of them on Metal4 through the macros' supply
+# bars. Derating TopMetal1 by 40% over the tables sends the rest of the crossings through the
+# gaps beside them; global routing keeps one track per 7.2 um cell there, so 55% gave the same.
+proc set_route_capacity {} {
+    global route_layer_adjustments table_pattern table_topmetal_adjustment
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $table_pattern [$inst getName]]} {
+            set box [$inst getBBox]
+            set_global_routing_region_adjustment \
+                [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] \
+                -layer TopMetal1 -adjustment $table_topmetal_adjustment
+        }
+    }
+}
+
 proc instances_of {master pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

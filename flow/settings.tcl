@@ -76,6 +76,7 @@ set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 # Global-route capacity derates
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.1 Metal5 0.05 TopMetal1 0.0}
+set table_topmetal_adjustment 0.4
 set scan_chains 8
 set lockup_latch sg13g2_dllrq_1
 
