@@ -79,6 +79,10 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# The same capacities as in the route stage: without them the rerouted nets were planned on the
+# full capacity of every layer.
+set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
+set_route_capacity
 global_route -start_incremental
 
 # Fab clock delay
@@ -144,6 +148,74 @@ while {$answer_now < $answer_start + 0.6 && $answer_buffers < 6} {
 }
 utl::info FLW 109 "$answer_buffers delay buffers at the answer gate: [llength $answer_pins] registers from [format %.3f $answer_start] to [format %.3f $answer_now] ns"
 
+# SRAM pins
+# The macros allow 0.595 ns of slew at an input and 64 fF of load at an output. Repair alone
+# left a few of them over after routing: an input fed from a small cell 100 um or more away, and a
+# table output whose register stands beside the next gap. Each input whose slew on the extracted
+# wires is over 0.45 ns gets a buffer of its own beside the pin, and each output whose load is over
+# 45 fF drives a buffer beside the pin that takes the whole net. The short nets at the pins keep
+# their stale extracted values until routing, so repair leaves them alone.
+proc net_load {net} {
+    utl::redirectStringBegin
+    report_net -scene slow [get_full_name $net]
+    set text [utl::redirectStringEnd]
+    if {![regexp {Total capacitance: *[0-9.]+-([0-9.]+)} $text -> load]
+            && ![regexp {Total capacitance: *([0-9.]+)} $text -> load]} {
+        utl::error FLW 111 "no load found for net [get_full_name $net]"
+    }
+    return $load
+}
+
+proc isolate_sram_pins {slew_limit load_limit} {
+    global block
+    set pin_nets {}
+    set inputs 0
+    set outputs 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set name [$inst getName]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [get_pins $name/[[$iterm getMTerm] getName]]
+            set pin_box [$iterm getBBox]
+            # 10 um outside the edge that holds the pin; placement moves it to the nearest row
+            set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+            if {abs([$pin_box yMin] - [$box yMin]) < abs([$pin_box yMax] - [$box yMax])} {
+                set y [expr {[microns [$box yMin]] - 10.0}]
+            } else {
+                set y [expr {[microns [$box yMax]] + 10.0}]
+            }
+            if {[$iterm isInputSignal]} {
+                if {[get_property $pin slew_max] > $slew_limit} {
+                    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+                        -buffer_name sram_in_$inputs -net_name sram_in_$inputs
+                    lappend pin_nets [get_nets -of_objects $pin]
+                    incr inputs
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                if {[net_load [get_nets -of_objects $pin]] > $load_limit} {
+                    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+                        -buffer_name sram_out_$outputs -net_name sram_out_$outputs
+                    lappend pin_nets [get_nets -of_objects $pin]
+                    incr outputs
+                }
+            }
+        }
+    }
+    utl::info FLW 110 "buffers beside $inputs SRAM inputs with slew over $slew_limit ns and $outputs outputs with load over [expr {$load_limit * 1000}] fF"
+    return $pin_nets
+}
+set sram_pin_nets [isolate_sram_pins 0.45 0.045]
+if {[llength $sram_pin_nets] > 0} {
+    set_dont_touch $sram_pin_nets
+}
+
 # Repair against extracted parasitics
 # Slew and load first, the SRAM pins among them, then setup at the slow corner and hold at the
 # fast one, in functional mode and with scan_en high for the chains. The margins cover what the
@@ -155,6 +227,9 @@ repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
 set_case_analysis 0 [get_ports scan_en]
+if {[llength $sram_pin_nets] > 0} {
+    unset_dont_touch $sram_pin_nets
+}
 
 # Only new and resized cells move
 set kept {}
