@@ -128,3 +128,11 @@ reason = "The three access states use three of the four codes of state_t, and ev
 [[timing.offset]]
 name = ["u_receiver*.capture_*"]
 reason = "Each lane's capture registers sit on a short local strobe tree, about 0.5 ns from the pin, so that the lane word is taken inside its window at the pins. In scan shift the same registers see the test clock about 1.8 ns ahead of the core tree's mean, by design."
+
+# Decks
+# The kit's extra DRC rules are left out, as a release run of a block over 10,000 cells leaves
+# them out: on this strip two of their six tiles were still running 2 h 15 min into the deck
+# (record 13_eco_signoff), after the front-end, well and back-end decks, which run in full here,
+# had ended.
+[decks]
+extra_rules = false
