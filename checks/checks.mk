@@ -45,13 +45,16 @@ TREE_ODB ?= $(firstword $(wildcard $(BUILD)/final.odb $(BUILD)/8_cts.odb) $(BUIL
 
 test-own-checks: test-scan-shift test-xprop test-lane-window test-clock-report test-utilization
 
+# The bad database lies in its own folder, so the check is given the placed build's chain report.
+# Chain 3 must fail one flop short of its length, whatever that length is.
 test-scan-shift:
 	@mkdir -p $(TEST_CHECKS)/scan_shift_bypass
 	ODB=$(PLACED_ODB) OUTPUT=$(TEST_CHECKS)/scan_shift_bypass/bad.odb $(CHECK_OPENROAD) tests/cases/scan_shift_bypass/generate.tcl \
 	    > $(TEST_CHECKS)/scan_shift_bypass/generate.log 2>&1
-	NUM_THREADS=$(CHECK_THREADS) checks/scan_shift $(TEST_CHECKS)/scan_shift_bypass/bad.odb $(TEST_CHECKS)/scan_shift_bypass/out \
+	CHAIN_REPORT=$(dir $(PLACED_ODB))reports/scan_chains.txt NUM_THREADS=$(CHECK_THREADS) \
+	    checks/scan_shift $(TEST_CHECKS)/scan_shift_bypass/bad.odb $(TEST_CHECKS)/scan_shift_bypass/out \
 	    > $(TEST_CHECKS)/scan_shift_bypass/check.out 2>&1; status=$$?; cat $(TEST_CHECKS)/scan_shift_bypass/check.out; \
-	test $$status -ne 0 && grep -qE '^3 +1024 +1023 .*FAIL' $(TEST_CHECKS)/scan_shift_bypass/check.out \
+	test $$status -ne 0 && awk '$$1 == 3 && $$3 == $$2 - 1 && /FAIL/ {found = 1} END {exit !found}' $(TEST_CHECKS)/scan_shift_bypass/check.out \
 	    && grep -q '^SCAN_SHIFT FAIL 7 of 8' $(TEST_CHECKS)/scan_shift_bypass/check.out
 
 test-xprop:
