@@ -12,7 +12,7 @@ with each.
 .. image:: routed.png
    :width: 100%
 
-The picture shows the routed layout of ``13_eco_signoff`` (build ``eco1``): the fail banks on the north edge, the compactor
+The picture shows the routed layout of ``14_table_crossings`` (build ``flow``): the fail banks on the north edge, the compactor
 tables under them (lane 0's centred in its quarter), the record buffers on the south edge, and each lane's
 strobe block under its pins in the gap beside its bank. ``placed.png`` shows the placement of
 ``10_frozen_outline``.
@@ -185,6 +185,17 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 61,482 (finished)
      - 58.5% (finished)
      - 40 min repair and routing (4 threads)
+   * - 14_table_crossings, ``flow``
+     - 7,966
+     - from an empty build folder to GDS, whole sign-off run
+     - -0.628 (sign-off)
+     - -6.67
+     - +0.050 (sign-off)
+     - 0
+     - 2 router markers; sign-off routing, DRC and LVS pass
+     - 52,431 (placed), 62,279 (finished)
+     - 53.6% (placed), 58.8% (finished)
+     - 3 h 11 min to GDS (8 threads)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -210,8 +221,9 @@ and hold repair. ``04_ci_checks`` records the CI checks on bad inputs, and
 ``08_ci_early`` the early sign-off run that ``make ci-flow`` now ends with.
 
 ``13_eco_signoff`` records the repair stages after routing and the second whole
-sign-off run. ``signoff.csv`` is written by a whole run made with ``--record``;
-neither such run has ended yet, each held up by the extra DRC rules.
+sign-off run. ``signoff.csv`` is written by a whole run made with ``--record``; the first
+to end was that of ``14_table_crossings``, which records the TopMetal1 derate over the
+tables, the SRAM pin buffers and the third whole run.
 
 ``11_route_trials`` records the routing trials between ``10_frozen_outline`` and
 ``12_first_signoff``: TopMetal1 tracks, upper-layer derates, Metal4 kept off the

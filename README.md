@@ -11,42 +11,42 @@ the Yosys and OpenROAD scripts in `flow/`.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed design after the repair stage (`runs/13_eco_signoff.rst`): fail banks on the
-north edge, compactor tables under them, record buffers on the south edge either side of the record pins,
-and the signal wiring without the supply straps.
+The picture shows the routed design after the repair stage (`runs/14_table_crossings.rst`): fail banks on
+the north edge, compactor tables under them, record buffers on the south edge either side of the record
+pins, and the signal wiring without the supply straps.
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the integration
 notes in `doc/integration.rst` and the review findings in `doc/design_review.rst`.
 
 ## Targets and results
 
-Layout figures come from the build `eco1` described in `runs/13_eco_signoff.rst`: the routed database of
-`runs/12_first_signoff.rst` (commits 4e28c55 and 9d8bc79, RTL frozen at 20c572e) repaired by the stages of
-commit 60c0480, and judged by a whole `signoff run --record`, whose DRC had two tiles still running
-after 2 h 15 min when these figures were taken. The bench figures come from that run's
-`bench` check. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
-uncertainty, hold at the fast corner.
+Layout figures come from the build `flow` described in `runs/14_table_crossings.rst`: `make gds` on 8 threads
+from an empty build folder on the flow of commit 4b986b7 (RTL frozen at 20c572e), judged by the whole
+`signoff run --record` that followed it, the second of two on that build (the first read a stale pending
+list). The bench figures come from that run's `bench` check. Timing is at the slow corner (1.08 V, 125 C)
+with 5% OCV and the specification's uncertainty, hold at the fast corner.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| core_clk 120 MHz, setup slack >= 0 | -0.033 ns (func, slow), 1 endpoint, `u_bank3.spare_valid` to `u_expander3.mode[0]` | sign-off, `13_eco_signoff` | open |
-| hold slack >= 0, both modes | met at every corner, shift outputs included | sign-off, `13_eco_signoff` | met |
-| port skew and clock-pin slew | met in both modes | sign-off `clocks`, `13_eco_signoff` | met |
-| core_clk insertion <= 3.0 ns | 2.982 ns (extracted, slow) | `make clock-report`, `13_eco_signoff` | met |
-| core_clk skew <= 0.6 ns | 0.878 ns (extracted, slow), with the answer registers 0.6 ns late by design | `make clock-report`, `13_eco_signoff` | open |
-| stb_clk insertion <= 0.8 ns to every lane flop | 0.470 ns worst lane | `12_lane_window.csv`, unchanged in `13_eco_signoff` | met, extracted |
-| stb_clk skew <= 0.15 ns over capture flops | 0.011 ns worst lane | `12_lane_window.csv` | met, extracted |
-| lane window met at setup and hold, both corners | setup 0.640 ns, hold 0.805 ns worst margins | `12_lane_window.csv` | met, extracted |
-| SRAM pin slew and load within the macros' limits | load up to 81.8 fF (limit 64), slew up to 0.664 ns (limit 0.595) | sign-off `electrical`, `13_eco_signoff` | open |
+| core_clk 120 MHz, setup slack >= 0 | -0.628 ns (func, slow), 23 endpoints, 6.672 ns in all, `lane_enable[1]` to a clock gate of `u_merge` | sign-off, `14_table_crossings` | open |
+| hold slack >= 0, both modes | +0.050 ns, every corner, shift outputs included | sign-off, `14_table_crossings` | met |
+| port skew and clock-pin slew | port skew met; clock-pin slew 678 ps against 150 ps at 4 flops (typical corner) | sign-off `clocks`, `14_table_crossings` | open |
+| core_clk insertion <= 3.0 ns | 3.473 ns (extracted, slow) | `make own-checks`, `14_table_crossings` | open |
+| core_clk skew <= 0.6 ns | 1.343 ns (extracted, slow), with the answer registers 0.6 ns late by design | `make own-checks`, `14_table_crossings` | open |
+| stb_clk insertion <= 0.8 ns to every lane flop | 0.470 ns worst lane | `make own-checks`, `14_table_crossings` | met, extracted |
+| stb_clk skew <= 0.15 ns over capture flops | 0.007 ns worst lane | `make own-checks`, `14_table_crossings` | met, extracted |
+| lane window met at setup and hold, both corners | 8 of 8 lane corners; setup 0.640 ns, hold 0.804 ns worst margins | `14_lane_window.csv` | met, extracted |
+| SRAM pin slew and load within the macros' limits | every pin within its limits | sign-off `electrical`, `14_table_crossings` | met |
+| slew and load on the other nets | slew up to 3.302 ns (limit 2.507) at 5 pins, load up to 324 fF (limit 300) at 4 pins | sign-off `electrical`, `14_table_crossings` | open |
 | latency <= 20 core cycles | 17.12 cycles (19.04 to a key's last record) | bench `+test=latency` | met |
 | throughput 1 record per core cycle | 1.0000 records per cycle | bench `+test=workload` | met |
-| utilization 53% at freeze | 53.0% scan netlist, 53.6% placed, 58.4% finished | `12_first_signoff`, `make utilization` | met |
-| about 31,000 cells as placed | 52,431 placed (DEDUP_ENTRIES 12) | `12_first_signoff` | over the estimate |
-| static IR drop <= 3% per rail | passes | sign-off `ir`, `13_eco_signoff` | met |
-| layers Metal1 to TopMetal1, nothing on TopMetal2 | none on TopMetal2 | sign-off `routing`, `13_eco_signoff` | met |
-| routing, DRC and LVS clean | 21 shorts and 7 spacing markers over the compactor tables; LVS 10 shorts; DRC 8 back-end markers, two extra-rule tiles without a result after 2 h 15 min | sign-off, `13_eco_signoff` | open |
-| gate-level simulation | 24 of 24 runs pass, synthesized and final netlists | sign-off `gatesim`, `13_eco_signoff` | met |
-| SIGNOFF PASS | not signed off; every miss is a row of `signoff/pending` | `13_eco_signoff` | open |
+| utilization 53% at freeze | 53.0% scan netlist, 53.6% placed, 58.8% finished | `12_first_signoff`, `make own-checks` in `14_table_crossings` | met |
+| about 31,000 cells as placed | 52,431 placed (DEDUP_ENTRIES 12) | `14_table_crossings` | over the estimate |
+| static IR drop <= 3% per rail | passes | sign-off `ir`, `14_table_crossings` | met |
+| layers Metal1 to TopMetal1, nothing on TopMetal2 | none on TopMetal2 | sign-off `routing`, `14_table_crossings` | met |
+| routing, DRC and LVS clean | routing, DRC (main decks; the kit's extra rules left out, as at a release) and LVS pass; one antenna net, `_00459_`, ratio 428 against 200 | sign-off, `14_table_crossings` | open (antenna) |
+| gate-level simulation | 24 of 24 runs pass, synthesized and final netlists | sign-off `gatesim`, `14_table_crossings` | met |
+| SIGNOFF PASS | not signed off; every miss is a row of `signoff/pending` | `14_table_crossings` | open |
 
 The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst`, RTL freeze).
 
@@ -55,27 +55,21 @@ The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst
 The block is **not signed off**. What is closed: the specification, reference model, RTL, the
 self-checking testbench (twelve runs, 100% line and branch coverage, 30 of 30 and 20 of 20 mutants caught),
 the constraints of both modes, the outline at RTL freeze (commit 20c572e), the designed core clock tree,
-the lane clocks and windows, the first pass to GDS, and the repair stage after routing. In the second
-whole sign-off run (`runs/13_eco_signoff.rst`) every check passes except slack, electrical, routing and
-LVS, and DRC had no verdict yet.
+the lane clocks and windows, the flow to GDS with its repair stage after routing, and the SRAM pin limits.
+In the third whole sign-off run (`runs/14_table_crossings.rst`, recorded in `runs/signoff.csv`) routing,
+DRC and LVS pass for the first time, and slack, electrical, antenna and clocks are open.
 
 What is open, each with its row in `signoff/pending`:
 
-- Routing ends with markers and shorts, all in the row of compactor tables, where north-south nets cross
-  the tables on Metal5 and TopMetal1 only. LVS finds 10 shorts there, one of them joining VDD and VSS
-  through a signal net, and the GDS is not clean. The repair stage makes this worse, because each round
-  reroutes several hundred nets through the same row.
-- One setup endpoint misses by 0.033 ns, from lane 3's fail bank to its expander's mode register through
-  the range comparators.
-- Table read outputs drive up to 81.8 fF against the macros' 64 fF, and four SRAM inputs reach 0.664 ns of
-  slew against 0.595 ns: the repair fixes them on estimated wires, and rerouting makes them long again.
-- Core clock skew is 0.878 ns against 0.6 ns: 0.759 ns from the tree on extracted wires, and the answer
-  registers now arrive 0.6 ns late by design.
+- TopMetal1 is derated by 40% over the compactor tables, which cleared the routing shorts there, but nets
+  and leaf clock nets whose pins lie on both sides of the table row now detour through the gaps between
+  the tables, up to about a millimetre. Setup before the repair after routing is 1.4 ns worse than in
+  `eco1` (`runs/13_eco_signoff.rst`), and the repair leaves 23 setup endpoints at up to -0.628 ns, slew up
+  to 3.3 ns and load up to 324 fF on 9 pins, and 678 ps of clock slew at 4 flops.
+- Core clock insertion is 3.473 ns against 3.0 ns and skew 1.343 ns against 0.6 ns, from the same detours
+  and from the answer registers, which arrive 0.6 ns late by design.
+- One net, `_00459_`, breaks the antenna rule on Metal5 at lane 2's table pin edge (ratio 428 against 200).
 - The placed cell count is far above the plan's estimate of 31,000, which no allowed window size reaches.
-
-The repair stage as committed now (commit ea690f0) adds slew, load and setup margins. On the same routed
-database it closed setup (+0.167 ns) and hold and left one SRAM load and three SRAM slews over, with 24
-routing shorts and 8 LVS shorts, in a partial sign-off run only (`eco2` in `runs/13_eco_signoff.rst`).
 
 ## Known weaknesses
 
@@ -104,8 +98,11 @@ These were found by probes, unit benches and reasoning, and are not yet answered
 - The fab clock delay stops at 12 buffers, and its 0.4 ns target and the answer registers' 0.6 ns were
   chosen on this build alone. The pre-route stages still time both corners on nominal wire capacitance,
   so they see about 0.5 ns less setup loss than the repair stage.
-- Detailed routing is bounded at 12 iterations in both stages, and its last iterations over the tables
-  run for 15 to 40 minutes on one thread, so the flow ends with markers, which sign-off then fails.
+- Detailed routing is bounded at 12 iterations in the route stage and 8 in the repair stage. In
+  `14_table_crossings` it ended at 18 and 2 Metal5 short markers in the strip inside the tables' pin edge;
+  sign-off's routing check and LVS found no short there, and the difference was not traced.
+- Global routing on the same tree database showed almost none of the detours' cost (-2.230 ns with the
+  table derate, -2.120 ns without), so the derate was judged at global route on crossing counts alone.
 
 ## Building and testing
 
@@ -114,7 +111,7 @@ model's tests, then `signoff run signoff/fce.toml --only lock,design,bench,cover
 through global placement and scan stitching with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the floorplan
 check's own bad input), `signoff run --early` on the stitched database, and the four-state reset check on
-the synthesized netlist with its bad input. It took 11 minutes on 8 threads on a clean clone of commit 60c0480.
+the synthesized netlist with its bad input. It took 19 minutes on 6 threads, beside a flow run on 8, on a clean clone of commit 498a3d9.
 
 | target | what it does |
 |---|---|
