@@ -111,7 +111,7 @@ model's tests, then `signoff run signoff/fce.toml --only lock,design,bench,cover
 through global placement and scan stitching with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the floorplan
 check's own bad input), `signoff run --early` on the stitched database, and the four-state reset check on
-the synthesized netlist with its bad input. It took 19 minutes on 6 threads, beside a flow run on 8, on a clean clone of commit 498a3d9.
+the synthesized netlist with its bad input. It took 23 minutes on 8 threads, with an empty HOME, on a clean clone of commit 2dc0268.
 
 | target | what it does |
 |---|---|
