@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 31,000 cells as placed; ceiling twice that
+# the specification's estimate is about 31,000 cells as placed; ceiling twice that
 cells = 62000
 
 [limits]
@@ -89,3 +89,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline fixed at RTL freeze: 3,872.64 x 967.68 um, 53% utilization at 4:1
+[[goal]]
+figure = "die_area_um2"
+min = 3747400
+max = 3747550
