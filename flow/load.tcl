@@ -35,8 +35,32 @@ proc load_stage {odb} {
     read_libraries
     read_db $odb
     read_constraints $::env(SDC)
-    source $platform/setRC.tcl
+    set_corner_rc
     set_dont_use $dont_use_cells
+}
+
+# Wire estimates by corner
+# The platform's per-layer values are nominal. Before routing they take the same corner spread as
+# the extraction below (capacitance times 1.12 at the slow corner, 0.88 at the fast one), so that
+# placement and tree repair see the wire load that the repair after routing will meet.
+proc set_corner_rc {} {
+    global platform wire_cap_scale
+    source $platform/setRC.tcl
+    set rc_file [open $platform/setRC.tcl]
+    set lines [split [read $rc_file] \n]
+    close $rc_file
+    foreach corner {slow fast} {
+        set scale [dict get $wire_cap_scale $corner]
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+                set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+            } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+                set_wire_rc -corner $corner $kind -resistance $res -capacitance [expr {$cap * $scale}]
+            } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via res]} {
+                set_layer_rc -corner $corner -via $via -resistance $res
+            }
+        }
+    }
 }
 
 # Extraction by corner
@@ -44,11 +68,13 @@ proc load_stage {odb} {
 # the fast corner times 0.88, the kit's corner spread, so that repair sees the wires as sign-off
 # does. Both SPEF files are read back into their corners.
 proc extract_corners {prefix} {
-    global platform
+    global platform wire_cap_scale
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+    set slow [dict get $wire_cap_scale slow]
+    set fast [dict get $wire_cap_scale fast]
+    adjust_rc -res_factor 1.0 -cc_factor $slow -gndc_factor $slow
     write_spef ${prefix}_slow.spef
-    adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+    adjust_rc -res_factor 1.0 -cc_factor [expr {$fast / $slow}] -gndc_factor [expr {$fast / $slow}]
     write_spef ${prefix}_fast.spef
     read_spef -corner slow ${prefix}_slow.spef
     read_spef -corner fast ${prefix}_fast.spef

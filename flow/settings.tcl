@@ -19,6 +19,9 @@ foreach master $macro_masters {
     lappend fast_libs $pdk/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
+# Wire capacitance by corner, against the kit's nominal extraction
+set wire_cap_scale {slow 1.12 fast 0.88}
+
 # Synthesis
 set top fce
 set clock_period_ps 8333
