@@ -249,6 +249,15 @@ live in the core domain.
 A table access from AHB is one 32-bit half of a 64-bit entry, written with the macro's bit mask. It takes the
 table for one core cycle ahead of the expander.
 
+The answer sources that lie across the strip are registered once before the read select, so that no path
+into the answer registers crosses the strip twice. The ``STATUS`` bits and the FIFO overflow flags of
+``ERROR`` are registered on every core cycle, so a read returns them as they were one cycle before the
+request was taken. Each table's read word is registered in the bridge when its lane reports the access
+done, and the access finishes one core cycle later. A register access takes the same number of core
+cycles as before and a table access one more, which the four-phase handshake absorbs (a few nanoseconds
+in about six ``fab_clk`` cycles of wait states). ``CTRL.lane_enable`` is held in three copies with the same
+data and gate enable, one read back, one beside each lane and one beside the merge.
+
 Resets
 ------
 
@@ -350,9 +359,7 @@ the AHB slave. In shift one test clock reaches every clock port, and the port bu
 arrival at the registers, which the core tree sets. The repair after routing therefore adds buffers at the
 ``fab_clk`` pin until the fab tree arrives within 0.4 ns of the core tree's mean at the slow corner, so that
 the AHB outputs hold against the test clock. In functional mode the AHB budgets count from the fab tree
-itself, so they do not move. The same repair delays the clock of the read answer registers by at least
-0.6 ns, because their STATUS and table inputs cross the strip twice, and the registers feed only the fab
-domain through a crossing that is bounded without clock latency.
+itself, so they do not move.
 
 The core tree is built by ``flow/clock_trunk.tcl`` before the tree builder runs. Four buffers carry the clock
 from the east pin to the middle of the strip at y = 400 um, about 640 um apart. From there the branches
@@ -360,10 +367,14 @@ split west and east, then once per quarter and once per eighth, so that every ei
 the same wire length and buffer count. Under each eighth's node the flops, the clock gates and each SRAM
 with its read registers leave on buffers of their own, and the tree builder then grows leaf trees only
 under these taps and under the gated clocks. Each SRAM group is padded to three buffers below its node so
-that it arrives with the flops. A clock gate whose registers spread over more than 600 um gets a copy in
-each eighth that holds at least four of them, because a single gated tree across the strip arrived about
-0.6 ns late with 0.6 ns of slew. Gates with 64 or more registers hang one level higher, on the quarter
-node, since their own trees are a level deeper.
+that it arrives with the flops. Every tap, gate copy and gate driver serves registers on one side of the
+table row only, since a leaf net with sinks on both sides detoured up to a millimetre round a table. Each
+eighth has a south tap on the trunk and a north tap in the gap between tables nearest to it, and the
+node net crosses the row there. A clock gate whose registers spread over more than 600 um, or lie on both
+sides of the row, gets a copy in each eighth and side that holds at least four of them, because a single
+gated tree across the strip arrived about 0.6 ns late with 0.6 ns of slew. Gates with 64 or more
+registers hang one level higher, on the quarter node, since their own trees are a level deeper. No group
+of registers gets a deliberate clock offset.
 
 The block's supply pins are TopMetal1 straps (2.2 um at a 75.6 um pitch), fed from the chip grid on
 TopMetal2, with Metal1 rails under the rows. Over each SRAM, Metal5 straps (2.0 um at a 25 um pitch) cross

@@ -150,11 +150,49 @@ proc region_of {iterm} {
     return [expr {min(7, max(0, int([iterm_x $iterm] / $region_width)))}]
 }
 
+# Sides of the table row
+# The compactor tables form a row across the strip, and a clock net with sinks on both sides
+# of it detours round a table. Every tap, gate copy and gate driver therefore serves one side.
+# North taps stand in the gap between tables nearest their eighth, where the node net crosses.
+set row_low 1e9
+set row_high -1e9
+set table_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $table_pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        set row_low [expr {min($row_low, [microns [$box yMin]])}]
+        set row_high [expr {max($row_high, [microns [$box yMax]])}]
+        lappend table_spans [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+}
+set row_middle [expr {($row_low + $row_high) / 2}]
+set gap_centres {}
+set edge 0.0
+foreach span [concat [lsort -real -index 0 $table_spans] [list [list $core_width $core_width]]] {
+    lassign $span low high
+    if {$low - $edge > 2 * $macro_halo} {
+        lappend gap_centres [expr {($edge + $low) / 2}]
+    }
+    set edge $high
+}
+utl::info FLW 86 "table row from [format %.2f $row_low] to [format %.2f $row_high] um, gaps at [join [lmap x $gap_centres {format %.1f $x}] {, }] um"
+
+proc side_of {iterm} {
+    global row_middle
+    return [expr {[iterm_y $iterm] > $row_middle ? "north" : "south"}]
+}
+
+proc nearest_gap {x} {
+    global gap_centres
+    return [lindex [lsort -real -command [list apply {{x a b} {expr {abs($a - $x) < abs($b - $x) ? -1 : 1}}} $x] $gap_centres] 0]
+}
+
 # Wide clock gates
-# A gate whose registers spread over more than 600 um gets a copy in each eighth of the strip
-# that holds at least 4 of them, placed at their centre, so that each tree stays local and
-# arrives with its neighbours. A single tree across 2.7 mm of the strip arrives about 0.6 ns
-# late, with 0.6 ns of slew at its registers. Registers in other eighths join the nearest copy.
+# A gate whose registers spread over more than 600 um, or lie on both sides of the table row,
+# gets a copy in each eighth of the strip and side of the row that holds at least 4 of them,
+# placed at their centre, so that each tree stays local and arrives with its neighbours. A
+# single tree across 2.7 mm of the strip arrives about 0.6 ns late, with 0.6 ns of slew at its
+# registers. Registers elsewhere join the nearest copy on their own side, or the nearest copy.
 set gates {}
 foreach iterm [net_loads $core_net] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -164,12 +202,14 @@ foreach iterm [net_loads $core_net] {
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set xs [lmap iterm [net_loads $gated_net] {iterm_x $iterm}]
-    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < 600.0} {
+    set sides [lsort -unique [lmap iterm [net_loads $gated_net] {side_of $iterm}]]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < 600.0 && [llength $sides] == 1} {
         continue
     }
+    # Homes are numbered region * 2 + side, north odd
     set by_region {}
     foreach iterm [net_loads $gated_net] {
-        dict lappend by_region [region_of $iterm] $iterm
+        dict lappend by_region [expr {[region_of $iterm] * 2 + ([side_of $iterm] eq "north")}] $iterm
     }
     set homes {}
     dict for {index sinks} $by_region {
@@ -182,7 +222,11 @@ foreach gate $gates {
     }
     set groups {}
     dict for {index sinks} $by_region {
-        set nearest [lindex [lsort -command [list apply {{index a b} {expr {abs($a - $index) - abs($b - $index)}}} $index] $homes] 0]
+        set same_side [lmap home $homes {expr {$home % 2 == $index % 2 ? $home : [continue]}}]
+        if {[llength $same_side] == 0} {
+            set same_side $homes
+        }
+        set nearest [lindex [lsort -command [list apply {{index a b} {expr {abs($a / 2 - $index / 2) - abs($b / 2 - $index / 2)}}} $index] $same_side] 0]
         dict lappend groups $nearest {*}$sinks
     }
     set largest [lindex [lsort -decreasing -command [list apply {{groups a b} {expr {[llength [dict get $groups $a]] - [llength [dict get $groups $b]]}}} $groups] $homes] 0]
@@ -347,15 +391,45 @@ foreach index [lsort -integer [array names region_nets]] {
             lappend gates $iterm
         }
     }
-    gate_drivers clock_gates_$index $gates
-    gate_drivers clock_early_gates_$index $early [list [expr {(($index / 2) * 2 + 1) * $region_width}] $trunk_y]
-    set flops {}
+    foreach side {south north} {
+        set side_gates [lmap iterm $gates {expr {[side_of $iterm] eq $side ? $iterm : [continue]}}]
+        gate_drivers clock_gates_${index}_$side $side_gates
+    }
+    set quarter_x [expr {(($index / 2) * 2 + 1) * $region_width}]
+    set north_early [lmap iterm $early {expr {[side_of $iterm] eq "north" ? $iterm : [continue]}}]
+    set south_early [lmap iterm $early {expr {[side_of $iterm] eq "south" ? $iterm : [continue]}}]
+    gate_drivers clock_early_gates_$index $south_early [list $quarter_x $trunk_y]
+    gate_drivers clock_early_gates_${index}_north $north_early [list [nearest_gap $quarter_x] [expr {$row_high + 10.0}]]
+    set flops {south {} north {}}
     foreach iterm [net_loads $node] {
         if {[dict exists $region $iterm] && [lsearch -exact $grouped $iterm] < 0 && [lsearch -exact $gate_pins $iterm] < 0} {
-            lappend flops $iterm
+            dict lappend flops [side_of $iterm] $iterm
         }
     }
-    set tap [clock_buffer clock_tap_$index $flops [expr {($index + 0.5) * $region_width}] $trunk_y]
-    lappend tap_nets [$tap getName]
-    utl::info FLW 83 "region $index: [llength $flops] flops on [$tap getName], [llength $gates] gates, [llength $early] early gates, [llength [net_loads $node]] loads on the node, [llength [net_loads $region_parents($index)]] on its parent"
+    set south [dict get $flops south]
+    set north [dict get $flops north]
+    set counts {}
+    if {[llength $south] > 0} {
+        set tap [clock_buffer clock_tap_$index $south [expr {($index + 0.5) * $region_width}] $trunk_y]
+        lappend tap_nets [$tap getName]
+    }
+    if {[llength $north] > 0} {
+        set tap [clock_buffer clock_tap_${index}_north $north [nearest_gap [expr {($index + 0.5) * $region_width}]] [expr {$row_high + 30.0}]]
+        lappend tap_nets [$tap getName]
+    }
+
+    # One buffer a side under the node, the north one in the gap, so that the node net crosses
+    # the row only there and both sides keep the same buffer count
+    set node_x [expr {($index + 0.5) * $region_width}]
+    set by_side {south {} north {}}
+    foreach iterm [net_loads $node] {
+        dict lappend by_side [side_of $iterm] $iterm
+    }
+    if {[llength [dict get $by_side south]] > 0} {
+        clock_buffer clock_side_${index}_south [dict get $by_side south] $node_x $trunk_y
+    }
+    if {[llength [dict get $by_side north]] > 0} {
+        clock_buffer clock_side_${index}_north [dict get $by_side north] [nearest_gap $node_x] [expr {$row_high + 10.0}]
+    }
+    utl::info FLW 83 "region $index: [llength $south] flops south and [llength $north] north of the table row, [llength $gates] gates, [llength $early] early gates, [llength [dict get $by_side south]] loads south and [llength [dict get $by_side north]] north under the node, [llength [net_loads $region_parents($index)]] on its parent"
 }
