@@ -7,8 +7,8 @@ CHECK_ODB ?= $(BUILD)/final.odb
 CHECK_NETLIST ?= $(BUILD)/1_synth.v
 CHECK_OPENROAD = openroad -no_init -exit -threads $(CHECK_THREADS)
 
-.PHONY: own-checks scan-shift xprop lane-window clock-report utilization test-own-checks \
-    test-scan-shift test-xprop test-lane-window test-clock-report test-utilization
+.PHONY: own-checks scan-shift xprop lane-window clock-report utilization antenna test-own-checks \
+    test-scan-shift test-xprop test-lane-window test-clock-report test-utilization test-antenna
 
 scan-shift:
 	NUM_THREADS=$(CHECK_THREADS) checks/scan_shift $(CHECK_ODB) $(CHECKS)/scan_shift
@@ -26,8 +26,16 @@ utilization:
 	grep '^UTILIZATION ' $(CHECKS)/utilization/utilization.log || echo "UTILIZATION FAIL no result (see $(CHECKS)/utilization/utilization.log)"; \
 	test $$status -eq 0 && grep -q '^UTILIZATION PASS' $(CHECKS)/utilization/utilization.log
 
+antenna:
+	@mkdir -p $(CHECKS)/antenna
+	@test -f $(CHECK_ODB) || { echo "ANTENNA FAIL database $(CHECK_ODB) is missing"; exit 1; }
+	ODB=$(CHECK_ODB) OUT=$(CHECKS)/antenna/antenna.rpt $(CHECK_OPENROAD) checks/antenna.tcl \
+	    > $(CHECKS)/antenna/antenna.log 2>&1; status=$$?; \
+	grep '^ANTENNA ' $(CHECKS)/antenna/antenna.log || echo "ANTENNA FAIL no result (see $(CHECKS)/antenna/antenna.log)"; \
+	test $$status -eq 0 && grep -q '^ANTENNA PASS' $(CHECKS)/antenna/antenna.log
+
 # Every check runs even after one has failed; the summary lists each verdict
-OWN_CHECKS = scan-shift xprop lane-window clock-report utilization
+OWN_CHECKS = scan-shift xprop lane-window clock-report utilization antenna
 own-checks:
 	@mkdir -p $(CHECKS)
 	@test -f $(CHECK_ODB) || echo "OWN-CHECKS FAIL database $(CHECK_ODB) is missing, so every check on it fails"
@@ -36,14 +44,14 @@ own-checks:
 	    $(MAKE) --no-print-directory -f checks/checks.mk $$check CHECK_ODB=$(CHECK_ODB) > $(CHECKS)/$$check.out 2>&1 || failed=$$((failed + 1)); \
 	    grep -E '^[A-Z_]+ (PASS|FAIL)' $(CHECKS)/$$check.out | tail -1 | tee -a $(CHECKS)/summary.txt; \
 	done; \
-	test $$failed -eq 0 && echo "OWN-CHECKS PASS" || { echo "OWN-CHECKS FAIL $$failed of 5 checks failed"; exit 1; }
+	test $$failed -eq 0 && echo "OWN-CHECKS PASS" || { echo "OWN-CHECKS FAIL $$failed of $(words $(OWN_CHECKS)) checks failed"; exit 1; }
 
 # Bad inputs, each of which its check must reject with the named fault
 TEST_CHECKS = $(CHECKS)/tests
 PLACED_ODB ?= $(BUILD)/7_place.odb
 TREE_ODB ?= $(firstword $(wildcard $(BUILD)/final.odb $(BUILD)/8_cts.odb) $(BUILD)/final.odb)
 
-test-own-checks: test-scan-shift test-xprop test-lane-window test-clock-report test-utilization
+test-own-checks: test-scan-shift test-xprop test-lane-window test-clock-report test-utilization test-antenna
 
 # The bad database lies in its own folder, so the check is given the placed build's chain report.
 # Chain 3 must fail one flop short of its length, whatever that length is.
@@ -89,3 +97,11 @@ test-utilization:
 	    $(CHECK_OPENROAD) checks/utilization.tcl > $(TEST_CHECKS)/utilization_extra_macros/check.out 2>&1; status=$$?; \
 	sed -n '/^kind/,$$p' $(TEST_CHECKS)/utilization_extra_macros/check.out; \
 	test $$status -ne 0 && grep -q '^UTILIZATION FAIL 6[0-9.]*% ' $(TEST_CHECKS)/utilization_extra_macros/check.out
+
+test-antenna:
+	@mkdir -p $(TEST_CHECKS)/antenna_no_diodes
+	ODB=$(CHECK_ODB) OUTPUT=$(TEST_CHECKS)/antenna_no_diodes/bad.odb $(CHECK_OPENROAD) tests/cases/antenna_no_diodes/generate.tcl \
+	    > $(TEST_CHECKS)/antenna_no_diodes/generate.log 2>&1
+	ODB=$(TEST_CHECKS)/antenna_no_diodes/bad.odb OUT=$(TEST_CHECKS)/antenna_no_diodes/antenna.rpt $(CHECK_OPENROAD) checks/antenna.tcl \
+	    > $(TEST_CHECKS)/antenna_no_diodes/check.out 2>&1; status=$$?; cat $(TEST_CHECKS)/antenna_no_diodes/check.out | grep '^ANTENNA'; \
+	test $$status -ne 0 && grep -q '^ANTENNA FAIL [0-9]* nets over the ratio' $(TEST_CHECKS)/antenna_no_diodes/check.out

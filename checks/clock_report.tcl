@@ -9,7 +9,9 @@ set lane_skew_limit 0.15
 set faults {}
 
 # Sinks by kind
-# Clock gate cells and lockup latches are no sinks of the tree
+# Every register and macro clock pin that a clock reaches counts, through clock gates too. Clock
+# gate cells and lockup latches are no sinks of the tree. Insertion is the latest arrival at a
+# sink, and skew the latest less the earliest late arrival over the sinks of one clock.
 set flops {}
 set macros {}
 foreach pin [all_registers -clock_pins] {
