@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it, given only the requirements and
 the plan. Each finding below is a failing case that they worked through. Cases R1 to R9 come from the first
-review and S1 to S4 from a second reading of the plan. The last column names the testbench run or the flow
-run that would fail if the fault were there, and says so where no such test exists yet.
+review and S1 to S4 from a second reading of the plan. A1 comes from the review of the registered answer
+path in the register bridge, which has its own section below. The last column names the testbench run or
+the flow run that would fail if the fault were there, and says so where no such test exists yet.
 
 ========= ======== ================================================ ======================================== ==================================
 finding   severity failing case                                     fix                                      covered by
@@ -49,4 +50,101 @@ S4        serious  A fab reset during an AHB write cleared the      Request addr
                    held address and data while the core sampled     flops without reset, loaded only with    a table write). RTL simulation
                    them, writing a mixed entry.                     no request active and acknowledge low.   clears all bits at once, so no run
                                                                                                              shows the original fault itself
+A1        serious  A fab reset shorter than one fab_clk cycle       The slave loads no request in the first  ``answer_review_tb``, fab reset in
+                   drops a table read, and the master starts at     seven fab_clk cycles after a fab reset,  a table read: 8 of 80 trials failed
+                   the earliest edge allowed. The read is now       which covers the longest core access     before the fix, 0 of 80 after
+                   acknowledged five core cycles after its start,   and both synchronizer stages, so a late
+                   so the one-cycle acknowledge of the dropped      acknowledge of a dropped access has
+                   read is sampled at the edge that takes the next  fallen before the next request is loaded
+                   address phase. The slave loads the next request
+                   and takes that acknowledge: a read of ``ID``
+                   answered 13570002, the dropped table word, with
+                   OKAY.
 ========= ======== ================================================ ======================================== ==================================
+
+Registered answer path
+----------------------
+
+The register bridge now registers every answer source that lies across the strip before its read select
+(FCE specification, Register bridge and AHB slave). The ``STATUS`` bits and the FIFO overflow flags are
+taken on every core cycle, and each lane's table word when that lane reports the access done, so a table
+access finishes one core cycle later. ``CTRL.lane_enable`` is held in three copies behind clock gates of
+their own, and ``STATUS.lane_busy`` also counts the expander's holding flag. This change was reviewed from
+the specification, the interface document and the RTL. Each case below was worked through the RTL by hand
+and then run in ``answer_review_tb``, a directed testbench on the whole FCE with its real expanders, merge
+and AHB slave, against this RTL and against the RTL before the change. It is built like the other unit
+testbenches, with the design's files and the 1P and 2P SRAM models, and prints one line per case. One case
+failed (A1), and passes since the AHB slave waits seven fab_clk cycles after a fab reset before it loads
+a request. Every case that holds was also seen to fail on a mutated copy of the bridge: the table access
+finished from the unregistered done flag, the lane copies swapped, the registered ``STATUS`` bits
+reordered, and the table word gates with their test enable tied low.
+
+==================================== ============================================ =============================
+case                                 outcome                                      checked by
+==================================== ============================================ =============================
+read in the first cycle after core   ERROR until the slave sees the core          simulated, first access after
+reset release                        running, then ``STATUS`` 0000000F and the    each reset
+                                     table word exact
+read in the first cycle after fab    table reads of all four lanes and            simulated, same case
+reset release                        ``STATUS`` exact
+both resets released together        first accepted table read and ``STATUS``     simulated, same case
+                                     exact
+``STATUS`` read racing a lane change all 84 ``STATUS`` reads equal the bits of a  simulated, ``STATUS`` racing
+                                     cycle inside their transfer, and 14 of 80    a lane change
+                                     race reads saw the bits change. The one
+                                     change in the start cycle returned the bits
+                                     of the cycle before, as specified
+table read racing a table write and  with all four expanders looking up every     simulated, table access
+an expander lookup of the same lane  cycle, 48 write-then-read pairs on the       under expander lookup
+                                     entries in use and 24 further reads exact,
+                                     1,916 records sent
+table read of each lane              both halves of every lane exact              simulated, several cases
+``CTRL`` write, then at once         every extractor, expander and merge copy     simulated, ``CTRL`` write
+``STATUS``, a table read or ``CTRL`` equals ``CTRL.lane_enable`` in every core    then access, and a monitor
+                                     cycle of the run, and ``STATUS`` stops       over the whole run
+                                     waiting for the disabled lanes
+fab reset in the middle of a table   fault A1, fixed: 0 of 80 trials fail          simulated, fab reset in a
+read                                                                              table read
+core reset in state ``TABLE`` with   the transfer ends in ERROR, and the next     simulated, core reset in
+the done flag held                   accepted table read and ``ID`` read are      ``TABLE``
+                                     exact
+back-to-back accesses                table reads of two lanes back to back, and   simulated, back-to-back
+                                     a table read followed by ``ID``, exact       accesses
+``test_mode`` on the new clock gates the four table word gates and the gates of   simulated, ``test_mode``
+                                     the merge copy and lane 3's copy each pass   case. Constraints read by
+                                     10 of 10 core edges. The GATE pins and the   hand
+                                     copies' D pins from the held request fall
+                                     under the shift hold exception and the
+                                     fab-to-core bound, which select by query
+copies kept apart by synthesis       the bridge alone synthesizes to 20 clock     Yosys on the bridge alone,
+                                     gates and 735 flops, against 11 and 578      not the flow
+                                     before, so no copy is merged
+``lane_busy`` with the expander's    the flag covers the fail word, both table    by hand only. The saturated
+holding flag                         read stages and a waiting group, and no      cycle counter was not
+                                     bridge table read sets it                    simulated
+==================================== ============================================ =============================
+
+A1 in detail. The dropped read's request rises at a ``fab_clk`` edge. The core starts the access two
+core edges later and acknowledges it five core cycles after the start, 50 to 58 ns after the request.
+The request has already fallen, so the acknowledge lasts one core cycle. A fab reset that ends before the
+next ``fab_clk`` edge releases the slave after the second edge (40 ns), and the master may start at the
+third (60 ns). That edge samples the stale acknowledge into the first synchronizer stage while the second
+is still low, so the slave loads the new request at 80 ns and completes it at 100 ns with the dropped
+answer. One failing trial:
+
+.. code-block:: text
+
+   BENCH FAIL: fab reset trial 29 (reset 8.62 ns after the request, 0.5 ns long): ID read gave 13570002, error 0
+     dropped request rose at 112150.00 ns, fab reset 112158.62 to 112159.12, its acknowledge 112204.81 to 112213.14,
+     next address phase sampled at 112210.00 ns, next request rose at 112230.00 ns
+
+Before the change the acknowledge came 42 to 50 ns after the request and fell before the edge at 60 ns,
+so at these clock rates no trial failed. The new access still runs in the core, and the read after it was
+exact in every failing trial. By the same timing, a fab reset that lasts past the next ``fab_clk`` edge
+cannot show the fault. The unit testbench of the AHB path passes on this RTL, because its fab reset trials
+drop only table writes, whose acknowledge comes a cycle earlier, and its table model answers reads a cycle
+later than the expander.
+
+After the fix, 0 of the same 80 trials fail (40 with a 0.5 ns reset and 40 with 8 ns). The wait depends
+on the clock rates: seven ``fab_clk`` cycles at 50 MHz cover an access of up to about eight ``core_clk``
+cycles at 120 MHz, and a slower core clock would need a longer wait (FCE integration notes).

@@ -53,7 +53,8 @@ AHB-Lite
 --------
 
 The slave accepts single word transfers (``ahb_hsize`` = 3'b010). Every transfer inserts wait states while it
-crosses to the core domain, about six ``fab_clk`` cycles. The response is ERROR (two cycles, as AHB-Lite
+crosses to the core domain, about six ``fab_clk`` cycles (a table access takes one core cycle more than a
+register access). The response is ERROR (two cycles, as AHB-Lite
 requires) for:
 
 - any transfer while the core is in reset;

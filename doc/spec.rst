@@ -277,8 +277,11 @@ event                    effect
 ``fab_rst_n`` rises      The fab domain leaves reset on the second ``fab_clk`` edge. Until then the
                          slave holds ``ahb_hreadyout`` high and ignores transfers, as AHB-Lite asks of
                          a slave in reset, so masters must start at least two ``fab_clk`` cycles after
-                         ``fab_rst_n`` rises. The first transfer after that is accepted once the core's
-                         acknowledge of any dropped access has fallen.
+                         ``fab_rst_n`` rises. The slave loads no request to the core in the first
+                         seven ``fab_clk`` cycles after the release, so the first transfer waits until
+                         the acknowledge of any dropped access has fallen. Seven cycles at 50 MHz
+                         cover the longest core access (a table read, about eight ``core_clk`` cycles
+                         at 120 MHz) and both acknowledge synchronizer stages.
 ======================== ======================================================================
 
 A word is captured on one strobe edge and written to the FIFO on the next, so each strobe must also run at

@@ -111,43 +111,6 @@ while {$fab_mean < $core_mean - 0.4 && $delay_buffers < 12} {
 }
 utl::info FLW 106 "$delay_buffers delay buffers at fab_clk, whose mean arrival is now [format %.3f $fab_mean] ns"
 
-# Answer clock delay
-# A read answer takes STATUS bits that each lane computes from its enable, and table words from
-# all four tables, so these paths cross the strip twice and are the longest in the block. The
-# answer registers feed only the fab domain, whose crossing is bounded without clock latency,
-# so their clock can come later for free. Buffers at the answer gate's output delay it by at
-# least 0.6 ns at the slow corner before setup repair, and hold repair covers their inputs.
-proc mean_of {pins clock corner} {
-    sta::worst_slack_cmd max
-    set total 0.0
-    set count 0
-    foreach pin $pins {
-        set arrivals [pin_arrivals $pin]
-        if {[dict exists $arrivals [list $clock $corner max]]} {
-            set total [expr {$total + [dict get $arrivals [list $clock $corner max]]}]
-            incr count
-        }
-    }
-    return [expr {$count > 0 ? $total / $count : 0.0}]
-}
-
-set answer_pins [clock_pins_of {bridge_read_data*/CLK bridge_read_error*/CLK}]
-set answer_gate [$block findInst u_bridge.u_answer_gate.u_cell]
-set answer_net [[$answer_gate findITerm GCLK] getNet]
-set answer_start [mean_of $answer_pins core_clk slow]
-set answer_now $answer_start
-set gate_box [$answer_gate getBBox]
-set gate_x [microns [$gate_box xMax]]
-set gate_y [microns [$gate_box yMin]]
-set answer_buffers 0
-while {$answer_now < $answer_start + 0.6 && $answer_buffers < 6} {
-    insert_buffer -net [$answer_net getName] -buffer_cell sg13g2_buf_8 -location [list $gate_x $gate_y] \
-        -buffer_name answer_clock_delay_$answer_buffers -net_name answer_clock_delay_$answer_buffers
-    incr answer_buffers
-    set answer_now [mean_of $answer_pins core_clk slow]
-}
-utl::info FLW 109 "$answer_buffers delay buffers at the answer gate: [llength $answer_pins] registers from [format %.3f $answer_start] to [format %.3f $answer_now] ns"
-
 # SRAM pins
 # The macros allow 0.595 ns of slew at an input and 64 fF of load at an output. Repair alone
 # left a few of them over after routing: an input fed from a small cell 100 um or more away, and a
@@ -283,20 +246,83 @@ detailed_route \
     -verbose 1
 
 # Antennas on the rerouted nets
-check_antennas -report_file $reports/eco_antenna_first.rpt
-if {[ant::antenna_violation_count] > 0} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# The first round is the repair command's own. A net that it leaves gets a diode beside each of
+# its gate inputs in a second round, with its wires rerouted: on the last build one Metal5 net
+# at a table's pin edge kept its ratio of 428 through five iterations of the command.
+proc antenna_nets {report} {
+    global block
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [exec cat $report]] {
+        set net [$block findNet [string map {\\ ""} $name]]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+# Only the new diodes move, so that no routed pin is left off its wire
+proc legalize_new {before} {
+    set kept {}
+    foreach inst $before {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend kept $inst
+        }
+    }
     detailed_placement
+    foreach inst $kept {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+check_antennas -report_file $reports/eco_antenna_first.rpt
+set antenna_round 0
+while {[ant::antenna_violation_count] > 0 && $antenna_round < 2} {
+    incr antenna_round
+    remove_fillers
+    set before [$block getInsts]
+    if {$antenna_round == 1} {
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+        legalize_new $before
+    } else {
+        set nets [antenna_nets $reports/eco_antenna_round.rpt]
+        set diodes {}
+        global_route -start_incremental
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                set diode [odb::dbInst_create $block $diode_master eco_diode_[llength $diodes]]
+                lassign [$inst getLocation] x y
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm A] connect $net
+                lappend diodes $diode
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        legalize_new $before
+        global_route -end_incremental
+        utl::info FLW 112 "[llength $diodes] diodes beside the gates of [llength $nets] nets that the antenna repair left"
+    }
+
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route \
         -output_drc $reports/eco_drc.rpt \
         -droute_end_iter 8 \
         -verbose 1
+    check_antennas -report_file $reports/eco_antenna_round.rpt
 }
 check_antennas -report_file $reports/eco_antenna.rpt
-utl::info FLW 107 "[ant::antenna_violation_count] nets break the antenna rule after the repair"
+utl::info FLW 107 "[ant::antenna_violation_count] nets break the antenna rule after the repair, $antenna_round rounds"
 
 write_db $build/9_eco.odb
 

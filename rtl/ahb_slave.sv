@@ -131,8 +131,24 @@ module ahb_slave (
     assign hreadyout = (state == IDLE) | (state == ERROR_LAST);
     assign hresp = (state == ERROR_FIRST) | (state == ERROR_LAST);
 
+    // Settling after a fab reset
+    // An access that a fab reset drops still completes in the core, and its acknowledge can come
+    // after the reset has ended. No request is loaded in the first seven cycles after the reset,
+    // which covers the longest core access (a table read, about eight core cycles) and both stages
+    // of the acknowledge synchronizer, so that such an acknowledge is never taken for the next
+    // request.
+    logic [2:0] settle;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            settle <= '0;
+        end else if (settle != 3'd7) begin
+            settle <= settle + 3'd1;
+        end
+    end
+
     // Held request
-    assign load = (state == LOAD) & running_synced & ~request & ~acknowledge_synced;
+    assign load = (state == LOAD) & running_synced & ~request & ~acknowledge_synced & (settle == 3'd7);
 
     clock_gate u_request_gate (
         .clock       (clock),

@@ -27,6 +27,7 @@ module compactor_expander #(
     output logic         group_valid,
     output logic [98:0]  group,
     output logic [29:0]  progress,
+    output logic         holding,
     output logic         idle,
     input  logic         credit_return
 );
@@ -284,13 +285,27 @@ module compactor_expander #(
         end
     end
 
-    waiting_alone: assert property (@(posedge clock) disable iff (!reset_n) !(group_waiting && entry_valid));
+    // The check starts once a reset has been seen, so that a run whose flops start from an
+    // arbitrary state does not fire it before the first reset.
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+
+    always @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    waiting_alone: assert property (@(posedge clock) disable iff (!reset_n || !reset_seen)
+        !(group_waiting && entry_valid));
+`endif
 
     assign group = {group_payload[96:67], 2'(LANE), group_payload[66:0]};
 
     // Progress key, from the oldest word that the lane still holds behind the head buffer
     assign expander_holding = word_valid | read_valid | entry_valid | group_waiting;
     assign any_holding = extractor_holding | bank_holding | expander_holding;
+    assign holding = expander_holding;
 
     always_comb begin
         if (group_waiting) begin

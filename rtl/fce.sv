@@ -49,6 +49,8 @@ module fce #(
     logic fab_reset_n;
 
     logic [3:0] lane_enable;
+    logic [3:0] lane_enable_lanes;
+    logic [3:0] lane_enable_merge;
     logic [159:0] ranges;
 
     logic [3:0] fifo_valid;
@@ -80,6 +82,7 @@ module fce #(
     logic [127:0] table_read_data;
 
     logic [3:0] expander_valid;
+    logic [3:0] expander_holding;
     logic [98:0] expander_group [4];
     logic [29:0] expander_progress [4];
     logic [3:0] expander_idle;
@@ -154,7 +157,7 @@ module fce #(
     fail_extractor u_extractor0 (
         .clock          (core_clk),
         .reset_n        (core_reset_n),
-        .lane_enable    (lane_enable[0]),
+        .lane_enable    (lane_enable_lanes[0]),
         .fifo_valid     (fifo_valid[0]),
         .fifo_word      (fifo_word[0]),
         .fifo_read      (fifo_read[0]),
@@ -186,7 +189,7 @@ module fce #(
     ) u_expander0 (
         .clock              (core_clk),
         .reset_n            (core_reset_n),
-        .lane_enable        (lane_enable[0]),
+        .lane_enable        (lane_enable_lanes[0]),
         .bank_valid         (bank_valid[0]),
         .bank_word          (bank_word[0]),
         .bank_ready         (bank_ready[0]),
@@ -204,6 +207,7 @@ module fce #(
         .group_valid        (expander_valid[0]),
         .group              (expander_group[0]),
         .progress           (expander_progress[0]),
+        .holding            (expander_holding[0]),
         .idle               (expander_idle[0]),
         .credit_return      (expander_credit[0])
     );
@@ -243,7 +247,7 @@ module fce #(
     fail_extractor u_extractor1 (
         .clock          (core_clk),
         .reset_n        (core_reset_n),
-        .lane_enable    (lane_enable[1]),
+        .lane_enable    (lane_enable_lanes[1]),
         .fifo_valid     (fifo_valid[1]),
         .fifo_word      (fifo_word[1]),
         .fifo_read      (fifo_read[1]),
@@ -275,7 +279,7 @@ module fce #(
     ) u_expander1 (
         .clock              (core_clk),
         .reset_n            (core_reset_n),
-        .lane_enable        (lane_enable[1]),
+        .lane_enable        (lane_enable_lanes[1]),
         .bank_valid         (bank_valid[1]),
         .bank_word          (bank_word[1]),
         .bank_ready         (bank_ready[1]),
@@ -293,6 +297,7 @@ module fce #(
         .group_valid        (expander_valid[1]),
         .group              (expander_group[1]),
         .progress           (expander_progress[1]),
+        .holding            (expander_holding[1]),
         .idle               (expander_idle[1]),
         .credit_return      (expander_credit[1])
     );
@@ -332,7 +337,7 @@ module fce #(
     fail_extractor u_extractor2 (
         .clock          (core_clk),
         .reset_n        (core_reset_n),
-        .lane_enable    (lane_enable[2]),
+        .lane_enable    (lane_enable_lanes[2]),
         .fifo_valid     (fifo_valid[2]),
         .fifo_word      (fifo_word[2]),
         .fifo_read      (fifo_read[2]),
@@ -364,7 +369,7 @@ module fce #(
     ) u_expander2 (
         .clock              (core_clk),
         .reset_n            (core_reset_n),
-        .lane_enable        (lane_enable[2]),
+        .lane_enable        (lane_enable_lanes[2]),
         .bank_valid         (bank_valid[2]),
         .bank_word          (bank_word[2]),
         .bank_ready         (bank_ready[2]),
@@ -382,6 +387,7 @@ module fce #(
         .group_valid        (expander_valid[2]),
         .group              (expander_group[2]),
         .progress           (expander_progress[2]),
+        .holding            (expander_holding[2]),
         .idle               (expander_idle[2]),
         .credit_return      (expander_credit[2])
     );
@@ -421,7 +427,7 @@ module fce #(
     fail_extractor u_extractor3 (
         .clock          (core_clk),
         .reset_n        (core_reset_n),
-        .lane_enable    (lane_enable[3]),
+        .lane_enable    (lane_enable_lanes[3]),
         .fifo_valid     (fifo_valid[3]),
         .fifo_word      (fifo_word[3]),
         .fifo_read      (fifo_read[3]),
@@ -453,7 +459,7 @@ module fce #(
     ) u_expander3 (
         .clock              (core_clk),
         .reset_n            (core_reset_n),
-        .lane_enable        (lane_enable[3]),
+        .lane_enable        (lane_enable_lanes[3]),
         .bank_valid         (bank_valid[3]),
         .bank_word          (bank_word[3]),
         .bank_ready         (bank_ready[3]),
@@ -471,6 +477,7 @@ module fce #(
         .group_valid        (expander_valid[3]),
         .group              (expander_group[3]),
         .progress           (expander_progress[3]),
+        .holding            (expander_holding[3]),
         .idle               (expander_idle[3]),
         .credit_return      (expander_credit[3])
     );
@@ -491,12 +498,16 @@ module fce #(
     );
 
     // Lane status
-    // A lane is busy while a word is held before its head buffer. Its progress key trails the last
-    // key read while the expander still holds a word, since the expander has no flag of its own.
+    // A lane is busy while a word is held before its head buffer: in the extractor, the bank, the
+    // expander (a word, a table read in flight or a waiting group) or on the way to the merge. The
+    // progress key still trails the last key read while the progress is catching up. The key
+    // compare alone misses a table read in flight once the cycle counter has saturated, since the
+    // held word's key then equals the progress key, so the expander's own flag is counted too.
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-            lane_busy[lane] = extractor_holding[lane] | bank_holding[lane] | expander_valid[lane]
-                            | merge_in_valid[lane] | (expander_progress[lane] != last_key[lane]);
+            lane_busy[lane] = extractor_holding[lane] | bank_holding[lane] | expander_holding[lane]
+                            | expander_valid[lane] | merge_in_valid[lane]
+                            | (expander_progress[lane] != last_key[lane]);
         end
     end
 
@@ -507,7 +518,7 @@ module fce #(
         .clock         (core_clk),
         .reset_n       (core_reset_n),
         .test_mode     (test_mode),
-        .lane_enable   (lane_enable),
+        .lane_enable   (lane_enable_merge),
         .group_valid   (merge_in_valid),
         .groups        (merge_in_groups),
         .progress      (merge_in_progress),
@@ -568,7 +579,9 @@ module fce #(
         .read_data        (bridge_read_data),
         .read_error       (bridge_read_error),
         .running          (core_running),
-        .lane_enable      (lane_enable),
+        .lane_enable       (lane_enable),
+        .lane_enable_lanes (lane_enable_lanes),
+        .lane_enable_merge (lane_enable_merge),
         .ranges           (ranges),
         .lane_ready       (lane_ready),
         .waiting          (waiting),

@@ -2,6 +2,11 @@
 // one cycle for a register, or through a one-cycle table request to a lane's expander for a table
 // half. The answer is held in core flops under a high acknowledge, which falls once the request
 // has fallen. The bridge also holds CTRL, ERROR, the ranges and the saturating counters.
+//
+// Every answer source that lies across the strip is registered once before the select: the
+// STATUS bits and FIFO overflow flags on every cycle, each table's read word when its lane
+// reports the read done. A STATUS or ERROR read therefore returns those bits as they were one
+// cycle before the request was taken, and a table access takes one more core cycle.
 module register_bridge (
     input  logic         clock,
     input  logic         reset_n,
@@ -17,6 +22,8 @@ module register_bridge (
     output logic         running,
 
     output logic [3:0]   lane_enable,
+    output logic [3:0]   lane_enable_lanes,
+    output logic [3:0]   lane_enable_merge,
     output logic [159:0] ranges,
 
     input  logic [3:0]   lane_ready,
@@ -75,6 +82,12 @@ module register_bridge (
     logic table_clock;
     logic answer_clock;
     logic [7:0] range_clock;
+    logic [12:0] status_held;
+    logic [3:0] fifo_overflow_held;
+    logic [3:0] table_done_held;
+    logic [3:0][31:0] table_word;
+    logic merge_enable_clock;
+    logic [3:0] table_word_clock;
 
     synchronizer u_request_sync (
         .clock    (clock),
@@ -169,12 +182,37 @@ module register_bridge (
     end
 
     assign table_request = table_select & {4{table_pulse}};
-    assign table_finish = (state == TABLE) & |(table_done & table_select);
+
+    // Each lane's read word is registered in the cycle that its lane reports the access done, and
+    // the access finishes a cycle later from the registered flag. A lane reports done only for a
+    // request of its own, so only the selected lane's flag can be set.
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            table_done_held <= '0;
+        end else begin
+            table_done_held <= table_done & table_select;
+        end
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_table_word
+        clock_gate u_word_gate (
+            .clock       (clock),
+            .enable      (table_done[lane]),
+            .test_enable (test_mode),
+            .gated_clock (table_word_clock[lane])
+        );
+
+        always_ff @(posedge table_word_clock[lane]) begin
+            table_word[lane] <= table_read_data[32*lane +: 32];
+        end
+    end
+
+    assign table_finish = (state == TABLE) & |table_done_held;
 
     always_comb begin
         table_data = '0;
         for (int lane = 0; lane < 4; lane++) begin
-            table_data |= table_read_data[32*lane +: 32] & {32{table_select[lane]}};
+            table_data |= table_word[lane] & {32{table_select[lane]}};
         end
     end
 
@@ -193,6 +231,44 @@ module register_bridge (
             lane_enable <= 4'hF;
         end else begin
             lane_enable <= held_data[3:0];
+        end
+    end
+
+    // CTRL.lane_enable is held in three places with the same data and the same gate enable: the
+    // register that reads back, a bit beside each lane and a copy beside the merge, so that no
+    // enable net spans the strip. Each group has a clock gate of its own, which also keeps
+    // synthesis from merging the copies.
+    clock_gate u_merge_enable_gate (
+        .clock       (clock),
+        .enable      (write_control | ~reset_n),
+        .test_enable (test_mode),
+        .gated_clock (merge_enable_clock)
+    );
+
+    always_ff @(posedge merge_enable_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            lane_enable_merge <= 4'hF;
+        end else begin
+            lane_enable_merge <= held_data[3:0];
+        end
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane_enable
+        logic enable_clock;
+
+        clock_gate u_enable_gate (
+            .clock       (clock),
+            .enable      (write_control | ~reset_n),
+            .test_enable (test_mode),
+            .gated_clock (enable_clock)
+        );
+
+        always_ff @(posedge enable_clock or negedge reset_n) begin
+            if (!reset_n) begin
+                lane_enable_lanes[lane] <= 1'b1;
+            end else begin
+                lane_enable_lanes[lane] <= held_data[lane];
+            end
         end
     end
 
@@ -280,6 +356,17 @@ module register_bridge (
         end
     end
 
+    // Answer sources from across the strip, registered on every cycle
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            status_held <= '0;
+            fifo_overflow_held <= '0;
+        end else begin
+            status_held <= {records_pending, lane_busy, waiting, lane_ready};
+            fifo_overflow_held <= fifo_overflow;
+        end
+    end
+
     // Read data
     assign range_value = ranges[20*held_address[4:2] +: 20];
 
@@ -291,8 +378,8 @@ module register_bridge (
             case (index)
                 4'd0: register_data = IDENTITY;
                 4'd1: register_data = {28'd0, lane_enable};
-                4'd2: register_data = {19'd0, records_pending, lane_busy, waiting, lane_ready};
-                4'd3: register_data = {20'd0, cycle_overflow_flag, fifo_overflow, bank_overflow};
+                4'd2: register_data = {19'd0, status_held};
+                4'd3: register_data = {20'd0, cycle_overflow_flag, fifo_overflow_held, bank_overflow};
                 4'd4: register_data = lost_count[0];
                 4'd5: register_data = lost_count[1];
                 4'd6: register_data = lost_count[2];
