@@ -505,6 +505,7 @@ module fce_tb;
         sb.compare_records(name, 0);
         $display("phase %s: %0d records, %0d splits", name, sb.expected.size(), sb.expected_splits);
         sb.last_rate = sb.phase_rate();
+        sb.last_spacing = sb.key_spacing();
         if (latency_on)
             sb.measure_latency(name, core_period_ps);
         sb.next_phase();
@@ -603,6 +604,8 @@ module fce_tb;
     task automatic test_workload();
         real mixed_rate;
         real backlog_rate;
+        real lane_backlog_rate [4];
+        real marker_backlog_rate [4];
         real alternating_rate;
         real worst;
         logic [7:0] full_mask [4];
@@ -612,8 +615,9 @@ module fce_tb;
             for (int channel = 0; channel < 8; channel++)
                 put_slots(lane, 0, channel, 1 + (lane + channel) % 3, 6'(lane * 8 + channel), 14'd0,
                           6'(lane * 8 + channel), 14'd1, 6'(lane * 8 + channel), 14'd2);
-        for (int channel = 0; channel < 8; channel++)
-            put_slots(0, 1, channel, 1, 6'(32 + channel), 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+        for (int lane = 0; lane < 4; lane++)
+            for (int channel = 0; channel < 8; channel++)
+                put_slots(lane, 1, channel, 1, 6'(32 + channel), 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
         for (int lane = 0; lane < 4; lane++)
             spread_candidates(lane, 2, lane_share(WINDOW_ENTRIES, lane), lane * 8, full_mask[lane]);
         put_slots(0, 2, 7, 1, 6'd40, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
@@ -626,15 +630,35 @@ module fce_tb;
         finish_phase("workload mixed", 1'b1);
         mixed_rate = sb.last_rate;
 
-        // Backlog on lane 0 alone, one chain per entry
-        write_reg(ADDR_RANGE, 32'h8001_0000 | 32'(sb.start_state[0].pattern + 16'd1));
-        for (int n = 0; n < 4; n++) begin
-            stim.push_word(n, 1'b1, 8'd0);
-            for (int cycle = 1; cycle < 150; cycle++)
-                stim.push_word(n, 1'b0, (n == 0 && cycle >= 10 && cycle < 130) ? 8'hFF : 8'd0);
+        // Backlog on each lane alone, one chain per entry
+        backlog_rate = 1.0;
+        for (int lane = 0; lane < 4; lane++) begin
+            write_reg(ADDR_RANGE, 32'h8001_0000 | 32'(sb.start_state[0].pattern + 16'd1));
+            for (int n = 0; n < 4; n++) begin
+                stim.push_word(n, 1'b1, 8'd0);
+                for (int cycle = 1; cycle < 150; cycle++)
+                    stim.push_word(n, 1'b0, (n == lane && cycle >= 10 && cycle < 130) ? 8'hFF : 8'd0);
+            end
+            finish_phase($sformatf("workload backlog on lane %0d", lane), 1'b1);
+            lane_backlog_rate[lane] = sb.last_rate;
+            if (sb.last_rate < backlog_rate)
+                backlog_rate = sb.last_rate;
         end
-        finish_phase("workload backlog on lane 0", 1'b1);
-        backlog_rate = sb.last_rate;
+
+        // Backlog of two-cycle patterns on each lane alone, so that a marker comes between every two fail words
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int n = 0; n < 4; n++) begin
+                for (int pattern = 0; pattern < 120; pattern++) begin
+                    stim.push_word(n, 1'b1, 8'd0);
+                    stim.push_word(n, 1'b0, n == lane ? 8'hFF : 8'd0);
+                end
+                stim.push_idle(n, 8);
+            end
+            finish_phase($sformatf("workload marker backlog on lane %0d", lane), 1'b1);
+            marker_backlog_rate[lane] = sb.last_rate;
+            if (sb.last_rate < backlog_rate)
+                backlog_rate = sb.last_rate;
+        end
 
         // Shift cycles alternating between a full window of distinct candidates and one candidate
         alternating_name = $sformatf("alternating %0d/1", WINDOW_ENTRIES);
@@ -656,8 +680,10 @@ module fce_tb;
             fail($sformatf("stimulus: %s gave %0d records and %0d splits, expected %0d and none", alternating_name,
                            sb.expected.size(), sb.expected_splits, 100 * (WINDOW_ENTRIES + 1)));
 
-        $display("records per cycle: mixed %0.4f, backlog on one lane %0.4f, %s %0.4f",
-                 mixed_rate, backlog_rate, alternating_name, alternating_rate);
+        $display("records per cycle: mixed %0.4f, backlog on one lane %0.4f (lanes %0.4f %0.4f %0.4f %0.4f, with markers %0.4f %0.4f %0.4f %0.4f), %s %0.4f",
+                 mixed_rate, backlog_rate, lane_backlog_rate[0], lane_backlog_rate[1], lane_backlog_rate[2],
+                 lane_backlog_rate[3], marker_backlog_rate[0], marker_backlog_rate[1], marker_backlog_rate[2],
+                 marker_backlog_rate[3], alternating_name, alternating_rate);
         worst = mixed_rate;
         if (backlog_rate < worst)
             worst = backlog_rate;
@@ -667,8 +693,13 @@ module fce_tb;
         $display("FIGURE records_per_cycle_backlog %0.4f", backlog_rate);
         $display("FIGURE records_per_cycle_alternating %0.4f", alternating_rate);
         $display("FIGURE records_per_cycle %0.4f", worst);
-        if (backlog_rate < 0.95)
-            fail($sformatf("backlog on one lane drains at %0.3f records a cycle", backlog_rate));
+        for (int lane = 0; lane < 4; lane++) begin
+            if (lane_backlog_rate[lane] < 0.95)
+                fail($sformatf("backlog on lane %0d alone drains at %0.3f records a cycle", lane, lane_backlog_rate[lane]));
+            if (marker_backlog_rate[lane] < 0.95)
+                fail($sformatf("backlog of two-cycle patterns on lane %0d alone drains at %0.3f records a cycle", lane,
+                               marker_backlog_rate[lane]));
+        end
         if (alternating_rate < 0.95)
             fail($sformatf("%s candidates drain at %0.3f records a cycle", alternating_name, alternating_rate));
         if (mixed_rate < 0.95)
@@ -851,8 +882,47 @@ module fce_tb;
         finish_phase("split stream", 1'b1);
         rate = sb.last_rate;
         $display("FIGURE split_records_per_cycle %0.4f", rate);
+        split_spacing();
         clear_ranges();
         check_counters("split", 32'd0);
+    endtask
+
+    // The extra cycle of a split, seen in the spacing of keys at the port. Lanes 0 and 1 give eight groups
+    // of one candidate each on every key, so the merge and the window take one group a cycle and a key
+    // spans 16 cycles. With 16 distinct candidates (mode 5) every key splits once. With 12 (mode 6, where
+    // channels 0 to 3 of both lanes name one cell) none does, and fewer records leave than groups arrive.
+    task automatic split_spacing();
+        real spacing [2];
+        int splits [2];
+        int splits_before;
+        for (int channel = 0; channel < 8; channel++) begin
+            put_slots(0, 5, channel, 1, 6'(20 + channel), 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+            put_slots(1, 5, channel, 1, 6'(28 + channel), 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+            put_slots(0, 6, channel, 1, 6'(20 + channel), 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+            put_slots(1, 6, channel, 1, 6'(channel < 4 ? 20 + channel : 28 + channel), 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+        end
+        for (int index = 0; index < 2; index++) begin
+            write_reg(ADDR_RANGE + 12'h18 + 12'(4 * index), 32'h8000_0000 | 32'((5 + index) << 16)
+                      | 32'(sb.start_state[0].pattern + 16'd1));
+            for (int n = 0; n < 4; n++) begin
+                stim.push_word(n, 1'b1, 8'd0);
+                for (int cycle = 1; cycle < 60; cycle++)
+                    stim.push_word(n, 1'b0, (n < 2 && cycle >= 2 && cycle < 50) ? 8'hFF : 8'd0);
+            end
+            splits_before = sb.total_splits;
+            finish_phase(index == 0 ? "split spacing, every key split" : "split spacing, no key split", 1'b1);
+            spacing[index] = sb.last_spacing;
+            splits[index] = sb.total_splits - splits_before;
+        end
+        $display("split spacing: %0.3f cycles a key with a split, %0.3f without", spacing[0], spacing[1]);
+        if (splits[0] != 48 || splits[1] != 0)
+            fail($sformatf("stimulus: the split spacing phases gave %0d and %0d splits, expected 48 and none", splits[0],
+                           splits[1]));
+        if (spacing[1] < 15.9 || spacing[1] > 16.1)
+            fail($sformatf("keys of 16 groups without a split leave %0.3f cycles apart, expected 16", spacing[1]));
+        if (spacing[0] - spacing[1] < 0.9 || spacing[0] - spacing[1] > 1.1)
+            fail($sformatf("a split key leaves %0.3f cycles after the previous one, %0.3f more than a key without a split, expected 1",
+                           spacing[0], spacing[0] - spacing[1]));
     endtask
 
     // Expected records of one key: their count, their split flag, and the hits of the last record of one chain
@@ -922,106 +992,118 @@ module fce_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // overflow: a full fail bank on lane 0, also across a pattern start
+    // overflow: a full fail bank on each lane in turn, also across a pattern start
     // ------------------------------------------------------------------
     task automatic test_overflow();
+        for (int lane = 0; lane < 4; lane++)
+            overflow_lane(lane);
+        clear_ranges();
+    endtask
+
+    task automatic overflow_lane(input int dense);
         bit present [logic [29:0]];
+        int partner;
+        int events;
         int dropped;
         int must_drop;
         logic [15:0] base;
-        // Lane 0 words give two records, one of them hit twice; lane 1 words join the first of them
-        put_slots(0, 0, 0, 3, 6'd1, 14'd0, 6'd2, 14'd0, 6'd1, 14'd0);
-        put_slots(1, 0, 0, 1, 6'd1, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
-        put_slots(0, 3, 0, 1, 6'd33, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
-        put_slots(1, 3, 0, 1, 6'd34, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
-        base = sb.start_state[0].pattern + 16'd1;
+        string name;
+        partner = (dense + 1) % 4;
+        name = $sformatf("overflow on lane %0d", dense);
+
+        // Dense lane words give two records, one of them hit twice; partner lane words join the first of them
+        put_slots(dense, 0, 0, 3, 6'd1, 14'd0, 6'd2, 14'd0, 6'd1, 14'd0);
+        put_slots(partner, 0, 0, 1, 6'd1, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+        put_slots(dense, 3, 0, 1, 6'd33, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+        put_slots(partner, 3, 0, 1, 6'd34, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+        base = sb.start_state[dense].pattern + 16'd1;
         write_reg(ADDR_RANGE + 12'h0, 32'h8003_0000 | 32'(base + 16'd2));
         write_reg(ADDR_RANGE + 12'h4, 32'h8000_0000 | 32'(base + 16'd3));
         ready_mode = 2;
+        events = lane_events[dense];
 
         for (int n = 0; n < 4; n++) begin
-            stim.push_pause(n, 500 + 2700 * n);
+            stim.push_pause(n, 500 + 2700 * ((n - dense + 4) % 4));
             // Dense fails until the bank overflows, record port stalled
             stim.push_word(n, 1'b1, 8'd0);
             for (int cycle = 1; cycle < 1300; cycle++)
-                stim.push_word(n, 1'b0, (n == 0 || (n == 1 && cycle % 10 == 5)) ? 8'h01 : 8'd0);
+                stim.push_word(n, 1'b0, (n == dense || (n == partner && cycle % 10 == 5)) ? 8'h01 : 8'd0);
             // Two pattern starts while the marker cannot be stored
             stim.push_clean_pattern(n, 4);
             stim.push_word(n, 1'b1, 8'd0);
             for (int cycle = 1; cycle < 1200; cycle++) begin
-                if (n == 0 && cycle == 40)
-                    stim.push_event(0);
-                if (n == 0 && (cycle == 2 || (cycle >= 300 && cycle % 40 == 20)))
+                if (n == dense && cycle == 40)
+                    stim.push_event(n);
+                if (n == dense && (cycle == 2 || (cycle >= 300 && cycle % 40 == 20)))
                     stim.push_word(n, 1'b0, 8'h01);
-                else if (n == 1 && cycle >= 300 && cycle % 40 == 21)
+                else if (n == partner && cycle >= 300 && cycle % 40 == 21)
                     stim.push_word(n, 1'b0, 8'h01);
                 else
                     stim.push_word(n, 1'b0, 8'd0);
             end
             // Dense again: drops, then stores resume while fails continue
-            if (n == 0)
-                stim.push_event(0);
+            if (n == dense)
+                stim.push_event(n);
             stim.push_word(n, 1'b1, 8'd0);
             for (int cycle = 1; cycle < 1300; cycle++) begin
-                if (n == 0 && cycle == 1200)
-                    stim.push_event(0);
-                stim.push_word(n, 1'b0, (n == 0 || (n == 1 && (cycle % 10 == 5 || cycle >= 1190))) ? 8'h01 : 8'd0);
+                if (n == dense && cycle == 1200)
+                    stim.push_event(n);
+                stim.push_word(n, 1'b0, (n == dense || (n == partner && (cycle % 10 == 5 || cycle >= 1190))) ? 8'h01 : 8'd0);
             end
             stim.push_clean_pattern(n, 10);
         end
-        wait_lane_event(0, 1);
+        wait_lane_event(dense, events + 1);
         ready_mode = 0;
         // In the second overflow rec_ready is high in 30% of cycles, so stores and drops alternate and lost
         // groups mix with clean ones in the window
-        wait_lane_event(0, 2);
+        wait_lane_event(dense, events + 2);
         ready_mode = 1;
         ready_percent = 30;
-        wait_lane_event(0, 3);
+        wait_lane_event(dense, events + 3);
         ready_mode = 0;
         wait_lanes_quiet();
         wait_stream_idle(3000);
 
-        // A lane 0 fail word is taken as dropped when its key never reached the port
+        // A dense lane fail word is taken as dropped when its key never reached the port
         foreach (sb.received[index])
-            if (sb.received[index][3])
+            if (sb.received[index][3 + dense])
                 present[record_key(sb.received[index])] = 1'b1;
         sb.compute();
         dropped = 0;
         must_drop = 0;
-        foreach (sb.lane_groups[0][index]) begin
+        foreach (sb.lane_groups[dense][index]) begin
             logic [29:0] key;
             logic [13:0] cycle;
             logic [15:0] pattern;
-            key = sb.lane_groups[0][index].key;
+            key = sb.lane_groups[dense][index].key;
             pattern = key[29:14];
             cycle = key[13:0];
             if (present.exists(key))
                 continue;
-            if (index > 0 && sb.lane_groups[0][index - 1].word == sb.lane_groups[0][index].word)
+            if (index > 0 && sb.lane_groups[dense][index - 1].word == sb.lane_groups[dense][index].word)
                 continue;
-            sb.dropped[{32'd0, sb.lane_groups[0][index].word}] = 1'b1;
+            sb.dropped[{32'(dense), sb.lane_groups[dense][index].word}] = 1'b1;
             dropped++;
             if (pattern == base + 16'd2 && cycle == 14'd2)
                 must_drop++;
             else if (!((pattern == base || pattern == base + 16'd3) && cycle >= 600))
-                fail($sformatf("overflow: fail word (%0d,%0d) missing where the bank had room", pattern, cycle));
+                fail($sformatf("%s: fail word (%0d,%0d) missing where the bank had room", name, pattern, cycle));
         end
-        $display("overflow: %0d fail words dropped on lane 0", dropped);
+        $display("%s: %0d fail words dropped", name, dropped);
         if (must_drop != 1)
-            fail("overflow: the fail word at (base+2, 2), behind a waiting marker, was not dropped");
+            fail($sformatf("%s: the fail word at (base+2, 2), behind a waiting marker, was not dropped", name));
         if (dropped < 100)
-            fail($sformatf("overflow: only %0d words dropped, the bank never overflowed", dropped));
-        finish_phase("overflow", 1'b1);
-        check_reg(ADDR_ERROR, 32'h0000_0001, "ERROR after overflow");
-        check_reg(ADDR_LOST, sb.total_lost[0], "LOST0 after overflow");
-        write_reg(ADDR_ERROR, 32'h0000_0001);
-        check_reg(ADDR_ERROR, 32'h0000_0000, "ERROR after RW1C");
-        check_reg(ADDR_LOST, sb.total_lost[0], "LOST0 after the ERROR write");
-        check_counters("overflow", 32'd0);
+            fail($sformatf("%s: only %0d words dropped, the bank never overflowed", name, dropped));
+        finish_phase(name, 1'b1);
+        check_reg(ADDR_ERROR, 32'(1 << dense), $sformatf("ERROR after %s", name));
+        check_reg(ADDR_LOST + 12'(4 * dense), sb.total_lost[dense], $sformatf("LOST%0d after %s", dense, name));
+        write_reg(ADDR_ERROR, 32'(1 << dense));
+        check_reg(ADDR_ERROR, 32'h0000_0000, $sformatf("ERROR after RW1C, %s", name));
+        check_reg(ADDR_LOST + 12'(4 * dense), sb.total_lost[dense], $sformatf("LOST%0d after the ERROR write", dense));
+        check_counters(name, 32'd0);
         write_reg(ADDR_CTRL, 32'h0000_010F);
         check_reg(ADDR_CTRL, 32'h0000_000F, "CTRL after clear");
-        check_counters("overflow after clear", 32'd0);
-        clear_ranges();
+        check_counters($sformatf("%s after clear", name), 32'd0);
     endtask
 
     // ------------------------------------------------------------------
@@ -1367,6 +1449,17 @@ module fce_tb;
                 check_reg(table_address(lane, entry, 1'b1), entries[lane][entry][63:32], $sformatf("TABLE lane %0d entry %0d high", lane, entry));
             end
 
+        // A table read right after a write to the same lane, of the word written and of another entry
+        for (int lane = 0; lane < 4; lane++) begin
+            entries[lane][lane] = {1'b0, 31'(stim.random_word()), stim.random_word()};
+            write_reg(table_address(lane, lane, 1'b1), entries[lane][lane][63:32]);
+            check_reg(table_address(lane, lane, 1'b1), entries[lane][lane][63:32],
+                      $sformatf("TABLE lane %0d entry %0d high right after its write", lane, lane));
+            write_reg(table_address(lane, lane, 1'b0), entries[lane][lane][31:0]);
+            check_reg(table_address(lane, 63 - lane, 1'b0), entries[lane][63 - lane][31:0],
+                      $sformatf("TABLE lane %0d entry %0d low right after a write to entry %0d", lane, 63 - lane, lane));
+        end
+
         // Counters after traffic, then CTRL.clear
         random_tables(1, 64, 2, 10);
         ready_mode = 0;
@@ -1508,6 +1601,60 @@ module fce_tb;
             stim.push_clean_pattern(n, 8);
         finish_phase("ahb end", 1'b1);
         check_counters("ahb", 32'd0);
+        ahb_busy_saturated();
+    endtask
+
+    // STATUS.lane_busy on a lane whose cycle counter has saturated. Lane 1 runs past cycle 16383 while
+    // lanes 0, 2 and 3 stop early in the same pattern, so the merge holds lane 1's groups. Its seventh fail
+    // word finds no credit and its group waits in the expander. That group's key equals both the progress
+    // key and the last key, so only the expander's own holding shows the lane busy.
+    task automatic ahb_busy_saturated();
+        logic [31:0] data;
+        logic [15:0] pattern;
+        int fails;
+        put_slots(1, 0, 0, 1, 6'd17, 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
+        pattern = sb.end_state[1].pattern + 16'd1;
+        for (int n = 0; n < 4; n++)
+            if (sb.end_state[n].pattern != sb.end_state[1].pattern)
+                fail($sformatf("stimulus: lane %0d is at pattern %0d, lane 1 at %0d", n, sb.end_state[n].pattern,
+                               sb.end_state[1].pattern));
+        ready_mode = 0;
+
+        for (int n = 0; n < 4; n++) begin
+            stim.push_word(n, 1'b1, 8'd0);
+            if (n == 1) begin
+                fails = 0;
+                for (int cycle = 1; cycle < 16420; cycle++) begin
+                    if (cycle >= 16383 && cycle % 4 == 3 && fails < 7) begin
+                        stim.push_word(n, 1'b0, 8'h01);
+                        fails++;
+                    end else begin
+                        stim.push_word(n, 1'b0, 8'd0);
+                    end
+                end
+            end else begin
+                for (int cycle = 1; cycle < 20; cycle++)
+                    stim.push_word(n, 1'b0, 8'd0);
+            end
+            stim.push_idle(n, 4);
+            stim.push_hold(n);
+            stim.push_clean_pattern(n, 8);
+        end
+        wait_lanes_quiet();
+        #1000;
+        sb.check_held("lane 1 saturated behind the others", {pattern, 14'd19});
+        read_reg(ADDR_STATUS, data);
+        if (data[11:8] != 4'b0010)
+            fail($sformatf("STATUS.lane_busy is %b with a group of saturated lane 1 waiting in its expander, expected 0010",
+                           data[11:8]));
+        if (data != 32'h0000_02DF)
+            fail($sformatf("STATUS is %08h with lane 1 saturated behind the others, expected 000002DF", data));
+        check_reg(ADDR_ERROR, 32'h0000_0200, "ERROR with lane 1 saturated behind the others");
+        for (int n = 0; n < 4; n++)
+            lane_release[n] = 1'b1;
+        finish_phase("ahb lane 1 saturated behind the others", 1'b1);
+        write_reg(ADDR_ERROR, 32'h0000_0200);
+        check_counters("ahb after lane 1 saturated", 32'd0);
     endtask
 
     // Write then read of one address in consecutive address phases
@@ -1723,6 +1870,73 @@ module fce_tb;
         stim.random_patterns(1, 60, 60, 30, 2, 0, 0);
         finish_phase("core reset, after test mode", 1'b1);
         check_counters("core reset after test mode", 32'd0);
+        core_reset_first_access();
+    endtask
+
+    // The first access after a core reset, started 0 to 7 fab_clk cycles after the release. Until the slave
+    // sees the core out of reset an access gets ERROR and has no effect, and from then on every access is
+    // accepted with its data. The strobes keep running, so every lane has left reset (second strobe edge)
+    // before any access can be accepted, and STATUS reads 0000000F.
+    task automatic core_reset_first_access();
+        logic [31:0] data;
+        logic [31:0] value;
+        logic [31:0] expected;
+        logic [11:0] address;
+        bit error;
+        int first_accepted [4];
+        string kind_name [4];
+        kind_name[0] = "RANGE7 write";
+        kind_name[1] = "ID read";
+        kind_name[2] = "TABLE read";
+        kind_name[3] = "STATUS read";
+        for (int kind = 0; kind < 4; kind++)
+            first_accepted[kind] = -1;
+        if (sb.table_known[0][63] != 2'b11)
+            fail("stimulus: table entry 63 of lane 0 is not known");
+
+        for (int delay = 0; delay < 8; delay++) begin
+            for (int kind = 0; kind < 4; kind++) begin
+                #3.1;
+                core_rst_n = 1'b0;
+                #100;
+                @(posedge fab_clk);
+                #1;
+                core_rst_n = 1'b1;
+                sb.core_reset();
+                repeat (delay) @(posedge fab_clk);
+                value = 32'h8000_0000 | 32'(delay << 16) | 32'(16'h5A00 + delay);
+                address = kind == 0 ? ADDR_RANGE + 12'h1C : kind == 1 ? ADDR_ID : kind == 3 ? ADDR_STATUS
+                          : table_address(0, 63, delay % 2);
+                expected = kind == 0 ? 32'd0 : kind == 1 ? ID_VALUE : kind == 3 ? 32'h0000_000F
+                           : delay % 2 ? sb.tables[0][63][63:32] : sb.tables[0][63][31:0];
+                ahb_access(kind == 0, address, value, 3'b010, data, error);
+                if (!error && kind > 0 && data !== expected)
+                    fail($sformatf("%s %0d fab_clk cycles after a core reset returned %08h with OKAY, expected %08h",
+                                   kind_name[kind], delay, data, expected));
+                if (error && first_accepted[kind] >= 0)
+                    fail($sformatf("%s %0d fab_clk cycles after a core reset got ERROR, though one after %0d cycles was accepted",
+                                   kind_name[kind], delay, first_accepted[kind]));
+                if (!error && first_accepted[kind] < 0)
+                    first_accepted[kind] = delay;
+                if (kind == 0) begin
+                    if (!error)
+                        sb.note_write(address, value);
+                    check_reg(address, error ? 32'd0 : value & RANGE_MASK,
+                              $sformatf("RANGE7 after a write %0d fab_clk cycles after a core reset (%s)", delay,
+                                        error ? "ERROR" : "OKAY"));
+                end
+            end
+        end
+        for (int kind = 0; kind < 4; kind++) begin
+            $display("core reset: first %s accepted when started %0d fab_clk cycles after the release", kind_name[kind],
+                     first_accepted[kind]);
+            if (first_accepted[kind] < 0)
+                fail($sformatf("no %s within 7 fab_clk cycles of a core reset was accepted", kind_name[kind]));
+        end
+        clear_ranges();
+        stim.random_patterns(1, 60, 60, 30, 2, 0, 0);
+        finish_phase("core reset, after the first accesses", 1'b1);
+        check_counters("core reset after the first accesses", 32'd0);
     endtask
 
     // ------------------------------------------------------------------

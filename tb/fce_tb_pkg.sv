@@ -277,6 +277,7 @@ package fce_tb_pkg;
         longint      received_cycle [$];
         int          errors;
         real         last_rate;
+        real         last_spacing;
         real         latency_worst;
         real         latency_worst_last;
 
@@ -344,6 +345,20 @@ package fce_tb_pkg;
             return real'(last - first) / real'(received_cycle[last] - received_cycle[first]);
         endfunction
 
+        // Mean core cycles between the first records of successive keys, leaving out four keys at
+        // either end of the phase, where the lanes fill and drain
+        function real key_spacing();
+            longint first_cycle [$];
+            int count;
+            for (int index = 0; index < received.size(); index++)
+                if (index == 0 || record_key(received[index]) != record_key(received[index - 1]))
+                    first_cycle.push_back(received_cycle[index]);
+            count = first_cycle.size() - 9;
+            if (count <= 0)
+                return 0.0;
+            return real'(first_cycle[4 + count] - first_cycle[4]) / real'(count);
+        endfunction
+
         // Capture edge to rec_valid for the first record of each key, and for its last record
         function void measure_latency(input string name, input longint period_ps);
             logic [29:0] key;
@@ -390,6 +405,7 @@ package fce_tb_pkg;
             latency_worst = 0.0;
             latency_worst_last = 0.0;
             last_rate = 0.0;
+            last_spacing = 0.0;
             for (int lane = 0; lane < LANES; lane++) begin
                 for (int entry = 0; entry < 64; entry++) begin
                     tables[lane][entry] = 64'd0;
