@@ -1,7 +1,8 @@
 # Physical design flow for fce, from RTL to a detailed-placed database
 
 BUILD ?= build/flow
-NUM_THREADS ?= 8
+# The release build was made at 12 threads; the placer and router repeat exactly only at one count
+NUM_THREADS ?= 12
 DEDUP_ENTRIES ?=
 export TMPDIR = /tmp
 
@@ -141,10 +142,15 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) xprop test-xprop
 
-# Sign-off from a clean checkout: the layout to GDS, the own checks and the whole signoff run
+# Sign-off from a clean checkout: the layout to GDS, the whole signoff run, the own checks and the
+# hand-off views. Each step runs even after an earlier one has failed, and the target then fails.
+SIGNOFF_FLAGS ?=
 signoff: layout
-	$(MAKE) own-checks
-	signoff run signoff/fce.toml --out build/signoff/fce -j $(NUM_THREADS)
+	@failed=0; \
+	signoff run signoff/fce.toml --out build/signoff/fce -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) own-checks || failed=1; \
+	$(MAKE) views || failed=1; \
+	test $$failed -eq 0
 
 # Sign-off's IR-drop feed points, from the power grid (the output is committed)
 power-sources: $(BUILD)/4_pdn.odb

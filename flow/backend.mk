@@ -45,3 +45,6 @@ $(BUILD)/final.gds: $(BUILD)/11.inputs
 
 runs/routed.png: $(BUILD)/final_layout.png
 	convert $< -resize 900x -colors 32 $@
+
+# Hand-off views
+include flow/views.mk
