@@ -35,8 +35,12 @@ if {[regexp -line {^\[WARNING STA-[0-9]+\].*(not found|no valid objects|matched 
 }
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics when the database has them, else estimated from placement
-set spef [file rootname $::env(ODB)].spef
+# Extracted parasitics when the database has them, scaled to the corner where the finishing stage
+# wrote a file for it, else estimated from placement
+set spef [file rootname $::env(ODB)]_$corner.spef
+if {![file exists $spef]} {
+    set spef [file rootname $::env(ODB)].spef
+}
 if {[file exists $spef]} {
     read_spef $spef
     set parasitics "extracted ([file tail $spef])"

@@ -31,9 +31,11 @@ write_def $build/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_antennanp} $build/final.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/final_pg.v
 
-# Extracted timing, one SPEF for both corners
+# Extracted timing: the nominal SPEF, then one for each corner with its capacitance spread,
+# which the reports below and the own clock and lane window checks read
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+extract_corners $build/final
 write_report $reports/final_slack.txt [corner_slack_table]
 write_report $reports/final_tree.txt [clock_tree_table]
 write_report $reports/final_lanes.txt [lane_clock_table]

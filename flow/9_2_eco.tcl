@@ -65,8 +65,25 @@ set fab_mean [mean_arrival fab_clk slow]
 set fab_short [expr {$fab_mean < $core_mean - 0.4}]
 utl::info FLW 105 "mean clock arrival at the slow corner: core_clk [format %.3f $core_mean] ns, fab_clk [format %.3f $fab_mean] ns"
 
+# Register clock pins whose edge is slow, by leaf net
+# Sign-off holds every register's clock edge under 0.15 ns at the typical corner. The limit here
+# is taken at the slow corner, whose edges are slower, so it keeps some margin.
+set clock_slew_limit 0.15
+proc slow_clock_pins {limit} {
+    set nets {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $limit} {
+            dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    return $nets
+}
+set slow_clocks [slow_clock_pins $clock_slew_limit]
+utl::info FLW 113 "[dict size $slow_clocks] clock nets with register clock edges over $clock_slew_limit ns at the slow corner"
+
 # A clean routed database stands as it is
-if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0 && $electrical == 0 && [dict size $marked] == 0 && !$fab_short} {
+if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0 && $electrical == 0 && [dict size $marked] == 0 && !$fab_short
+        && [dict size $slow_clocks] == 0} {
     utl::info FLW 101 "no timing, load or routing miss after routing, so the routed database stands"
     write_db $build/9_eco.odb
     exit
@@ -110,6 +127,26 @@ while {$fab_mean < $core_mean - 0.4 && $delay_buffers < 12} {
     set fab_mean [mean_arrival fab_clk slow]
 }
 utl::info FLW 106 "$delay_buffers delay buffers at fab_clk, whose mean arrival is now [format %.3f $fab_mean] ns"
+
+# Slow clock edges
+# A leaf net that reaches a few registers far from the rest (on the last build, three bits of each
+# head-buffer entry of the merge, 300 um from their leaf buffer) gives them a slow edge. Those
+# registers get a buffer of their own at their centre, so the long wire ends at one buffer input.
+set clock_buffers 0
+dict for {net pins} $slow_clocks {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+        set x [expr {$x + [microns $pin_x]}]
+        set y [expr {$y + [microns $pin_y]}]
+    }
+    set count [llength $pins]
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name clock_edge_$clock_buffers -net_name clock_edge_$clock_buffers
+    incr clock_buffers
+}
+utl::info FLW 114 "$clock_buffers buffers beside registers with slow clock edges"
 
 # SRAM pins
 # The macros allow 0.595 ns of slew at an input and 64 fF of load at an output. Repair alone
