@@ -142,6 +142,11 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) xprop test-xprop
 
+# Unit benches of the AHB bridge, record writer, lane, merge and window, and the answer-path bench
+.PHONY: unit
+unit:
+	BUILD=$(BUILD)/unit sh tests/unit/run.sh
+
 # Sign-off from a clean checkout: the layout to GDS, the whole signoff run, the own checks and the
 # hand-off views. Each step runs even after an earlier one has failed, and the target then fails.
 SIGNOFF_FLAGS ?=

@@ -100,7 +100,7 @@ remove_fillers
 # full capacity of every layer.
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
 set_route_capacity
-global_route -start_incremental
+global_route -start_incremental -allow_congestion -congestion_iterations 5
 
 # Fab clock delay
 # In scan shift one test clock reaches every clock port, and the port budgets count from the
@@ -268,7 +268,7 @@ foreach net [dict values $touched] {
     }
 }
 utl::info FLW 102 "[dict size $touched] nets rerouted after the repair"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/eco_congestion.rpt
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -326,7 +326,7 @@ while {[ant::antenna_violation_count] > 0 && $antenna_round < 2} {
     } else {
         set nets [antenna_nets $reports/eco_antenna_round.rpt]
         set diodes {}
-        global_route -start_incremental
+        global_route -start_incremental -allow_congestion -congestion_iterations 5
         foreach net $nets {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
@@ -346,7 +346,7 @@ while {[ant::antenna_violation_count] > 0 && $antenna_round < 2} {
             }
         }
         legalize_new $before
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion -congestion_iterations 5
         utl::info FLW 112 "[llength $diodes] diodes beside the gates of [llength $nets] nets that the antenna repair left"
     }
 

@@ -76,8 +76,10 @@ set_route_capacity
 # The tree of this build left nine overflowing edges after 30 rounds, all in one column at
 # x = 1,634 to 1,642 um north of lane 1's table, where the dedup window's registers stand among
 # the lane logic. Global routing may end with a few such edges, which detailed routing resolves
-# locally; more than 20 stop the stage.
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
+# locally; more than 20 stop the stage. Every later call allows them too, since each call resets
+# the flag, and takes only a few rounds: with the default of 50, the incremental route after
+# repair ran for over half an hour on one thread.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
 set overflow_edges 0
 if {[file exists $reports/route_congestion.rpt]} {
     set overflow_edges [regexp -all -line {^violation type:} [exec cat $reports/route_congestion.rpt]]
@@ -95,9 +97,17 @@ set hold_margin 0.08
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-global_route -start_incremental
+global_route -start_incremental -allow_congestion -congestion_iterations 5
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/route_congestion_incremental.rpt
+set overflow_edges 0
+if {[file exists $reports/route_congestion_incremental.rpt]} {
+    set overflow_edges [regexp -all -line {^violation type:} [exec cat $reports/route_congestion_incremental.rpt]]
+}
+if {$overflow_edges > 20} {
+    utl::error FLW 93 "global routing after repair ended with $overflow_edges overflowing edges"
+}
+utl::info FLW 94 "global routing after repair ended with $overflow_edges overflowing edges"
 estimate_parasitics -global_routing
 
 # Antennas
