@@ -100,6 +100,7 @@ remove_fillers
 # full capacity of every layer.
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
 set_route_capacity
+set_global_routing_layer_adjustment Metal3 0.4
 global_route -start_incremental -allow_congestion -congestion_iterations 5
 
 # Fab clock delay
@@ -321,7 +322,9 @@ while {[ant::antenna_violation_count] > 0 && $antenna_round < 2} {
     remove_fillers
     set before [$block getInsts]
     if {$antenna_round == 1} {
-        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+        if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20} message]} {
+            utl::warn FLW 115 "antenna repair stopped: $message"
+        }
         legalize_new $before
     } else {
         set nets [antenna_nets $reports/eco_antenna_round.rpt]
