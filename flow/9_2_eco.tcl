@@ -100,7 +100,9 @@ remove_fillers
 # full capacity of every layer.
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
 set_route_capacity
-set_global_routing_layer_adjustment Metal3 0.4
+foreach {layer adjustment} {Metal3 0.4 Metal4 0.0 Metal5 0.0} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental -allow_congestion -congestion_iterations 5
 
 # Fab clock delay

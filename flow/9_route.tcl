@@ -73,24 +73,25 @@ foreach inst [$block getInsts] {
 # extra iterations.
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
 set_route_capacity
-# Metal3 is derated by 40% here, not the common 50%. At 50% the tree database of this build left
-# nine overflowing edges on Metal3 to Metal5 after 30 rounds, all in one column at x = 1,634 to
-# 1,642 um north of lane 1's table, where the dedup window's registers stand among the lane logic,
-# and the antenna repair's own incremental route then stopped with GRT-0232.
-set_global_routing_layer_adjustment Metal3 0.4
-# Global routing may end with a few overflowing edges, which detailed routing resolves locally;
-# more than 20 stop the stage. Every later call allows them too, since each call resets the flag,
-# and takes only a few rounds: with the default of 50, the incremental route after repair ran for
-# over half an hour on one thread.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
+# Metal3 is derated by 40% here, and Metal4 and Metal5 not at all. With the common values the tree
+# database of this build left nine overflowing edges after 30 rounds, all in one column at
+# x = 1,634 to 1,642 um north of lane 1's table, where the dedup window's registers stand among the
+# lane logic; with Metal3 at 40% alone, four were left there on Metal4 and Metal5. The detailed
+# router refuses congested guides (DRT-0352), so the stage stops at once on any overflowing edge.
+foreach {layer adjustment} {Metal3 0.4 Metal4 0.0 Metal5 0.0} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# Later calls allow congestion, since each call resets the flag, and take only a few rounds: with
+# the default of 50, the incremental route after repair ran for over half an hour on one thread.
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
 set overflow_edges 0
 if {[file exists $reports/route_congestion.rpt]} {
     set overflow_edges [regexp -all -line {^violation type:} [exec cat $reports/route_congestion.rpt]]
 }
-if {$overflow_edges > 20} {
+if {$overflow_edges > 0} {
     utl::error FLW 91 "global routing ended with $overflow_edges overflowing edges"
 }
-utl::info FLW 92 "global routing ended with $overflow_edges overflowing edges"
+utl::info FLW 92 "global routing ended with no overflowing edge"
 estimate_parasitics -global_routing
 write_report $reports/route_global_slack.txt [corner_slack_table]
 
