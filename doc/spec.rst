@@ -415,3 +415,18 @@ The RTL is frozen at commit 20c572e. The stitched scan netlist of that RTL has 5
 besides the ten macros of 1,105,857 um2. At 53% utilization and 4:1 that gives a core of 3,873 x 968 um,
 rounded to whole rows and sites as 3,872.64 x 967.68 um, so the die is 3,747,476 um2. The floorplan script
 holds these figures. A later RTL change needs a reason from a report, a review finding or a failing test.
+
+As built
+~~~~~~~~
+
+The build ``flow`` of the closure work (``runs/15_closure_build.rst``) places 52,697 cells, 8,126 of them
+flops, at 54.0% utilization, and ends at 59.6% with the tree, repair buffers, diodes and fab clock delay.
+The table row spans y = 518.55 to 582.91 um with gaps at x = 45.9, 922.2, 1,936.3 and 2,996.3 um, and
+the core tree has a south tap on the trunk and a north tap in the nearest gap for each eighth. At the
+slow corner on the corner-scaled extraction the core registers arrive between 2.059 and 3.149 ns, so the
+tree misses its targets of 3.0 ns and 0.6 ns (skew 1.090 ns). The late end is the merge's head buffers
+of lanes 0 and 1, which the placer spreads over 1,350 um north of the row, and the early end registers
+hung straight on a side buffer. Each strobe tree reaches its lane's flops within 0.475 ns with 0.009 ns
+of capture skew. Routing keeps 35% of Metal2 and 60% of Metal3, every track of Metal4 and Metal5, and
+TopMetal1 at 60% over the tables. It used 5.61 m of wire, 36% of it on Metal3 and 30% on Metal5.
+

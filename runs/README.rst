@@ -12,7 +12,7 @@ with each.
 .. image:: routed.png
    :width: 100%
 
-The picture shows the routed layout of ``14_table_crossings`` (build ``flow``): the fail banks on the north edge, the compactor
+The picture shows the routed layout of ``15_closure_build`` (build ``flow``): the fail banks on the north edge, the compactor
 tables under them (lane 0's centred in its quarter), the record buffers on the south edge, and each lane's
 strobe block under its pins in the gap beside its bank. ``placed.png`` shows the placement of
 ``10_frozen_outline``.
@@ -196,6 +196,17 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 52,431 (placed), 62,279 (finished)
      - 53.6% (placed), 58.8% (finished)
      - 3 h 11 min to GDS (8 threads)
+   * - 15_closure_build, ``flow``
+     - 8,126
+     - from an empty build folder to GDS, whole sign-off run
+     - +0.103 (sign-off)
+     - 0.00
+     - -0.041 (sign-off, shift outputs)
+     - 0
+     - 10 router markers; sign-off finds 1 Metal5 short (routing, LVS); DRC passes
+     - 52,697 (placed), 62,238 (finished)
+     - 54.0% (placed), 59.6% (finished)
+     - 1 h 8 min to GDS (12 threads), after three route starts that stopped
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -228,3 +239,10 @@ tables, the SRAM pin buffers and the third whole run.
 ``11_route_trials`` records the routing trials between ``10_frozen_outline`` and
 ``12_first_signoff``: TopMetal1 tracks, upper-layer derates, Metal4 kept off the
 macros, sparser macro straps, and lane 0's table centred in its quarter.
+
+``15_closure_build`` records the closure build: the RTL batch of registered read answers and local
+lane enables, corner-scaled wire estimates before routing, the core tree split at the table row, the
+three fence attempts that global placement refused, four starts of the route stage, and the fourth
+whole sign-off run, which ``signoff.csv`` now holds. ``16_bench_weaknesses`` records the bench checks
+that answer the weaknesses listed after the third run, each shown failing on the older RTL or on a
+bad input, and the mutant draws before and after.

@@ -1,21 +1,21 @@
 name,figure,value
 fce,bench_latency_cycles,17.12
-fce,bench_latency_last_record_cycles,19.04
+fce,bench_latency_last_record_cycles,19.16
 fce,bench_records_per_cycle,1
 fce,bench_records_per_cycle_alternating,1
 fce,bench_records_per_cycle_backlog,1
 fce,bench_records_per_cycle_mixed,1
 fce,bench_split_records_per_cycle,1
-fce,cell_area_um2,1.09911e+06
+fce,cell_area_um2,1.12609e+06
 fce,core_area_um2,3.74748e+06
 fce,die_area_um2,3.74748e+06
-fce,excepted_endpoints,1414
+fce,excepted_endpoints,1459
 fce,exceptions,18
-fce,hold_slack_ns,0.050201
+fce,hold_slack_ns,-0.041095
 fce,max_delays_ns,8
 fce,period_ns,8.333
-fce,power_mw,53.6022
-fce,setup_slack_ns,-0.627884
-fce,synth_cells,50070
-fce,timed_endpoints,36149
-fce,wire_length_um,5.70724e+06
+fce,power_mw,57.765
+fce,setup_slack_ns,0.103073
+fce,synth_cells,50177
+fce,timed_endpoints,36903
+fce,wire_length_um,5.60621e+06

@@ -11,7 +11,7 @@ the Yosys and OpenROAD scripts in `flow/`.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed design after the repair stage (`runs/14_table_crossings.rst`): fail banks on
+The picture shows the routed design after the repair stage (`runs/15_closure_build.rst`): fail banks on
 the north edge, compactor tables under them, record buffers on the south edge either side of the record
 pins, and the signal wiring without the supply straps.
 
@@ -20,89 +20,102 @@ notes in `doc/integration.rst` and the review findings in `doc/design_review.rst
 
 ## Targets and results
 
-Layout figures come from the build `flow` described in `runs/14_table_crossings.rst`: `make gds` on 8 threads
-from an empty build folder on the flow of commit 4b986b7 (RTL frozen at 20c572e), judged by the whole
-`signoff run --record` that followed it, the second of two on that build (the first read a stale pending
-list). The bench figures come from that run's `bench` check. Timing is at the slow corner (1.08 V, 125 C)
-with 5% OCV and the specification's uncertainty, hold at the fast corner.
+Layout figures come from the build `flow` described in `runs/15_closure_build.rst`: the whole flow from an
+empty build folder at 12 threads, on the flow of commit 8b7865e and the RTL of commit 4a2d56d, judged by the
+whole `signoff run --record` that followed it (`build/signoff/fce15`: SIGNOFF OPEN, 24 checks passed, routing, LVS, slack, clocks and electrical open). The bench figures come from that run's
+`bench` check. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
+uncertainty, hold at the fast corner.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| core_clk 120 MHz, setup slack >= 0 | -0.628 ns (func, slow), 23 endpoints, 6.672 ns in all, `lane_enable[1]` to a clock gate of `u_merge` | sign-off, `14_table_crossings` | open |
-| hold slack >= 0, both modes | +0.050 ns, every corner, shift outputs included | sign-off, `14_table_crossings` | met |
-| port skew and clock-pin slew | port skew met; clock-pin slew 678 ps against 150 ps at 4 flops (typical corner) | sign-off `clocks`, `14_table_crossings` | open |
-| core_clk insertion <= 3.0 ns | 3.473 ns (extracted, slow) | `make own-checks`, `14_table_crossings` | open |
-| core_clk skew <= 0.6 ns | 1.343 ns (extracted, slow), with the answer registers 0.6 ns late by design | `make own-checks`, `14_table_crossings` | open |
-| stb_clk insertion <= 0.8 ns to every lane flop | 0.470 ns worst lane | `make own-checks`, `14_table_crossings` | met, extracted |
-| stb_clk skew <= 0.15 ns over capture flops | 0.007 ns worst lane | `make own-checks`, `14_table_crossings` | met, extracted |
-| lane window met at setup and hold, both corners | 8 of 8 lane corners; setup 0.640 ns, hold 0.804 ns worst margins | `14_lane_window.csv` | met, extracted |
-| SRAM pin slew and load within the macros' limits | every pin within its limits | sign-off `electrical`, `14_table_crossings` | met |
-| slew and load on the other nets | slew up to 3.302 ns (limit 2.507) at 5 pins, load up to 324 fF (limit 300) at 4 pins | sign-off `electrical`, `14_table_crossings` | open |
-| latency <= 20 core cycles | 17.12 cycles (19.04 to a key's last record) | bench `+test=latency` | met |
+| core_clk 120 MHz, setup slack >= 0 | +0.103 ns (func, slow) | sign-off, `15_closure_build` | met |
+| hold slack >= 0, both modes | func met; shift -0.041 ns at `ahb_hrdata[16]` (fast, 25 of 107 outputs), -0.006 ns (typical, 2) | sign-off, `15_closure_build` | open |
+| port skew and clock-pin slew | port skew met; clock-pin slew 170 ps against 150 ps at 5 flops (typical corner) | sign-off `clocks`, `15_closure_build` | open |
+| core_clk insertion <= 3.0 ns | 3.149 ns (extracted, slow) | `make own-checks`, `15_closure_build` | open |
+| core_clk skew <= 0.6 ns | 1.090 ns (extracted, slow) | `make own-checks`, `15_closure_build` | open |
+| stb_clk insertion <= 0.8 ns to every lane flop | 0.475 ns worst lane | `make own-checks`, `15_closure_build` | met, extracted |
+| stb_clk skew <= 0.15 ns over capture flops | 0.009 ns worst lane | `make own-checks`, `15_closure_build` | met, extracted |
+| lane window met at setup and hold, both corners | 8 of 8 lane corners; setup 0.642 ns, hold 0.801 ns worst margins | `15_lane_window.csv` | met, extracted |
+| SRAM pin slew and load within the macros' limits | every pin within its limits | sign-off `electrical`, `15_closure_build` | met |
+| slew and load on the other nets | slew up to 3.889 ns (limit 2.507) at 11 pins, load up to 313.4 fF (limit 300) at 3 pins | sign-off `electrical`, `15_closure_build` | open |
+| latency <= 20 core cycles | 17.12 cycles (19.16 to a key's last record) | bench `+test=latency` | met |
 | throughput 1 record per core cycle | 1.0000 records per cycle | bench `+test=workload` | met |
-| utilization 53% at freeze | 53.0% scan netlist, 53.6% placed, 58.8% finished | `12_first_signoff`, `make own-checks` in `14_table_crossings` | met |
-| about 31,000 cells as placed | 52,431 placed (DEDUP_ENTRIES 12) | `14_table_crossings` | over the estimate |
-| static IR drop <= 3% per rail | passes | sign-off `ir`, `14_table_crossings` | met |
-| layers Metal1 to TopMetal1, nothing on TopMetal2 | none on TopMetal2 | sign-off `routing`, `14_table_crossings` | met |
-| routing, DRC and LVS clean | routing, DRC (main decks; the kit's extra rules left out, as at a release) and LVS pass; one antenna net, `_00459_`, ratio 428 against 200 | sign-off, `14_table_crossings` | open (antenna) |
-| gate-level simulation | 24 of 24 runs pass, synthesized and final netlists | sign-off `gatesim`, `14_table_crossings` | met |
-| SIGNOFF PASS | not signed off; every miss is a row of `signoff/pending` | `14_table_crossings` | open |
+| utilization 53% at freeze | 53.0% scan netlist, 54.0% placed, 59.6% finished | `12_first_signoff`, `15_closure_build` | met |
+| about 31,000 cells as placed | 52,697 placed (DEDUP_ENTRIES 12) | `15_closure_build` | over the estimate |
+| static IR drop <= 3% per rail | 0.238% on VDD, 0.149% on VSS (typical corner, 57.8 mW) | sign-off `ir`, `15_closure_build` | met |
+| layers Metal1 to TopMetal1, nothing on TopMetal2 | none on TopMetal2 | sign-off `routing`, `15_closure_build` | met |
+| routing, antenna, DRC and LVS clean | antenna passes; DRC passes (main decks; the kit's extra rules left out, as at a release); one Metal5 short, net30069 to net31255, fails routing and LVS | sign-off, `15_closure_build` | open |
+| gate-level simulation | 24 of 24 runs pass, synthesized and final netlists | sign-off `gatesim`, `15_closure_build` | met |
+| SIGNOFF PASS | not signed off; every miss is a row of `signoff/pending` | `15_closure_build` | open |
 
 The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst`, RTL freeze).
 
 ## Status
 
 The block is **not signed off**. What is closed: the specification, reference model, RTL, the
-self-checking testbench (twelve runs, 100% line and branch coverage, 30 of 30 and 20 of 20 mutants caught),
-the constraints of both modes, the outline at RTL freeze (commit 20c572e), the designed core clock tree,
-the lane clocks and windows, the flow to GDS with its repair stage after routing, and the SRAM pin limits.
-In the third whole sign-off run (`runs/14_table_crossings.rst`, recorded in `runs/signoff.csv`) routing,
-DRC and LVS pass for the first time, and slack, electrical, antenna and clocks are open.
+self-checking testbench (twelve runs, 99.8% of lines and 99.7% of branches covered, 30 of 30 and 20 of 20
+mutants caught, 28 of 30 and 19 of 20 with `--seed 2`), the constraints of both modes, the outline at RTL
+freeze (commit 20c572e), the lane clocks and windows, the flow to GDS with its repair stage after routing,
+the SRAM pin limits, and the hand-off views (`make views`, read back). The RTL batch of commit 4a2d56d
+registered the read answers beside their sources, gave each lane and the merge their own `lane_enable`
+register, and fixed `STATUS.lane_busy` and a fab-reset fault found in the review of the answer path.
 
-What is open, each with its row in `signoff/pending`:
+In the fourth whole sign-off run (`runs/15_closure_build.rst`, recorded in `runs/signoff.csv`) func setup
+and antenna pass for the first time, and core clock insertion and skew came down from 3.473 and 1.343 ns
+to 3.149 and 1.090 ns. What is open, each with its row in `signoff/pending`:
 
-- TopMetal1 is derated by 40% over the compactor tables, which cleared the routing shorts there, but nets
-  and leaf clock nets whose pins lie on both sides of the table row now detour through the gaps between
-  the tables, up to about a millimetre. Setup before the repair after routing is 1.4 ns worse than in
-  `eco1` (`runs/13_eco_signoff.rst`), and the repair leaves 23 setup endpoints at up to -0.628 ns, slew up
-  to 3.3 ns and load up to 324 fF on 9 pins, and 678 ps of clock slew at 4 flops.
-- Core clock insertion is 3.473 ns against 3.0 ns and skew 1.343 ns against 0.6 ns, from the same detours
-  and from the answer registers, which arrive 0.6 ns late by design.
-- One net, `_00459_`, breaks the antenna rule on Metal5 at lane 2's table pin edge (ratio 428 against 200).
+- Shift hold at the AHB outputs, by up to 0.041 ns: the repair stage's fab clock delay stops at its cap
+  of 12 buffers, 0.55 ns before the core tree's mean arrival instead of 0.4 ns.
+- One Metal5 short (and with it LVS) among the 10 markers that the repair stage's router left in the
+  strip inside lane 1's table pin edge, after a route stage that ended with none.
+- Slew at 11 pins and load at 3 on nets rerouted after the last repair, and clock-pin slew at 5 of the
+  merge's head-buffer registers.
+- Core clock insertion and skew (own clock report). The placement keeps lane logic, the merge's head
+  buffers and the dedup window's registers on both sides of the compactor table row; three attempts to
+  fence them failed in global placement (GPL-0301), and the tree per side of the row did not reach the
+  targets alone.
 - The placed cell count is far above the plan's estimate of 31,000, which no allowed window size reaches.
+
+## Release 1.0
+
+Release 1.0 is the build `flow` of `runs/15_closure_build.rst`: the RTL of commit 4a2d56d through the flow
+of commit 8b7865e, judged by the whole sign-off run `build/signoff/fce15`, whose verdict is SIGNOFF OPEN.
+The block is **not signed off**: shift hold at the AHB outputs, one routing short and with it LVS, slew and
+load at 14 pins, clock-pin slew at 5 pins and the core clock's insertion and skew are open, each with its
+figure and cause in `signoff/pending` and under Status above. `signoff run --release` was therefore not
+run. The hand-off goes on from this routed database: `make views` wrote its 14 views and read back all
+nine, the lane window table is `runs/15_lane_window.csv`, and `doc/integration.rst` gives the integration
+notes with the figures of this build.
 
 ## Known weaknesses
 
-These were found by probes, unit benches and reasoning, and are not yet answered by a test or a fix.
+These were found by probes, unit benches and reasoning. Each says what answers it, or why nothing does yet.
 
-- `STATUS.lane_busy` is formed from the progress key against the last key, so once a lane's cycle counter
-  has saturated (with `ERROR.cycle_overflow` set) it can read 0 while a table read of that lane is still
-  in flight.
-- The bench cannot read `DEDUP_ENTRIES` (ports only), so its constant must follow the RTL's; the directed
-  cases check the value. The extra cycle of a split is not observable at the ports and is not checked.
-- An AHB access in the first cycle after a core reset was only ever answered with ERROR, so the accepted
-  outcome is not exercised. Ranges change only between phases, and the 32-bit counters never saturate.
-- Drawing mutants with `--seed 2` left survivors in the lane path, among them a lost marker on lane 3 and
-  `bank_ready` on lane 2, because only lane 0 is overflowed and only lane 0's backlog rate is measured.
-- The assertion in `rtl/compactor_expander.sv` fires before reset in RTL runs that start from all ones;
-  netlist simulations carry no assertions.
+- `STATUS.lane_busy` on a saturated lane is checked only with a group waiting for a credit (`+test=ahb`,
+  which fails on the RTL before commit 4a2d56d). A table read in flight lasts two cycles, which no AHB read
+  can aim at, so that case rests on the expander's holding flag alone (`runs/16_bench_weaknesses.rst`).
+- The bench cannot read `DEDUP_ENTRIES` (ports only), so its constant must follow the RTL's. The directed
+  split cases check the value, and `+test=split` measures the extra cycle of a split as key spacing at the
+  record port (17 cycles a key against 16).
+- After a core reset, `+test=core_reset` starts a write and `ID`, `TABLE` and `STATUS` reads 0 to 7
+  `fab_clk` cycles after the release and checks ERROR, then every access accepted with its data. The
+  7-cycle bound is the bench's own and assumes running strobes. A fab reset during a table read is run
+  only in the unit bench `answer_review_tb` (`make unit`). Ranges change only between phases, and the
+  32-bit counters never saturate.
+- With `--seed 2`, 28 of 30 mutants and 19 of 20 in control logic are caught. The three survivors change
+  nothing at the ports: the unreset first stage of lane 0's `lane_ready` synchronizer, a read of lane 0's
+  table during a write that nothing takes, and the window writing free entries in a cycle with no group.
 - The scan shift check proves connectivity and chain length with zero delays, not shift timing, and a swap
   of cells that keeps the lengths shifts identically. The four-state check covers idle lanes and one AHB
   read. The kit's cell models do not clock in Verilator as shipped, so the check simulates a run-time copy
   with renamed pins.
-- Clock skew in the own clock report is the spread of late arrivals, so the 5% derates do not count as
-  skew, and it runs on the flow's nominal extraction, not on the corner-scaled one.
-- The clock tree copies wide clock gates per eighth of the strip (28 copies). Each copy shares the
-  original's enable, so the enable net now spans the strip, and the copy thresholds (600 um, four
-  registers, 64 registers for an early gate) were tuned on one placement.
-- The fab clock delay stops at 12 buffers, and its 0.4 ns target and the answer registers' 0.6 ns were
-  chosen on this build alone. The pre-route stages still time both corners on nominal wire capacitance,
-  so they see about 0.5 ns less setup loss than the repair stage.
-- Detailed routing is bounded at 12 iterations in the route stage and 8 in the repair stage. In
-  `14_table_crossings` it ended at 18 and 2 Metal5 short markers in the strip inside the tables' pin edge;
-  sign-off's routing check and LVS found no short there, and the difference was not traced.
-- Global routing on the same tree database showed almost none of the detours' cost (-2.230 ns with the
-  table derate, -2.120 ns without), so the derate was judged at global route on crossing counts alone.
+- Clock skew in the own clock report is the spread of late arrivals over every core register, so the 5%
+  derates do not count as skew.
+- The clock tree copies wide clock gates per eighth of the strip and per side of the table row. Each copy
+  shares the original's enable, and the copy thresholds (600 um, four registers, 64 registers for an early
+  gate) were tuned on one placement.
+- The fab clock delay stops at 12 buffers, and its 0.4 ns target was chosen on one build.
+- The unit benches (`make unit`) do not run in CI.
 
 ## Building and testing
 
@@ -111,18 +124,22 @@ model's tests, then `signoff run signoff/fce.toml --only lock,design,bench,cover
 through global placement and scan stitching with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the floorplan
 check's own bad input), `signoff run --early` on the stitched database, and the four-state reset check on
-the synthesized netlist with its bad input. It took 23 minutes on 8 threads, with an empty HOME, on a clean clone of commit 2dc0268.
+the synthesized netlist with its bad input. It took 17 minutes with `NUM_THREADS=3` and an empty HOME on a
+clean clone of commit e1cc027, while the flow ran beside it; CI runs it at the default of 12 threads.
 
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement, checkpoints in `build/flow/` |
 | `make layout` | on to clock trees, routing, extraction and repair after routing, finishing and the GDS (`build/flow/final.gds`) |
-| `make own-checks` | scan shift through every chain, four-state reset, lane window table, clock report, utilization |
+| `make own-checks` | scan shift through every chain, four-state reset, lane window table, clock report, utilization, antenna ratios on the final database |
 | `make test-own-checks` | each own check against its bad input, which must fail |
-| `make signoff` | the layout from a clean checkout, the own checks and the whole `signoff run` |
+| `make views` | the hand-off views from the final database (GDS, LEF abstract, netlists, Liberty and SPEF per corner, SDC per mode), each read back (`doc/integration.rst`) |
+| `make test-views` | the views check against an empty abstract, which must fail |
+| `make unit` | the unit benches of the AHB bridge, record writer, lane, merge and window, and the answer-path bench on the whole FCE (not run in CI) |
+| `make signoff` | the layout from a clean checkout, the whole `signoff run`, the own checks and the views |
 
-Each stage restarts when the content of its inputs changes. `NUM_THREADS` (default 8) pins the thread
-count, and `BUILD` moves the build folder. `signoff run signoff/fce.toml -D build=FOLDER` judges another
+Each stage restarts when the content of its inputs changes. `NUM_THREADS` (default 12, the count of the
+build `flow` of `runs/15_closure_build.rst`) pins the thread count, and `BUILD` moves the build folder. `signoff run signoff/fce.toml -D build=FOLDER` judges another
 build folder.
 
 ## Tools
