@@ -62,12 +62,15 @@ utl::info FLW 104 "[dict size $marked] signal nets carry markers left by the rou
 # Mean clock arrivals, with the fab tree's target
 set core_mean [mean_arrival core_clk slow]
 set fab_mean [mean_arrival fab_clk slow]
-set fab_short [expr {$fab_mean < $core_mean - 0.4}]
+set fab_window 0.3
+set fab_short [expr {$fab_mean < $core_mean - $fab_window}]
 utl::info FLW 105 "mean clock arrival at the slow corner: core_clk [format %.3f $core_mean] ns, fab_clk [format %.3f $fab_mean] ns"
 
 # Register clock pins whose edge is slow, by leaf net
 # Sign-off holds every register's clock edge under 0.15 ns at the typical corner. The limit here
-# is taken at the slow corner, whose edges are slower, so it keeps some margin.
+# is taken at the slow corner, whose edges are slower. At 0.15 ns it left five edges of 0.17 ns at
+# the typical corner after rerouting; at 0.12 ns it buffered one more net, left 15 edges of up to
+# 0.22 ns and two hold misses between head-buffer entries of the merge, so it stays at 0.15 ns.
 set clock_slew_limit 0.15
 proc slow_clock_pins {limit} {
     set nets {}
@@ -109,7 +112,8 @@ global_route -start_incremental -allow_congestion -congestion_iterations 5
 # In scan shift one test clock reaches every clock port, and the port budgets count from the
 # mean arrival at the registers, which the long core tree sets. The fab tree is short, so the AHB
 # outputs change before that mean and miss their hold check in shift. Buffers at the fab_clk pin
-# bring the fab tree to within 0.4 ns of the core tree's mean at the slow corner. In functional
+# bring the fab tree to within 0.3 ns of the core tree's mean at the slow corner; at 0.55 ns, where
+# 12 buffers left it on the fourth build, the outputs missed by up to 0.041 ns at the fast corner. In functional
 # mode the AHB budgets count from the fab tree itself, and its crossings are bounded without
 # clock latency, so nothing else moves.
 
@@ -123,7 +127,7 @@ set port_y [expr {min(max($port_y, [microns [$core_box yMin]] + 20.0), [microns 
 # The buffers stand together, so the nets between them are left without wires when the
 # arrival is taken again.
 set delay_buffers 0
-while {$fab_mean < $core_mean - 0.4 && $delay_buffers < 12} {
+while {$fab_mean < $core_mean - $fab_window && $delay_buffers < 20} {
     insert_buffer -net fab_clk -buffer_cell sg13g2_buf_8 -location [list $port_x $port_y] \
         -buffer_name fab_clk_delay_$delay_buffers -net_name fab_clk_delay_$delay_buffers
     incr delay_buffers
@@ -277,12 +281,13 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# Routing stops after nine iterations a round, because the later ones over the tables ran
-# for 15 to 40 minutes on one thread and removed almost nothing.
+# Routing stops after 15 iterations a round. After eight it left 10 Metal5 shorts in the strip
+# inside a table's pin edge, and the route stage cleared the same kind of markers in its 13th
+# iteration, the first on stubborn tiles.
 set_routing_layers -signal Metal1-${max_routing_layer} -clock Metal1-${max_routing_layer}
 detailed_route \
     -output_drc $reports/eco_drc.rpt \
-    -droute_end_iter 8 \
+    -droute_end_iter 14 \
     -verbose 1
 
 # Antennas on the rerouted nets
@@ -359,7 +364,7 @@ while {[ant::antenna_violation_count] > 0 && $antenna_round < 2} {
     global_connect
     detailed_route \
         -output_drc $reports/eco_drc.rpt \
-        -droute_end_iter 8 \
+        -droute_end_iter 14 \
         -verbose 1
     check_antennas -report_file $reports/eco_antenna_round.rpt
 }
