@@ -111,7 +111,7 @@ The port budgets below count from the mean clock arrival at the block's register
 the lane inputs, which count from the strobe pin. The chip therefore adds the block's mean insertion
 delay to its own side of each budget. At the slow corner the repair stage of run
 ``15_closure_build`` (build ``flow``) logged a mean arrival of 2.420 ns for ``core_clk``, and of
-1.870 ns for ``fab_clk`` after it put 12 delay buffers at the ``fab_clk`` pin. Those buffers bring the
+2.150 ns for ``fab_clk`` after it put 15 delay buffers at the ``fab_clk`` pin. Those buffers bring the
 short fab tree closer to the core tree, so that the AHB outputs hold against the single test clock in
 shift.
 
@@ -122,21 +122,20 @@ lockup latches are not counted, and skew is the spread of the late arrivals.
 ============ ====== ====== ====== ============= =========== =========
 clock        sinks  corner count  earliest (ns) latest (ns) skew (ns)
 ============ ====== ====== ====== ============= =========== =========
-``core_clk`` flops  slow   7,625  1.834         3.149       1.090
-``core_clk`` flops  fast   7,625  0.804         1.411       0.497
+``core_clk`` flops  slow   7,625  1.834         3.143       1.084
+``core_clk`` flops  fast   7,625  0.804         1.407       0.494
 ``core_clk`` macros slow   16     1.978         2.820       0.595
 ``core_clk`` macros fast   16     0.865         1.288       0.302
-``fab_clk``  flops  slow   101    1.811         2.125       0.085
-``fab_clk``  flops  fast   101    0.775         0.922       0.045
+``fab_clk``  flops  slow   101    2.091         2.438       0.085
+``fab_clk``  flops  fast   101    0.895         1.058       0.045
 ============ ====== ====== ====== ============= =========== =========
 
 The core tree misses the clock report's targets of 3.0 ns insertion and 0.6 ns skew at the slow
 corner, so that check fails on this run and ``signoff/pending`` lists the miss. Registers hung straight
 on side buffers arrive early, and the merge's head buffers, which the placer spreads north of the table
-row, arrive late. At the slow corner the fab tree stays 0.55 ns ahead of the core tree's mean against
-the 0.4 ns that the FCE specification (Clocks and floorplan) aims for, and the same list holds the
-resulting shift hold miss at the AHB outputs (-0.041 ns at the fast corner). The strobe trees are given
-lane by lane in the last section.
+row, arrive late. At the slow corner the fab tree stays 0.27 ns ahead of the core tree's mean, within
+the 0.3 ns that the FCE specification (Clocks and floorplan) aims for, and the AHB outputs meet hold in
+shift at every corner. The strobe trees are given lane by lane in the last section.
 
 Resets and strobes
 ------------------

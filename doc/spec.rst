@@ -360,7 +360,7 @@ the middle of lane n's pins and drives only its receiver (about 110 flops), with
 and 0.15 ns or less of skew over the capture flops. ``fab_clk`` enters at the west edge and stays local to
 the AHB slave. In shift one test clock reaches every clock port, and the port budgets count from the mean
 arrival at the registers, which the core tree sets. The repair after routing therefore adds buffers at the
-``fab_clk`` pin until the fab tree arrives within 0.4 ns of the core tree's mean at the slow corner, so that
+``fab_clk`` pin until the fab tree arrives within 0.3 ns of the core tree's mean at the slow corner, so that
 the AHB outputs hold against the test clock. In functional mode the AHB budgets count from the fab tree
 itself, so they do not move.
 
@@ -423,8 +423,8 @@ The build ``flow`` of the closure work (``runs/15_closure_build.rst``) places 52
 flops, at 54.0% utilization, and ends at 59.6% with the tree, repair buffers, diodes and fab clock delay.
 The table row spans y = 518.55 to 582.91 um with gaps at x = 45.9, 922.2, 1,936.3 and 2,996.3 um, and
 the core tree has a south tap on the trunk and a north tap in the nearest gap for each eighth. At the
-slow corner on the corner-scaled extraction the core registers arrive between 2.059 and 3.149 ns, so the
-tree misses its targets of 3.0 ns and 0.6 ns (skew 1.090 ns). The late end is the merge's head buffers
+slow corner on the corner-scaled extraction the core registers arrive between 2.059 and 3.143 ns, so the
+tree misses its targets of 3.0 ns and 0.6 ns (skew 1.084 ns). The late end is the merge's head buffers
 of lanes 0 and 1, which the placer spreads over 1,350 um north of the row, and the early end registers
 hung straight on a side buffer. Each strobe tree reaches its lane's flops within 0.475 ns with 0.009 ns
 of capture skew. Routing keeps 35% of Metal2 and 60% of Metal3, every track of Metal4 and Metal5, and

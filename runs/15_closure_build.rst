@@ -190,16 +190,13 @@ utilization
 The clock report now reads the finishing stage's corner-scaled SPEF (``final_slow.spef``), where the
 third build's figures were on nominal wires, so the two columns differ in that too.
 
-What is left, and why
----------------------
+What the first repair left
+--------------------------
 
-- The shift hold misses at the AHB outputs follow from the fab clock delay's cap: the tree moved
-  later with the registered answer path gone, and 12 buffers at one point no longer reach it. A
-  delay cell or a second string nearer the AHB registers is the next step, not a higher cap alone.
-- The one routing short is among the 10 Metal5 markers that the repair stage's router left in the
-  strip inside the tables' pin edge. The route stage itself ended with none. The repair stage
-  stops its router after eight iterations; a round that rips up the marked nets and routes them
-  again is the next step.
+- The shift hold misses at the AHB outputs followed from the fab clock delay's cap: the tree moved
+  later with the registered answer path gone, and 12 buffers no longer reached it.
+- The one routing short was among the 10 Metal5 markers that the repair stage's router left after
+  its eighth iteration, in a strip where the route stage itself had ended with none.
 - Slew, load and clock-pin slew misses sit on nets that the repair stage rerouted after its last
   repair, and on the merge's head buffers north of the row.
 - Core clock insertion and skew stay over their targets while the placement keeps lane logic, the
@@ -214,7 +211,7 @@ ended::
 
     SIGNOFF OPEN fce (not signed off): 24 passed; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-Every open item has its row in ``signoff/pending``, with the figures of the table above. LVS compared
+Every open item had its row in ``signoff/pending`` (commit 3fcfe24), with the figures of the table above. LVS compared
 407,872 instances and 61,641 nets and found only the Metal5 short (net31255 with net30069); DRC ran
 590 rules with no marker; gate-level simulation passed 24 of 24 runs on both netlists. Static IR drop
 was 0.238% on VDD and 0.149% on VSS, and power 57.8 mW on the workload run at the typical corner.
@@ -222,3 +219,62 @@ was 0.238% on VDD and 0.149% on VSS, and power 57.8 mW on the workload run at th
 
 Times at 12 threads: synthesis to detailed placement 8 min, clock trees 8.5 min, routing 33.5 min,
 repair after routing 15 min, finishing 2.5 min, streaming 8 s.
+
+Second and third repair runs
+----------------------------
+
+The fourth whole run left three items that belong to the repair stage itself: the routing short, the
+shift hold at the AHB outputs and the clock edges. We changed ``flow/9_2_eco.tcl`` and ran the repair,
+finishing and streaming stages again on copies of the build folder (the same commands that ``make``
+runs, at 12 threads), judging each with ``signoff run --only slack,clocks,electrical,antenna,routing``:
+
+- The router in the repair stage now stops after 15 iterations instead of 8. The route stage had
+  cleared the same kind of markers in its 13th, the first on stubborn tiles.
+- The fab clock delay brings the fab tree within 0.3 ns of the core tree's mean instead of 0.4 ns, with
+  a cap of 20 buffers instead of 12.
+- The second run also lowered the clock-edge limit from 0.15 to 0.12 ns.
+
+================================ ========================== ========================== ==========================
+item                             first repair (``fce15``)   second (limit 0.12 ns)     third (limit 0.15 ns)
+================================ ========================== ========================== ==========================
+fab delay buffers, mean arrival  12, 1.870 ns               15, 2.150 ns               15, 2.150 ns
+router markers left              10 (Metal5 shorts)         0                          0
+sign-off routing                 one short                  passes                     passes
+shift hold at the AHB outputs    -0.041 ns (25 outputs)     passes                     passes
+hold inside the block            passes                     -0.049 ns, two head-buffer passes (+0.040 ns)
+                                                            entries of the merge
+clock-pin slew, typical          170 ps at 5 pins           219 ps at 15 pins          186 ps at 5 pins
+slew and load, slow              11 and 3 pins              11 and 3 pins              11 and 3 pins
+================================ ========================== ========================== ==========================
+
+The lower clock-edge limit buffered one more leaf net of the merge's head buffers, and after
+rerouting it left more slow edges than it cured and moved two capture registers late enough to miss
+hold, so the third run keeps 0.15 ns.
+
+The fifth whole run
+-------------------
+
+``signoff run signoff/fce.toml -D build=build/flow3 --record`` on the third repair run
+(``build/signoff/fce15b``, 15 min at ``-j 14``) ended::
+
+    SIGNOFF OPEN fce (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is +0.103 ns (func, slow) and hold +0.040 ns, every mode and corner. Routing, antenna, DRC (590
+rules) and LVS (407,856 instances, 61,644 nets) pass, and so do gate-level simulation (24 of 24), IR
+(0.238% on VDD, 0.149% on VSS) and power (57.8 mW). ``signoff.csv`` holds this run. ``make own-checks`` on
+the same database passed scan shift, four-state reset, lane windows (``15_lane_window.csv``),
+utilization (59.6%) and antenna ratios, and failed the clock report at 3.143 ns insertion and 1.084 ns
+skew. ``make views`` wrote its 14 views and read back all nine.
+
+Open, each with its row in ``signoff/pending``:
+
+- Slew at 11 pins (up to 3.894 ns against 2.507) and load at 3 (up to 317.1 fF against 300), slow
+  corner. The worst are ``o21ai_1`` cells driving nets that cross the table row where no upright layer
+  is free, for example ``_27654_`` from y = 380 to 614 um at x = 615 um over lane 0's table, so the
+  route detours to a gap. Repair sized them on the route stage's wires, before the detour grew.
+- Clock-pin slew up to 186 ps at 5 head-buffer registers of ``u_merge`` (typical corner).
+- Core clock insertion and skew (the project's clock report).
+
+All three go back to the placement across the table row, which the next attempt has to change: lane
+logic, the merge's head buffers and the window's registers kept on their own side, or the nets that
+must cross given a register at the row.

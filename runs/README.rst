@@ -196,7 +196,7 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 52,431 (placed), 62,279 (finished)
      - 53.6% (placed), 58.8% (finished)
      - 3 h 11 min to GDS (8 threads)
-   * - 15_closure_build, ``flow``
+   * - 15_closure_build, ``flow``, first repair
      - 8,126
      - from an empty build folder to GDS, whole sign-off run
      - +0.103 (sign-off)
@@ -207,6 +207,17 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 52,697 (placed), 62,238 (finished)
      - 54.0% (placed), 59.6% (finished)
      - 1 h 8 min to GDS (12 threads), after three route starts that stopped
+   * - 15_closure_build, ``flow``, third repair
+     - 8,126
+     - repair, finishing and GDS again, whole sign-off run
+     - +0.103 (sign-off)
+     - 0.00
+     - +0.040 (sign-off)
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS pass
+     - 62,241 (finished)
+     - 59.6% (finished)
+     - 18 min from the routed database (12 threads)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -243,6 +254,6 @@ macros, sparser macro straps, and lane 0's table centred in its quarter.
 ``15_closure_build`` records the closure build: the RTL batch of registered read answers and local
 lane enables, corner-scaled wire estimates before routing, the core tree split at the table row, the
 three fence attempts that global placement refused, four starts of the route stage, and the fourth
-whole sign-off run, which ``signoff.csv`` now holds. ``16_bench_weaknesses`` records the bench checks
+whole sign-off runs on the first and third repair runs; ``signoff.csv`` holds the second. ``16_bench_weaknesses`` records the bench checks
 that answer the weaknesses listed after the third run, each shown failing on the older RTL or on a
 bad input, and the mutant draws before and after.

@@ -21,30 +21,31 @@ notes in `doc/integration.rst` and the review findings in `doc/design_review.rst
 ## Targets and results
 
 Layout figures come from the build `flow` described in `runs/15_closure_build.rst`: the whole flow from an
-empty build folder at 12 threads, on the flow of commit 8b7865e and the RTL of commit 4a2d56d, judged by the
-whole `signoff run --record` that followed it (`build/signoff/fce15`: SIGNOFF OPEN, 24 checks passed, routing, LVS, slack, clocks and electrical open). The bench figures come from that run's
+empty build folder at 12 threads on the RTL of commit 4a2d56d, with its repair, finishing and streaming
+stages run a third time with the repair stage of commit eb45184, judged by the whole `signoff run --record`
+that followed it (`build/signoff/fce15b`: SIGNOFF OPEN, 27 checks passed, clocks and electrical open). The bench figures come from that run's
 `bench` check. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
 uncertainty, hold at the fast corner.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
 | core_clk 120 MHz, setup slack >= 0 | +0.103 ns (func, slow) | sign-off, `15_closure_build` | met |
-| hold slack >= 0, both modes | func met; shift -0.041 ns at `ahb_hrdata[16]` (fast, 25 of 107 outputs), -0.006 ns (typical, 2) | sign-off, `15_closure_build` | open |
-| port skew and clock-pin slew | port skew met; clock-pin slew 170 ps against 150 ps at 5 flops (typical corner) | sign-off `clocks`, `15_closure_build` | open |
-| core_clk insertion <= 3.0 ns | 3.149 ns (extracted, slow) | `make own-checks`, `15_closure_build` | open |
-| core_clk skew <= 0.6 ns | 1.090 ns (extracted, slow) | `make own-checks`, `15_closure_build` | open |
+| hold slack >= 0, both modes | +0.040 ns, every corner, shift outputs included | sign-off, `15_closure_build` | met |
+| port skew and clock-pin slew | port skew met; clock-pin slew 186 ps against 150 ps at 5 flops (typical corner) | sign-off `clocks`, `15_closure_build` | open |
+| core_clk insertion <= 3.0 ns | 3.143 ns (extracted, slow) | `make own-checks`, `15_closure_build` | open |
+| core_clk skew <= 0.6 ns | 1.084 ns (extracted, slow) | `make own-checks`, `15_closure_build` | open |
 | stb_clk insertion <= 0.8 ns to every lane flop | 0.475 ns worst lane | `make own-checks`, `15_closure_build` | met, extracted |
 | stb_clk skew <= 0.15 ns over capture flops | 0.009 ns worst lane | `make own-checks`, `15_closure_build` | met, extracted |
 | lane window met at setup and hold, both corners | 8 of 8 lane corners; setup 0.642 ns, hold 0.801 ns worst margins | `15_lane_window.csv` | met, extracted |
 | SRAM pin slew and load within the macros' limits | every pin within its limits | sign-off `electrical`, `15_closure_build` | met |
-| slew and load on the other nets | slew up to 3.889 ns (limit 2.507) at 11 pins, load up to 313.4 fF (limit 300) at 3 pins | sign-off `electrical`, `15_closure_build` | open |
+| slew and load on the other nets | slew up to 3.894 ns (limit 2.507) at 11 pins, load up to 317.1 fF (limit 300) at 3 pins, on nets across the table row | sign-off `electrical`, `15_closure_build` | open |
 | latency <= 20 core cycles | 17.12 cycles (19.16 to a key's last record) | bench `+test=latency` | met |
 | throughput 1 record per core cycle | 1.0000 records per cycle | bench `+test=workload` | met |
 | utilization 53% at freeze | 53.0% scan netlist, 54.0% placed, 59.6% finished | `12_first_signoff`, `15_closure_build` | met |
 | about 31,000 cells as placed | 52,697 placed (DEDUP_ENTRIES 12) | `15_closure_build` | over the estimate |
 | static IR drop <= 3% per rail | 0.238% on VDD, 0.149% on VSS (typical corner, 57.8 mW) | sign-off `ir`, `15_closure_build` | met |
 | layers Metal1 to TopMetal1, nothing on TopMetal2 | none on TopMetal2 | sign-off `routing`, `15_closure_build` | met |
-| routing, antenna, DRC and LVS clean | antenna passes; DRC passes (main decks; the kit's extra rules left out, as at a release); one Metal5 short, net30069 to net31255, fails routing and LVS | sign-off, `15_closure_build` | open |
+| routing, antenna, DRC and LVS clean | routing and antenna pass; DRC passes (main decks; the kit's extra rules left out, as at a release); LVS passes | sign-off, `15_closure_build` | met |
 | gate-level simulation | 24 of 24 runs pass, synthesized and final netlists | sign-off `gatesim`, `15_closure_build` | met |
 | SIGNOFF PASS | not signed off; every miss is a row of `signoff/pending` | `15_closure_build` | open |
 
@@ -60,32 +61,31 @@ the SRAM pin limits, and the hand-off views (`make views`, read back). The RTL b
 registered the read answers beside their sources, gave each lane and the merge their own `lane_enable`
 register, and fixed `STATUS.lane_busy` and a fab-reset fault found in the review of the answer path.
 
-In the fourth whole sign-off run (`runs/15_closure_build.rst`, recorded in `runs/signoff.csv`) func setup
-and antenna pass for the first time, and core clock insertion and skew came down from 3.473 and 1.343 ns
-to 3.149 and 1.090 ns. What is open, each with its row in `signoff/pending`:
+In the fifth whole sign-off run (`runs/15_closure_build.rst`, recorded in `runs/signoff.csv`) setup and
+hold in both modes, routing, antenna, DRC and LVS pass, and core clock insertion and skew came down from
+3.473 and 1.343 ns (`14_table_crossings`) to 3.143 and 1.084 ns. What is open, each with its row in
+`signoff/pending`:
 
-- Shift hold at the AHB outputs, by up to 0.041 ns: the repair stage's fab clock delay stops at its cap
-  of 12 buffers, 0.55 ns before the core tree's mean arrival instead of 0.4 ns.
-- One Metal5 short (and with it LVS) among the 10 markers that the repair stage's router left in the
-  strip inside lane 1's table pin edge, after a route stage that ended with none.
-- Slew at 11 pins and load at 3 on nets rerouted after the last repair, and clock-pin slew at 5 of the
-  merge's head-buffer registers.
+- Slew at 11 pins and load at 3, on nets from small cells that cross the compactor table row and detour
+  to a gap between the tables (for example `_27654_`, from y = 380 to 614 um at x = 615 um, over lane 0's
+  table), rerouted after the repair stage's last repair.
+- Clock-pin slew of up to 186 ps at 5 of the merge's head-buffer registers, at the typical corner.
 - Core clock insertion and skew (own clock report). The placement keeps lane logic, the merge's head
-  buffers and the dedup window's registers on both sides of the compactor table row; three attempts to
-  fence them failed in global placement (GPL-0301), and the tree per side of the row did not reach the
-  targets alone.
+  buffers and the dedup window's registers on both sides of the table row; three attempts to fence them
+  failed in global placement (GPL-0301), and the tree per side of the row did not reach the targets alone.
+  This is the second attempt at these targets.
 - The placed cell count is far above the plan's estimate of 31,000, which no allowed window size reaches.
 
 ## Release 1.0
 
 Release 1.0 is the build `flow` of `runs/15_closure_build.rst`: the RTL of commit 4a2d56d through the flow
-of commit 8b7865e, judged by the whole sign-off run `build/signoff/fce15`, whose verdict is SIGNOFF OPEN.
-The block is **not signed off**: shift hold at the AHB outputs, one routing short and with it LVS, slew and
-load at 14 pins, clock-pin slew at 5 pins and the core clock's insertion and skew are open, each with its
-figure and cause in `signoff/pending` and under Status above. `signoff run --release` was therefore not
-run. The hand-off goes on from this routed database: `make views` wrote its 14 views and read back all
-nine, the lane window table is `runs/15_lane_window.csv`, and `doc/integration.rst` gives the integration
-notes with the figures of this build.
+of commit 8b7865e, with the repair, finishing and streaming stages of commit eb45184, judged by the whole
+sign-off run `build/signoff/fce15b` (SIGNOFF OPEN, 27 checks passed, clocks and electrical open). The block is **not signed off**: slew and load at 14
+pins, clock-pin slew at 5 pins and the core clock's insertion and skew are open, each with its figure and
+cause in `signoff/pending` and under Status above. `signoff run --release` was therefore not run. The
+hand-off goes on from this routed database: `make views` wrote its 14 views and read back all nine, the
+lane window table is `runs/15_lane_window.csv`, and `doc/integration.rst` gives the integration notes with
+the figures of this build.
 
 ## Known weaknesses
 
@@ -114,7 +114,7 @@ These were found by probes, unit benches and reasoning. Each says what answers i
 - The clock tree copies wide clock gates per eighth of the strip and per side of the table row. Each copy
   shares the original's enable, and the copy thresholds (600 um, four registers, 64 registers for an early
   gate) were tuned on one placement.
-- The fab clock delay stops at 12 buffers, and its 0.4 ns target was chosen on one build.
+- The fab clock delay stops at 20 buffers, and its 0.3 ns window was chosen on one build (15 buffers there).
 - The unit benches (`make unit`) do not run in CI.
 
 ## Building and testing
