@@ -124,8 +124,8 @@ model's tests, then `signoff run signoff/fce.toml --only lock,design,bench,cover
 through global placement and scan stitching with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the floorplan
 check's own bad input), `signoff run --early` on the stitched database, and the four-state reset check on
-the synthesized netlist with its bad input. It took 17 minutes with `NUM_THREADS=3` and an empty HOME on a
-clean clone of commit e1cc027, while the flow ran beside it; CI runs it at the default of 12 threads.
+the synthesized netlist with its bad input. It took 7 min 21 s at the default of 12 threads, with an empty HOME,
+on a clean clone of commit 636827a.
 
 | target | what it does |
 |---|---|
