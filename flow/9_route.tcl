@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/report_clocks.tcl
+source flow/clock_guides.tcl
 set ::clock_tree_built 1
 load_stage $build/8_cts.odb
 set block [ord::get_db_block]
@@ -131,6 +132,9 @@ write_report $reports/route_global_repaired.txt [corner_slack_table]
 utl::redirectStringBegin
 report_wire_length -global_route -summary
 write_report $reports/route_global_wire.txt [utl::redirectStringEnd]
+
+# Clock nets that global routing sent round get straight guides for detailed routing
+guide_detoured_clocks
 
 write_db $build/9_global_route.odb
 

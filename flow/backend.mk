@@ -16,7 +16,7 @@ layout: $(BUILD)/final.gds runs/routed.png
 $(BUILD)/8.inputs: $(BUILD)/7_place.odb FORCE
 	$(call stamp,flow/8_cts.tcl flow/clock_trunk.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/7_place.odb,$(SDC))
 $(BUILD)/9.inputs: $(BUILD)/8_cts.odb FORCE
-	$(call stamp,flow/9_route.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/8_cts.odb,$(SDC))
+	$(call stamp,flow/9_route.tcl flow/clock_guides.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/8_cts.odb,$(SDC))
 $(BUILD)/9_1.inputs: $(BUILD)/9_route.odb FORCE
 	$(call stamp,flow/9_1_extract.tcl $(COMMON) $(SDC) $(BUILD)/9_route.odb,$(SDC))
 $(BUILD)/9_2.inputs: $(BUILD)/9_1_named.odb FORCE
