@@ -67,7 +67,7 @@ east      core and scan    Metal3   y = 213.36 to 285.18      3.78  south to nor
                                                                     ``test_mode``, ``scan_out[0:7]``
 ========= ================ ======== ======================== ====== ===============================================
 
-The positions are those of the final database of the seventh build of run ``17_tree_balance``, where
+The positions are those of the final database of the ninth build of run ``18_clock_guides``, where
 ``flow/2_floorplan.tcl`` placed each row at the pitch that ``flow/settings.tcl`` gives it. North and
 south pins are rounded to the 0.48 um site grid, so in that database neighbouring lane pins are 7.68 or
 8.16 um apart rather than 8.0 um. Each lane's pins sit over the gap beside its fail bank, where the
@@ -94,9 +94,9 @@ block's drop and must be analysed again.
 
 The specification allows 3% static drop per rail in all (``ir_drop_pct`` in
 ``signoff/fce.limits.toml``), and the block's drop adds to that of the chip grid. The block's share is
-its drop from the crossings, which the whole sign-off run of the seventh build of ``17_tree_balance``
+its drop from the crossings, which the whole sign-off run of the ninth build of ``18_clock_guides``
 measures at the typical corner in functional mode.
-It is 0.132% on VDD and 0.149% on VSS at 58.3 mW. The chip grid may therefore drop at
+It is 0.132% on VDD and 0.149% on VSS at 58.1 mW. The chip grid may therefore drop at
 most 3% less those figures between its pads and the crossings.
 
 Clocks
@@ -109,8 +109,8 @@ synchronizes each crossing between them.
 
 The port budgets below count from the mean clock arrival at the block's registers, except those of
 the lane inputs, which count from the strobe pin. The chip therefore adds the block's mean insertion
-delay to its own side of each budget. At the slow corner the first repair round of the seventh build
-of run ``17_tree_balance`` logged a mean arrival of 2.409 ns for ``core_clk``, and of 2.149 ns for
+delay to its own side of each budget. At the slow corner the first repair round of the ninth build
+of run ``18_clock_guides`` logged a mean arrival of 2.380 ns for ``core_clk``, and of 2.148 ns for
 ``fab_clk`` after it put 15 delay buffers at the ``fab_clk`` pin. Those buffers bring the
 short fab tree closer to the core tree, so that the AHB outputs hold against the single test clock in
 shift.
@@ -122,19 +122,18 @@ lockup latches are not counted, and skew is the spread of the late arrivals.
 ============ ====== ====== ====== ============= =========== =========
 clock        sinks  corner count  earliest (ns) latest (ns) skew (ns)
 ============ ====== ====== ====== ============= =========== =========
-``core_clk`` flops  slow   7,625  2.087         3.200       0.845
-``core_clk`` flops  fast   7,625  0.905         1.491       0.450
-``core_clk`` macros slow   16     2.148         3.158       0.745
-``core_clk`` macros fast   16     0.924         1.467       0.417
-``fab_clk``  flops  slow   101    2.091         2.431       0.077
-``fab_clk``  flops  fast   101    0.897         1.056       0.041
+``core_clk`` flops  slow   7,625  2.080         2.699       0.360
+``core_clk`` flops  fast   7,625  0.896         1.184       0.163
+``core_clk`` macros slow   16     2.105         2.527       0.161
+``core_clk`` macros fast   16     0.904         1.096       0.067
+``fab_clk``  flops  slow   101    2.085         2.424       0.077
+``fab_clk``  flops  fast   101    0.896         1.053       0.039
 ============ ====== ====== ====== ============= =========== =========
 
-The core tree misses the clock report's targets of 3.0 ns insertion and 0.6 ns skew at the slow
-corner, so that check fails on this run and ``signoff/pending`` lists the miss. All sinks but 284 arrive
-between 2.354 and 2.952 ns; the 284 lie north of the table row in the third eighth of the strip, whose
-clock branch was routed round through a gap (``runs/17_tree_balance.rst``). At the slow corner the fab
-tree stays 0.26 ns ahead of the core tree's mean, within the 0.3 ns that the FCE specification (Clocks
+The core tree meets the clock report's targets of 3.0 ns insertion and 0.6 ns skew at the slow
+corner: every core register and macro clock pin takes its late arrival between 2.339 and 2.699 ns
+(``runs/18_clock_guides.rst``). At the slow corner the fab
+tree stays 0.23 ns ahead of the core tree's mean, within the 0.3 ns that the FCE specification (Clocks
 and floorplan) aims for, and the AHB outputs meet hold in shift at every corner. The strobe trees are
 given lane by lane in the last section.
 
@@ -170,7 +169,7 @@ Scan
 Every flop is a scan flop, stitched after global placement into eight chains. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]`` and begins and ends on ``core_clk`` flops. Where a chain passes into
 a lane or fab tree and back, a lockup latch holds its data for half a cycle, which makes 10 lockup
-latches in all. The table gives the chain report of the seventh build of run ``17_tree_balance``. The
+latches in all. The table gives the chain report of the ninth build of run ``18_clock_guides``. The
 scan shift check of the project shifted a pattern through every chain of the final database of that
 run in exactly its length.
 
@@ -253,7 +252,7 @@ Lane windows
 ------------
 
 The lane window check of the project times each lane's inputs against the lane strobe on the final
-database of the seventh build of run ``17_tree_balance``, with ``constraints/func.sdc`` and the extracted
+database of the ninth build of run ``18_clock_guides``, with ``constraints/func.sdc`` and the extracted
 parasitics scaled to each corner. Earliest and latest are the strobe's arrivals at the lane's ten
 capture flops, and skew is the spread of their late arrivals. Insertion is the latest arrival at any of
 the lane's 100 strobe flops. The margins are the worst setup and hold slack from the lane's pins with
@@ -263,12 +262,12 @@ corners.
 ==== ====== ============= =========== ========= ============== ================= ================
 lane corner earliest (ns) latest (ns) skew (ns) insertion (ns) setup margin (ns) hold margin (ns)
 ==== ====== ============= =========== ========= ============== ================= ================
-0    slow   0.395         0.457       0.001     0.466          0.645             0.811
-1    slow   0.398         0.467       0.008     0.474          0.649             0.802
+0    slow   0.396         0.458       0.002     0.465          0.646             0.811
+1    slow   0.400         0.467       0.006     0.475          0.651             0.802
 2    slow   0.394         0.457       0.003     0.464          0.645             0.811
-3    slow   0.397         0.462       0.004     0.467          0.646             0.807
-0    fast   0.166         0.197       0.004     0.203          0.691             0.885
-1    fast   0.168         0.199       0.004     0.210          0.692             0.883
-2    fast   0.167         0.197       0.002     0.204          0.691             0.885
-3    fast   0.170         0.201       0.003     0.204          0.693             0.881
+3    slow   0.399         0.464       0.004     0.468          0.648             0.804
+0    fast   0.166         0.198       0.004     0.203          0.691             0.884
+1    fast   0.168         0.199       0.003     0.210          0.692             0.883
+2    fast   0.167         0.197       0.003     0.204          0.691             0.884
+3    fast   0.170         0.202       0.004     0.204          0.693             0.880
 ==== ====== ============= =========== ========= ============== ================= ================

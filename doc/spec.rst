@@ -419,14 +419,15 @@ holds these figures. A later RTL change needs a reason from a report, a review f
 As built
 ~~~~~~~~
 
-The seventh build of the closure work (``runs/17_tree_balance.rst``) places 52,697 cells, 8,126 of
+The ninth build of the closure work (``runs/18_clock_guides.rst``) places 52,697 cells, 8,126 of
 them flops, at 54.0% utilization, and ends at 59.7% with the tree, repair buffers, diodes and fab clock
 delay; the sign-off command passes it. The table row spans y = 518.55 to 582.91 um with gaps at x = 45.9,
 922.2, 1,936.3 and 2,996.3 um, and the core tree has a south and a north buffer under each eighth's node,
-with gates at the centre of their registers and early leaves padded. At the slow corner on the
-corner-scaled extraction the core registers arrive between 2.354 and 3.200 ns, so the tree misses its
-targets of 3.0 ns and 0.6 ns (skew 0.845 ns): the 284 sinks north of the row in the third eighth arrive
-late because the router sent that eighth's branch round through a gap instead of over lane 1's table; all others arrive between 2.354 and 2.952 ns. Each strobe tree reaches its lane's flops
-within 0.474 ns with 0.008 ns of capture skew. Routing keeps 35% of Metal2 and 60% of Metal3, every
-track of Metal4 and Metal5, and TopMetal1 at 60% over the tables. It used 5.59 m of wire.
+with gates at the centre of their registers and early leaves padded. Clock nets that global routing sent
+round the table row get a straight TopMetal1 spine before detailed routing. At the slow corner on the
+corner-scaled extraction the core registers and macros arrive between 2.339 and 2.699 ns, so the tree
+meets its targets of 3.0 ns insertion and 0.6 ns skew (skew 0.360 ns). Each strobe tree reaches its
+lane's flops within 0.475 ns with 0.006 ns of capture skew. Routing keeps 35% of Metal2 and 60% of
+Metal3, every track of Metal4 and Metal5, and TopMetal1 at 60% over the tables for signal nets. It used
+5.59 m of wire.
 

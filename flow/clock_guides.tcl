@@ -1,16 +1,17 @@
 # Route guides of clock nets that global routing sent round
 #
 # Global routing gives clock nets no priority. Over a compactor table only TopMetal1 runs upright,
-# and its capacity there is derated (set_route_capacity), so once signal crossings hold a table's
-# columns, a clock net with pins on both sides of the table row is sent round through a gap: on
-# the seventh build the third eighth's branch net ran 2,455 um for pins 214 um apart, and its
-# 284 north sinks arrived 0.6 ns after the median. The detailed router takes its paths from the
-# guides in the database, so each such net gets new guides before detailed routing: a TopMetal1
-# spine, three global-routing cells wide, over the middle of its pins from the lowest pin to the
-# highest, a Metal5 rib from the spine to each pin that lies beside it, and a stack of every layer
-# from Metal1 to TopMetal1 over three by three cells around each pin. TopMetal1 over the tables
-# holds far fewer wires than it has tracks (the derate only keeps global routing from filling it),
-# so the detailed router finds the spine's track among the real ones.
+# and in global routing's own map it is full there: the 40% derate (set_route_capacity), the supply
+# straps and the signal crossings take every track over the tables of lanes 0 and 3 and nine in ten
+# over lane 1's. A clock net with pins on both sides of the table row is then sent round through a
+# gap: on the seventh build the third eighth's node net ran 2,455 um for pins 214 um apart, and its
+# 284 north sinks arrived up to 3.200 ns against 2.952 ns for every other sink. As routed in
+# detail, the same tables carry at most 17 TopMetal1 wires in each 100 um, which holds about 30
+# tracks. The detailed router takes its paths from the guides in the database, so each such net
+# gets new guides before detailed routing: a TopMetal1 spine, three global-routing cells wide, over
+# the median pin column from the lowest pin to the highest, a Metal5 rib from the spine to each pin
+# more than one column away, and a stack of every layer from Metal1 to TopMetal1 over three by three
+# cells around each pin. Signal nets keep their guides and the derate.
 
 # Length of a net's guides in microns, counting each guide's long side less one cell
 proc guide_length {net tile} {

@@ -194,8 +194,8 @@ along y = 388 um to the gap beside x = 1,796 um, north, back west along y = 842 
 eight node nets, those of the first, fifth and sixth eighths took TopMetal1 over their tables (63 to 94 um
 of it), those of the second, fourth and seventh crossed in the gap beside them (350 to 516 um in all),
 and those of the third and eighth were routed round through gaps (2,455 and 1,323 um). Whether a branch crosses over
-its table is therefore the global router's choice, which the flow does not control for clock nets (see
-the rerouting trial below).
+its table is therefore the global router's choice, which the flow did not control for clock nets (see
+the rerouting trial below). ``18_clock_guides`` finds why it sent them round and adds the fix.
 
 Eighth build: a north tree, stopped after routing
 -------------------------------------------------
@@ -241,7 +241,8 @@ lane 3's table group, one leaf net                  414 um       1,376          
 
 The routes came back the same, so the stage was dropped. On the seventh build 3 to 17 TopMetal1 wires
 cross the row in each 100 um of the strip, 3 to 10 of them at x = 1,000 to 1,300 um, where the third
-eighth's node stands, so tracks are left there; why the router does not take them was not found.
+eighth's node stands, so tracks are left there; why the router does not take them was not found
+in this trial (``18_clock_guides``: global routing's own map counts them full).
 
 Release run
 -----------

@@ -2,7 +2,7 @@ Runs
 ====
 
 These are the flow runs of ``fce``, from the RTL to a detailed-placed database
-(``make dpl``) and, in the last three, on through the clock trees and routing
+(``make dpl``) and, in the later runs, on through the clock trees and routing
 (``make layout``), on 8 threads unless a record says otherwise. Setup is at the slow corner and hold at the fast
 corner, both in the functional mode with ideal clocks, estimated parasitics, the
 SDC's uncertainty and 5% derates, and with propagated clocks once the trees are built. Each run that decided something has a record
@@ -12,7 +12,7 @@ with each.
 .. image:: routed.png
    :width: 100%
 
-The picture shows the routed layout of the seventh build of ``17_tree_balance``: the fail banks on the north edge, the compactor
+The picture shows the routed layout of the ninth build of ``18_clock_guides``: the fail banks on the north edge, the compactor
 tables under them (lane 0's centred in its quarter), the record buffers on the south edge, and each lane's
 strobe block under its pins in the gap beside its bank. ``placed.png`` shows the placement of
 ``10_frozen_outline``.
@@ -251,6 +251,17 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 52,697 (placed)
      - 54.0% (placed)
      - 39 min to the end of routing (12 threads)
+   * - 18_clock_guides, ninth build
+     - 8,126
+     - ``make signoff`` on a clean clone (commit 175662b)
+     - +0.248 (sign-off)
+     - 0.00
+     - +0.060 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS, every own check passes
+     - 52,697 (placed), 62,492 (finished)
+     - 54.0% (placed), 59.7% (finished)
+     - 92 min to the end of sign-off and views (12 threads)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -295,3 +306,8 @@ bad input, and the mutant draws before and after.
 round after routing, and the sixth to eighth builds, each made by ``make signoff`` on a clean clone
 with an empty build folder (the eighth, a north clock tree, stopped after routing and reverted). The seventh ends with SIGNOFF PASS; ``signoff.csv`` holds its run and
 ``17_lane_window.csv`` its lane window table (written by ``make lane-window``).
+
+``18_clock_guides`` finds why global routing sent seven clock nets round the table row (its own map
+counts TopMetal1 over the tables full), records the route stage's straight guides for them, and the
+ninth build made with them, which ends with SIGNOFF PASS and passes every own check; ``signoff.csv``
+now holds its run and ``18_lane_window.csv`` its lane window table (written by ``make lane-window``).

@@ -11,7 +11,7 @@ the Yosys and OpenROAD scripts in `flow/`.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed design of the seventh build (`runs/17_tree_balance.rst`): fail banks on
+The picture shows the routed design of the ninth build (`runs/18_clock_guides.rst`): fail banks on
 the north edge, compactor tables under them, record buffers on the south edge either side of the record
 pins, and the signal wiring without the supply straps.
 
@@ -20,72 +20,75 @@ notes in `doc/integration.rst` and the review findings in `doc/design_review.rst
 
 ## Targets and results
 
-Layout figures come from the seventh build (`runs/17_tree_balance.rst`): `make signoff` at 12 threads on
-a clean clone of commit 8eec25d with an empty build folder, which ran the whole flow, the whole
-`signoff run --record` (**SIGNOFF PASS**, 28 checks passed), the own checks and the views, in 81 min. The
-bench figures come from that run's `bench` check. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+Layout figures come from the ninth build (`runs/18_clock_guides.rst`): `make signoff` at 12 threads on
+a clean clone of commit 175662b with an empty build folder, which ran the whole flow, the whole
+`signoff run --record` (**SIGNOFF PASS**, 28 checks passed), the own checks (all six pass) and the
+views, in 92 min. The bench figures come from that run's `bench` check. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and the specification's uncertainty, hold at the fast corner.
 
 | target (specification) | measured | run | state |
 |---|---|---|---|
-| core_clk 120 MHz, setup slack >= 0 | +0.197 ns (func, slow) | sign-off, `17_tree_balance` | met |
-| hold slack >= 0, both modes | +0.056 ns, every corner, shift outputs included | sign-off, `17_tree_balance` | met |
-| port skew and clock-pin slew | port skew met; clock-pin slew at most 63 ps (limit 150 ps, typical corner) | sign-off `clocks`, `17_tree_balance` | met |
-| core_clk insertion <= 3.0 ns | 3.200 ns (extracted, slow) | `make own-checks`, `17_tree_balance` | open |
-| core_clk skew <= 0.6 ns | 0.845 ns (extracted, slow) | `make own-checks`, `17_tree_balance` | open |
-| stb_clk insertion <= 0.8 ns to every lane flop | 0.474 ns worst lane | `make own-checks`, `17_tree_balance` | met, extracted |
-| stb_clk skew <= 0.15 ns over capture flops | 0.008 ns worst lane | `make own-checks`, `17_tree_balance` | met, extracted |
-| lane window met at setup and hold, both corners | 8 of 8 lane corners; setup 0.645 ns, hold 0.802 ns worst margins | `17_lane_window.csv` | met, extracted |
-| SRAM pin slew and load within the macros' limits | every pin within its limits | sign-off `electrical`, `17_tree_balance` | met |
-| slew and load on the other nets | every pin within its limits (slow corner, both modes) | sign-off `electrical`, `17_tree_balance` | met |
+| core_clk 120 MHz, setup slack >= 0 | +0.248 ns (func, slow) | sign-off, `18_clock_guides` | met |
+| hold slack >= 0, both modes | +0.060 ns, every corner, shift outputs included | sign-off, `18_clock_guides` | met |
+| port skew and clock-pin slew | port skew met; clock-pin slew at most 65 ps (limit 150 ps, typical corner) | sign-off `clocks`, `18_clock_guides` | met |
+| core_clk insertion <= 3.0 ns | 2.699 ns (extracted, slow) | `make own-checks`, `18_clock_guides` | met |
+| core_clk skew <= 0.6 ns | 0.360 ns (extracted, slow) | `make own-checks`, `18_clock_guides` | met |
+| stb_clk insertion <= 0.8 ns to every lane flop | 0.475 ns worst lane | `make own-checks`, `18_clock_guides` | met, extracted |
+| stb_clk skew <= 0.15 ns over capture flops | 0.006 ns worst lane | `make own-checks`, `18_clock_guides` | met, extracted |
+| lane window met at setup and hold, both corners | 8 of 8 lane corners; setup 0.645 ns, hold 0.802 ns worst margins | `18_lane_window.csv` | met, extracted |
+| SRAM pin slew and load within the macros' limits | every pin within its limits | sign-off `electrical`, `18_clock_guides` | met |
+| slew and load on the other nets | every pin within its limits (slow corner, both modes) | sign-off `electrical`, `18_clock_guides` | met |
 | latency <= 20 core cycles | 17.12 cycles (19.16 to a key's last record) | bench `+test=latency` | met |
 | throughput 1 record per core cycle | 1.0000 records per cycle | bench `+test=workload` | met |
-| utilization 53% at freeze | 53.0% scan netlist, 54.0% placed, 59.7% finished | `12_first_signoff`, `17_tree_balance` | met |
-| about 31,000 cells as placed | 52,697 placed, 62,511 finished without fill (DEDUP_ENTRIES 12) | `17_tree_balance` | over the estimate |
-| static IR drop <= 3% per rail | 0.132% on VDD, 0.149% on VSS (typical corner, 58.3 mW) | sign-off `ir`, `17_tree_balance` | met |
-| layers Metal1 to TopMetal1, nothing on TopMetal2 | none on TopMetal2 | sign-off `routing`, `17_tree_balance` | met |
-| routing, antenna, DRC and LVS clean | routing and antenna pass; DRC passes (main decks; the kit's extra rules left out, as at a release); LVS passes | sign-off, `17_tree_balance` | met |
-| gate-level simulation | 24 of 24 runs pass, synthesized and final netlists | sign-off `gatesim`, `17_tree_balance` | met |
-| SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `17_tree_balance` | met |
+| utilization 53% at freeze | 53.0% scan netlist, 54.0% placed, 59.7% finished | `12_first_signoff`, `18_clock_guides` | met |
+| about 31,000 cells as placed | 52,697 placed, 62,492 finished without fill (DEDUP_ENTRIES 12) | `18_clock_guides` | over the estimate |
+| static IR drop <= 3% per rail | 0.132% on VDD, 0.149% on VSS (typical corner, 58.1 mW) | sign-off `ir`, `18_clock_guides` | met |
+| layers Metal1 to TopMetal1, nothing on TopMetal2 | none on TopMetal2 | sign-off `routing`, `18_clock_guides` | met |
+| routing, antenna, DRC and LVS clean | routing and antenna pass; DRC passes (main decks; the kit's extra rules left out, as at a release); LVS passes | sign-off, `18_clock_guides` | met |
+| gate-level simulation | 24 of 24 runs pass, synthesized and final netlists | sign-off `gatesim`, `18_clock_guides` | met |
+| SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `18_clock_guides` | met |
 
 The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst`, RTL freeze).
 
 ## Status
 
-The block is **signed off by the sign-off command** (SIGNOFF PASS at `fce`, seventh build), and one of
-the project's own checks is open: the core clock tree's insertion and skew. What is closed: the
-specification, reference model, RTL, the self-checking testbench (twelve runs, 99.8% of lines and 99.7%
-of branches covered, 30 of 30 and 20 of 20 mutants caught, 28 of 30 and 19 of 20 with `--seed 2`), the
-constraints of both modes, the outline at RTL freeze (commit 20c572e), the lane clocks and windows, the
-flow to GDS with two repair rounds after routing, the SRAM pin limits, and the hand-off views (`make
-views`, read back). The RTL batch of commit 4a2d56d registered the read answers beside their sources, gave
-each lane and the merge their own `lane_enable` register, and fixed `STATUS.lane_busy` and a fab-reset
-fault found in the review of the answer path.
+The block is **signed off** (SIGNOFF PASS at `fce`, ninth build), and every one of the project's own
+checks passes on the same build: scan shift, four-state reset, lane windows, clock report,
+utilization and antenna ratios. What is closed: the specification, reference model, RTL, the
+self-checking testbench (twelve runs, 99.8% of lines and 99.7% of branches covered, 30 of 30 and 20 of
+20 mutants caught, 28 of 30 and 19 of 20 with `--seed 2`), the constraints of both modes, the outline at
+RTL freeze (commit 20c572e), the lane clocks and windows, the flow to GDS with two repair rounds after
+routing, the SRAM pin limits, the core clock tree, and the hand-off views (`make views`, read back). The
+RTL batch of commit 4a2d56d registered the read answers beside their sources, gave each lane and the
+merge their own `lane_enable` register, and fixed `STATUS.lane_busy` and a fab-reset fault found in the
+review of the answer path.
 
-The seventh build (`runs/17_tree_balance.rst`, recorded in `runs/signoff.csv`) passes setup (+0.197 ns)
-and hold (+0.056 ns) in both modes, slew and load everywhere, clock-pin slew (at most 63 ps), routing,
-antenna, DRC, LVS, IR and gate-level simulation. The own checks pass scan shift, four-state reset, lane
-windows, utilization and antenna ratios. What is open, with its row in `signoff/pending`:
+The ninth build (`runs/18_clock_guides.rst`, recorded in `runs/signoff.csv`) passes setup (+0.248 ns)
+and hold (+0.060 ns) in both modes, slew and load everywhere, clock-pin slew (at most 65 ps), routing,
+antenna, DRC, LVS, IR and gate-level simulation. Its core clock arrives at every register and macro
+between 2.339 and 2.699 ns (slow corner, extracted): insertion 2.699 ns and skew 0.360 ns against 3.0
+and 0.6 ns. On the seventh build it was 3.200 and 0.845 ns, because global routing had sent seven clock
+nets round through the gaps of the table row; the route stage now gives such nets a straight TopMetal1
+spine (`flow/clock_guides.tcl`). No item is pending, so the pending list `signoff/pending` was removed. What stays outside the
+plan:
 
-- Core clock insertion 3.200 ns and skew 0.845 ns (own clock report, slow corner, extracted), against
-  3.0 and 0.6 ns; the fifth build had 3.143 and 1.084 ns. Every sink but 284 arrives between 2.354 and
-  2.952 ns. The 284 are the registers and SRAM groups north of the table row in the third eighth of the
-  strip (x = 822 to 1,784 um), whose node net was not routed over lane 1's table on TopMetal1 but
-  2.5 mm round through the next gap, although TopMetal1 tracks are left there.
 - The placed cell count is far above the plan's estimate of 31,000, which no allowed window size reaches.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the seventh build of `runs/17_tree_balance.rst`: `make signoff` on a clean clone of commit
-8eec25d with an empty build folder (the RTL of commit 4a2d56d), which ended with SIGNOFF PASS (28 checks).
-`signoff run signoff/fce.toml --release` on the same build folder then ended with **SIGNOFF PASS** (29
-checks passed; `lock` not applicable there, because the clone has no locked limits beside it; `signoff
-lock` on the working checkout passes). The flow scripts on main are those of commit 8eec25d: the north
-clock tree of commit 1f9ad2f was reverted (`runs/17_tree_balance.rst`, eighth build). The project's own clock report fails on this build (core clock
-insertion 3.200 ns and skew 0.845 ns against 3.0 and 0.6 ns), and `signoff/pending` keeps that row. The
-hand-off views come from the same run: `make views` wrote its 14 views and read back all nine, the lane
-window table is `runs/17_lane_window.csv`, and `doc/integration.rst` gives the integration notes with the
-figures of this build.
+Release 1.1 is the ninth build of `runs/18_clock_guides.rst`: `make signoff` on a clean clone of commit
+175662b with an empty build folder (the RTL of commit 4a2d56d), which ended with SIGNOFF PASS (28
+checks) and passed every own check. `signoff run signoff/fce.toml --release` on the same build folder
+then ended with **SIGNOFF PASS** (29 checks passed; `lock` not applicable there, because the clone has
+no locked limits beside it; `signoff lock` on the working checkout passes). The hand-off views come from
+the same run: `make views` wrote its 14 views and read back all nine, the lane window table is
+`runs/18_lane_window.csv`, and `doc/integration.rst` gives the integration notes with the figures of this
+build. Later commits change only documents and the comments of `flow/clock_guides.tcl`; the
+comments make the route stage run again on a build folder of 175662b (see `runs/18_clock_guides.rst`
+for that rerun).
+
+Release 1.0 was the seventh build of `runs/17_tree_balance.rst` (commit 8eec25d): SIGNOFF PASS, with
+the project's clock report failing at 3.200 ns insertion and 0.845 ns skew.
 
 ## Known weaknesses
 
@@ -114,14 +117,20 @@ These were found by probes, unit benches and reasoning. Each says what answers i
 - The clock tree copies wide clock gates per eighth of the strip and per side of the table row. Each copy
   shares the original's enable, and the copy thresholds (600 um, four registers, the next eighth, 64
   registers for an early gate) were tuned on one placement. Leaf nets more than 0.15 ns before the median
-  get up to four padding buffers, judged on estimated wires at the tree stage; on the seventh build the
-  extracted spread outside the late eighth was 0.598 ns, so the margin to the 0.6 ns target is small.
-- Clock nets get no priority in global routing. Where a branch must cross the table row or run along
-  the congested channel north of it, the router may send it round (2.5 mm for one node net of the
-  seventh build, 2.8 mm for the root of a north tree tried in the eighth), and the tree stage, which
-  times estimated wires, cannot see it. Routing those nets again alone, with TopMetal1 at full capacity
-  over the tables, gave the same routes (`runs/17_tree_balance.rst`). This is what keeps the clock report
-  open.
+  get up to four padding buffers, judged on estimated wires at the tree stage; the ninth build's
+  extracted skew is 0.360 ns against the 0.6 ns target.
+- Global routing orders clock nets like any other net, and in its own map TopMetal1 over the tables is
+  full (the 40% derate, the straps and the signal crossings), so it sends clock nets that cross the
+  table row round through the gaps. The route stage replaces the guides of each clock net whose guides
+  run over 1.5 times its pins' half perimeter plus 150 um by a TopMetal1 spine with Metal5 ribs
+  (`flow/clock_guides.tcl`; seven nets on the ninth build, `runs/18_clock_guides.rst`). A net detoured
+  by less than that keeps its route; the repair at global route still times those seven nets on their
+  old routes; the spine is not a Steiner tree, so a net with pins spread along the row gets more wire
+  than it needs (617 um for pins 560 um apart); the tree stage, which times estimated wires, cannot see
+  any of it; and nothing but the router's marker count and sign-off checks that the detailed router
+  found the spine's track. The north tree tried in the eighth build (`runs/17_tree_balance.rst`) was
+  sent round along the congested channel north of the row, which the threshold would now catch, but it
+  was not tried again.
 - The second repair round buffers each net with an extracted slew or load miss beside its driver, once;
   a net that its own reroute makes worse is not looked at again. Its setup repair only resizes gates
   (it cannot rebuffer nets that carry extracted parasitics), and closed the `table_half` tree on the
@@ -151,7 +160,7 @@ on a clean clone of commit 996efc3.
 | `make signoff` | the layout from a clean checkout, the whole `signoff run`, the own checks and the views |
 
 Each stage restarts when the content of its inputs changes. `NUM_THREADS` (default 12, the count of the
-builds of `runs/17_tree_balance.rst`) pins the thread count, and `BUILD` moves the build folder. `signoff run signoff/fce.toml -D build=FOLDER` judges another
+builds of `runs/17_tree_balance.rst` and `runs/18_clock_guides.rst`) pins the thread count, and `BUILD` moves the build folder. `signoff run signoff/fce.toml -D build=FOLDER` judges another
 build folder.
 
 ## Tools
