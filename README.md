@@ -145,8 +145,8 @@ model's tests, then `signoff run signoff/fce.toml --only lock,design,bench,cover
 through global placement and scan stitching with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the floorplan
 check's own bad input), `signoff run --early` on the stitched database, and the four-state reset check on
-the synthesized netlist with its bad input. It took 8 min 13 s at the default of 12 threads, with an empty HOME,
-on a clean clone of commit 996efc3.
+the synthesized netlist with its bad input. It took 8 min 59 s at the default of 12 threads, with an empty HOME,
+on a clean clone of commit 28008bc.
 
 | target | what it does |
 |---|---|
