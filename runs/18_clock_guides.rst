@@ -133,3 +133,11 @@ ended::
     SIGNOFF PASS fce: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The clone has no locked limits beside it, so ``lock`` had nothing to compare there.
+
+Route stage again after the comment change
+------------------------------------------
+
+The commit after the ninth build changed only the comments of ``flow/clock_guides.tcl``, which changes
+the route stage's input stamp. The route stage was run again with those comments on the trial's folder
+(12 threads): ``9_global_route.odb`` and ``9_route.odb`` came out equal byte for byte to the ninth
+build's, so the stages after it, whose inputs are compared by content, do not run again.

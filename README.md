@@ -84,8 +84,8 @@ no locked limits beside it; `signoff lock` on the working checkout passes). The 
 the same run: `make views` wrote its 14 views and read back all nine, the lane window table is
 `runs/18_lane_window.csv`, and `doc/integration.rst` gives the integration notes with the figures of this
 build. Later commits change only documents and the comments of `flow/clock_guides.tcl`; the
-comments make the route stage run again on a build folder of 175662b (see `runs/18_clock_guides.rst`
-for that rerun).
+comments make the route stage run again on a build folder of 175662b, and that rerun gave the same
+route databases byte for byte (`runs/18_clock_guides.rst`).
 
 Release 1.0 was the seventh build of `runs/17_tree_balance.rst` (commit 8eec25d): SIGNOFF PASS, with
 the project's clock report failing at 3.200 ns insertion and 0.845 ns skew.
