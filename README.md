@@ -137,6 +137,14 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   seventh build but not on the sixth build's database.
 - The fab clock delay stops at 20 buffers, and its 0.3 ns window was chosen on one build (15 buffers there).
 - The unit benches (`make unit`) do not run in CI.
+- `STATUS.lane_busy` of lane 2 is registered beside the bridge, not beside its source. In the flow's
+  own report of the final database (`final_setup.txt`, flow extraction, slow corner) the worst
+  `core_clk` path runs from `u_extractor2.cycle[0]` (x about 2,580 um) through a ripple of about
+  twenty gates on the cycle count, then about 1.6 mm west through five repeaters to
+  `u_bridge.status_held[10]` (x about 965 um), with +0.05 ns of slack (arrival 9.96 ns, required
+  10.01 ns, on a rebuild of the release at the head of main). Sign-off's own setup slack is
+  +0.248 ns. The released RTL stays as it is; a faster grade would first need that bit registered
+  beside the extractor.
 
 ## Building and testing
 
