@@ -306,7 +306,8 @@ proc antenna_nets {report} {
             lappend nets $net
         }
     }
-    return [lsort -unique $nets]
+    # Sorted by name, since the handles' text holds their addresses
+    return [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $nets]
 }
 
 # Only the new diodes move, so that no routed pin is left off its wire

@@ -137,7 +137,8 @@ foreach inst [$block getInsts] {
     if {[llength $clocks] == 0} {
         continue
     }
-    set readers [lsort -unique $readers]
+    # Sorted by name: the handles' text holds their addresses, which change from run to run
+    set readers [lsort -unique -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $readers]
     lappend macro_groups [list [$inst getName] [concat $clocks $readers]]
     lappend grouped {*}$clocks {*}$readers
     utl::info FLW 82 "[$inst getName]: [llength $clocks] clock pins, [llength $readers] read registers"
