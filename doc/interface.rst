@@ -2,7 +2,8 @@ FCE interface
 =============
 
 This document gives what is seen at the FCE's ports and registers. Formats of keys, fail words, groups and
-records are in the FCE specification.
+records are in the FCE specification. It describes revision 02 of the block, and the section Revisions at the
+end gives what revision 01 differs in.
 
 Ports
 -----
@@ -67,7 +68,7 @@ Registers
 ======== ============== ====== ==============================================================================
 address  name           access contents
 ======== ============== ====== ==============================================================================
-0x000    ``ID``         RO     32'h4643_4501
+0x000    ``ID``         RO     [31:8] 24'h46_4345 ("FCE" in ASCII), [7:0] revision number (8'h02)
 0x004    ``CTRL``       RW     [3:0] ``lane_enable`` (reset 4'hF). [8] ``clear``, write 1 to clear every
                                counter and every ``ERROR`` bit, reads 0
 0x008    ``STATUS``     RO     [3:0] ``lane_ready``: lane n is out of reset. [7:4] ``waiting``: the merge
@@ -86,6 +87,8 @@ address  name           access contents
 0x02C    ``FAILS3``     RO     as ``FAILS0`` for lane 3
 0x030    ``RECORDS``    RO     records taken at the south port (saturating 32-bit count)
 0x034    ``SPLITS``     RO     window splits (saturating 32-bit count)
+0x038    ``STALLS``     RO     core cycles with ``rec_valid`` high and ``rec_ready`` low (saturating 32-bit
+                               count)
 0x040    ``RANGE0``     RW     [31] ``enable``, [18:16] ``mode``, [15:0] ``first_pattern``. Reset 0
 ...      ...            ...    ...
 0x05C    ``RANGE7``     RW     as ``RANGE0``
@@ -93,7 +96,13 @@ address  name           access contents
 -0xFFF                         address[2] selects bits 63:32 (1) or 31:0 (0) of the entry
 ======== ============== ====== ==============================================================================
 
-Unused bits read 0 and ignore writes. Table contents are not reset.
+Unused bits read 0 and ignore writes. A write to a read-only register is accepted and changes nothing.
+Table contents are not reset.
+
+``STALLS`` counts every core cycle in which the south port holds a record that the DMA block does not take.
+A record that waits three cycles for ``rec_ready`` adds 3, and the cycle in which it is taken adds nothing.
+A read returns the count as it was one core cycle before the request was taken, because the count passes
+through an answer register beside the port.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -121,3 +130,19 @@ Counter increment and ``CTRL.clear`` together    The clear wins.
 Sticky error set and cleared in one cycle        The bit stays set.
 Range changed mid-pattern                        Takes effect at the next marker the expander reads.
 ================================================ ==============================================================
+
+Revisions
+---------
+
+Revision 02 is made by ECO 1 on release 1.1's database. It adds ``STALLS`` and changes the revision number
+in ``ID``. Ports, pins, timing budgets and the rest of the register map are the same in both revisions.
+
+======== ======== ================ ==================================================================
+release  revision ``ID``           register map
+======== ======== ================ ==================================================================
+1.1      01       32'h4643_4501    as above, without ``STALLS``
+1.2      02       32'h4643_4502    as above
+======== ======== ================ ==================================================================
+
+In revision 01, 0x038 is an address that the map does not name. A read or a write there gets the ERROR
+response and has no effect, as at 0x03C.

@@ -235,6 +235,11 @@ empty a record bypasses it and goes straight to the output register. The buffer'
 at the macros before any multiplexer. When the buffer is full the window stops draining. ``rec_valid`` and
 ``rec_data`` hold until ``rec_ready`` is seen high at a ``core_clk`` edge.
 
+The writer also keeps the ``STALLS`` count, the number of core cycles in which ``rec_valid`` is high and
+``rec_ready`` low. It is a saturating 32-bit counter that ``CTRL.clear`` zeroes like the others. An answer
+register beside it copies the count every cycle, and the register bridge reads that register rather than the
+counter.
+
 Register bridge and AHB slave
 -----------------------------
 
@@ -252,7 +257,8 @@ table for one core cycle ahead of the expander.
 The answer sources that lie across the strip are registered once before the read select, so that no path
 into the answer registers crosses the strip twice. The ``STATUS`` bits and the FIFO overflow flags of
 ``ERROR`` are registered on every core cycle, so a read returns them as they were one cycle before the
-request was taken. Each table's read word is registered in the bridge when its lane reports the access
+request was taken. The ``STALLS`` answer register in the record writer plays the same part, so its reads
+are one cycle late too. Each table's read word is registered in the bridge when its lane reports the access
 done, and the access finishes one core cycle later. A register access takes the same number of core
 cycles as before and a table access one more, which the four-phase handshake absorbs (a few nanoseconds
 in about six ``fab_clk`` cycles of wait states). ``CTRL.lane_enable`` is held in three copies with the same
@@ -431,3 +437,11 @@ lane's flops within 0.475 ns with 0.006 ns of capture skew. Routing keeps 35% of
 Metal3, every track of Metal4 and Metal5, and TopMetal1 at 60% over the tables for signal nets. It used
 5.59 m of wire.
 
+Revisions
+---------
+
+Release 1.1 carries revision 01 (``ID`` = 32'h4643_4501). Release 1.2 carries revision 02 (``ID`` =
+32'h4643_4502), which ECO 1 makes on release 1.1's database. Revision 02 adds the ``STALLS`` register at
+0x038 and the new ``ID``, and nothing else, so the ports, pins and budgets above hold for both. The
+figures under As built are those of release 1.1. The released RTL stays as it is, and the ECO applies its
+RTL change as a patch to a copy, so that make can still rebuild release 1.1's database.

@@ -420,6 +420,70 @@ def run(lane_words, tables, ranges, lane_enable=0xF, dedup_entries=16, leadin=0,
     )
 
 
+# Registers
+
+IDENTITY = {1: 0x4643_4501, 2: 0x4643_4502}
+REVISION = 2
+COUNT_MAX = 0xFFFF_FFFF
+
+
+def check_revision(revision):
+    if revision not in IDENTITY:
+        raise ValueError(f"revision {revision} is not one of {sorted(IDENTITY)}")
+
+
+def identity(revision=REVISION):
+    check_revision(revision)
+    return IDENTITY[revision]
+
+
+def register_map(revision=REVISION):
+    check_revision(revision)
+    names = {0x000: "ID", 0x004: "CTRL", 0x008: "STATUS", 0x00C: "ERROR"}
+    for lane in range(LANES):
+        names[0x010 + 4 * lane] = f"LOST{lane}"
+        names[0x020 + 4 * lane] = f"FAILS{lane}"
+    names[0x030] = "RECORDS"
+    names[0x034] = "SPLITS"
+    if revision >= 2:
+        names[0x038] = "STALLS"
+    for index in range(RANGES):
+        names[0x040 + 4 * index] = f"RANGE{index}"
+    return names
+
+
+# Stall count
+
+@dataclass
+class StallCounter:
+    count: int = 0
+    answer: int = 0
+
+    def step(self, rec_valid, rec_ready, clear=False):
+        """Advance one core_clk edge and return the answer, which is what a read then returns.
+
+        clear is the counter clear pulse, high in the cycle after CTRL.clear is written.
+        """
+        self.answer = self.count
+        if clear:
+            self.count = 0
+        elif rec_valid and not rec_ready and self.count != COUNT_MAX:
+            self.count += 1
+        return self.answer
+
+    def reset(self):
+        self.count = 0
+        self.answer = 0
+
+
+def count_stalls(cycles, count=0):
+    """STALLS after a list of (rec_valid, rec_ready) or (rec_valid, rec_ready, clear) cycles."""
+    counter = StallCounter(count)
+    for cycle in cycles:
+        counter.step(*cycle)
+    return counter.count
+
+
 # Case files
 
 def read_hex(path):

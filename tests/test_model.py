@@ -169,6 +169,84 @@ def test_bank_overflow_option():
     assert result.fails == [2, 0, 0, 0]
 
 
+# Registers
+
+def test_identity_of_each_revision():
+    assert fce.identity(1) == 0x4643_4501
+    assert fce.identity(2) == 0x4643_4502
+    assert fce.identity() == 0x4643_4502
+    with pytest.raises(ValueError):
+        fce.identity(3)
+
+
+def test_register_maps_differ_only_in_stalls():
+    first = fce.register_map(1)
+    second = fce.register_map(2)
+    assert 0x038 not in first
+    assert second[0x038] == "STALLS"
+    assert {address: name for address, name in second.items() if address != 0x038} == first
+    assert 0x03C not in second
+    assert len(first) == 22 and first[0x034] == "SPLITS" and first[0x05C] == "RANGE7"
+
+
+# Stall count
+
+def test_no_stall():
+    cycles = [(0, 0), (0, 1), (1, 1), (1, 1), (0, 0)]
+    assert fce.count_stalls(cycles) == 0
+
+
+def test_one_cycle_stall():
+    cycles = [(1, 1), (1, 0), (1, 1), (0, 0), (0, 1)]
+    assert fce.count_stalls(cycles) == 1
+
+
+def test_long_stall():
+    cycles = [(1, 0)] * 1000 + [(1, 1)] + [(0, 0)] * 5 + [(1, 0)] * 24
+    assert fce.count_stalls(cycles) == 1024
+
+
+def test_answer_lags_one_cycle():
+    counter = fce.StallCounter()
+    answers = [counter.step(1, 0) for _ in range(3)]
+    assert answers == [0, 1, 2]
+    assert counter.count == 3
+    assert counter.step(0, 0) == 3
+    assert counter.step(0, 0) == 3
+
+
+def test_clear_meets_increment():
+    counter = fce.StallCounter()
+    for _ in range(5):
+        counter.step(1, 0)
+    counter.step(1, 0, clear=True)
+    assert counter.count == 0
+    counter.step(1, 0)
+    assert counter.count == 1
+    assert counter.answer == 0
+
+
+def test_saturation_from_preset():
+    counter = fce.StallCounter(count=0xFFFF_FFFD)
+    counts = []
+    for _ in range(5):
+        counter.step(1, 0)
+        counts.append(counter.count)
+    assert counts == [0xFFFF_FFFE, 0xFFFF_FFFF, 0xFFFF_FFFF, 0xFFFF_FFFF, 0xFFFF_FFFF]
+    counter.step(1, 0, clear=True)
+    assert counter.count == 0
+
+
+def test_stall_count_reset():
+    counter = fce.StallCounter()
+    for _ in range(7):
+        counter.step(1, 0)
+    counter.reset()
+    assert (counter.count, counter.answer) == (0, 0)
+    assert counter.step(1, 0) == 0
+    assert counter.step(1, 0) == 1
+
+
 # Directed cases
 
 CASE_NAMES = sorted(make_cases.CASES)
