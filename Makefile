@@ -130,6 +130,7 @@ congestion: $(BUILD)/7_place.odb
 # Clock trees, routing and GDS, and the project's own checks
 include flow/backend.mk
 include checks/checks.mk
+include eco/eco.mk
 
 # The test command: reference model, testbench, coverage and mutants, then the flow through global
 # placement with its checks and the early sign-off, and the four-state reset check on the netlist
@@ -139,6 +140,9 @@ ci:
 	python3 -m pytest -q tests
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(NUM_THREADS)
+	$(MAKE) eco-source
+	signoff run signoff/fce_eco1.toml --only design,bench,coverage,mutants --out $(CI_OUT)/eco1_function -j $(NUM_THREADS)
+	sh eco/saturation.sh $(CI_OUT)/eco1_saturation
 	$(MAKE) ci-flow
 	$(MAKE) xprop test-xprop
 
@@ -147,14 +151,19 @@ ci:
 unit:
 	BUILD=$(BUILD)/unit sh tests/unit/run.sh
 
-# Sign-off from a clean checkout: the layout to GDS, the whole signoff run, the own checks and the
-# hand-off views. Each step runs even after an earlier one has failed, and the target then fails.
+# Sign-off from a clean checkout: release 1.1's layout to GDS and ECO 1 on it, then for each the
+# whole signoff run, the own checks and the hand-off views. Each step runs even after an earlier one
+# has failed, and the target then fails.
 SIGNOFF_FLAGS ?=
-signoff: layout
+ECO_SIGNOFF_FLAGS ?= --record
+signoff: layout eco-layout
 	@failed=0; \
 	signoff run signoff/fce.toml --out build/signoff/fce -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) own-checks || failed=1; \
 	$(MAKE) views || failed=1; \
+	signoff run signoff/fce_eco1.toml --out build/signoff/fce_eco1 -j $(NUM_THREADS) $(ECO_SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) own-checks BUILD=$(ECO_FLOW) CHECKS=build/checks_eco1 CHECK_NETLIST=$(ECO_FLOW)/1_synth.v || failed=1; \
+	$(MAKE) views BUILD=$(ECO_FLOW) || failed=1; \
 	test $$failed -eq 0
 
 # Sign-off's IR-drop feed points, from the power grid (the output is committed)

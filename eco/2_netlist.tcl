@@ -1,0 +1,695 @@
+# ECO 1 netlist change on release 1.1's final database: the new cones in, the old ones out,
+# clocks, scan and placement of the new cells
+source flow/load.tcl
+source flow/report_clocks.tcl
+set eco_build $::env(ECO_BUILD)
+set ::clock_tree_built 1
+load_stage $::env(START_ODB)
+set block [ord::get_db_block]
+source $eco_build/cones.tcl
+
+remove_fillers
+
+# Cells of the release
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc master {name} {
+    set found [[ord::get_db] findMaster $name]
+    if {$found eq "NULL"} {
+        utl::error FLW 210 "no master $name"
+    }
+    return $found
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Boundary nets of the release
+# A cone ends at a register output, an SRAM output or an input port, found here by name. One
+# register has another name in the patched synthesis: the bridge's clear flop now also drives the
+# top-level net counter_clear, and synthesis names a flop after the highest net on its output.
+set register_aliases [list {counter_clear$_DFF_PN0_} {u_bridge.clear$_DFF_PN0_}]
+set boundary_nets {}
+set targets_new {}
+set targets_old {}
+foreach target $cone_targets {
+    lassign $target name master_name pins
+    if {[$block findInst $name] eq "NULL"} {
+        lappend targets_new $target
+    } else {
+        lappend targets_old $target
+    }
+}
+
+# New registers
+# They are scan flops from the start, so that the chain below takes them as they are.
+set scan_master [master sg13g2_sdfrbpq_1]
+set new_registers {}
+foreach target $targets_new {
+    lassign $target name master_name pins
+    if {$master_name ne "sg13g2_dfrbpq_1"} {
+        utl::error FLW 211 "new register $name is a $master_name, which has no scan twin here"
+    }
+    set inst [odb::dbInst_create $block $scan_master $name]
+    $inst setSourceType NETLIST
+    lappend new_registers $inst
+}
+
+# Nets that the new logic uses
+# Each cone net becomes a new net, named after its synthesized name with an eco1_ prefix, except
+# the outputs of the new registers, which keep their names.
+proc cone_net {name} {
+    global block cone_boundary net_map register_aliases
+    if {[dict exists $net_map $name]} {
+        return [dict get $net_map $name]
+    }
+    if {[dict exists $cone_boundary $name]} {
+        set ends [dict get $cone_boundary $name]
+        if {[lindex $ends 0] eq "port"} {
+            set bterm [$block findBTerm [lindex $ends 1]]
+            if {$bterm eq "NULL"} {
+                utl::error FLW 212 "port [lindex $ends 1] is not in the database"
+            }
+            set net [$bterm getNet]
+        } else {
+            lassign $ends kind inst_name pin_name
+            if {[dict exists $register_aliases $inst_name]} {
+                set inst_name [dict get $register_aliases $inst_name]
+            }
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                utl::error FLW 213 "register $inst_name, which drives $name, is not in the database"
+            }
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+                [$inst findITerm $pin_name] connect $net
+            }
+        }
+    } else {
+        set net [odb::dbNet_create $block eco1_$name]
+    }
+    dict set net_map $name $net
+    return $net
+}
+set net_map {}
+set touched {}
+
+# Cone cells reached from the pins that change: every data and reset input of a new register,
+# and only the data input of a register that the release has
+set wanted {}
+foreach target $targets_new {
+    foreach {pin net} [lindex $target 2] {
+        if {$pin ni {CLK Q}} {
+            lappend wanted $net
+        }
+    }
+}
+foreach target $targets_old {
+    foreach {pin net} [lindex $target 2] {
+        if {$pin eq "D"} {
+            lappend wanted $net
+        }
+    }
+}
+set drivers {}
+dict for {name cell} $cone_cells {
+    foreach {pin net} [lindex $cell 1] {
+        if {[[[master [lindex $cell 0]] findMTerm $pin] getIoType] eq "OUTPUT"} {
+            dict set drivers $net $name
+        }
+    }
+}
+set used {}
+while {[llength $wanted] > 0} {
+    set net [lindex $wanted 0]
+    set wanted [lrange $wanted 1 end]
+    if {![dict exists $drivers $net] || [dict exists $used [dict get $drivers $net]]} {
+        continue
+    }
+    set name [dict get $drivers $net]
+    dict set used $name 1
+    foreach {pin input} [lindex [dict get $cone_cells $name] 1] {
+        lappend wanted $input
+    }
+}
+
+# Cone cells
+set new_cells {}
+dict for {name cell} $cone_cells {
+    if {![dict exists $used $name]} {
+        continue
+    }
+    set inst [odb::dbInst_create $block [master [lindex $cell 0]] eco1_$name]
+    $inst setSourceType NETLIST
+    foreach {pin net} [lindex $cell 1] {
+        [$inst findITerm $pin] connect [cone_net $net]
+    }
+    lappend new_cells $inst
+}
+utl::info FLW 214 "[llength $new_cells] cone cells of [dict size $cone_cells] in, [llength $new_registers] new registers"
+
+foreach inst $new_registers {
+    foreach target $targets_new {
+        if {[lindex $target 0] eq [$inst getName]} {
+            foreach {pin net} [lindex $target 2] {
+                if {$pin ne "CLK"} {
+                    [$inst findITerm $pin] connect [cone_net $net]
+                }
+            }
+        }
+    }
+}
+
+# Registers of the release take their new data input; the old cone is swept below
+set old_nets {}
+foreach target $targets_old {
+    lassign $target name master_name pins
+    set inst [$block findInst $name]
+    set data [$inst findITerm D]
+    lappend old_nets [$data getNet]
+    $data disconnect
+    $data connect [cone_net [dict get $pins D]]
+}
+
+# Dead gates
+# A gate whose outputs reach nothing goes, and so in turn do the gates behind it. Registers,
+# SRAMs and ports stop the sweep.
+# The work list holds names, since a net can be listed twice and destroyed in between.
+set removed {}
+set old_nets [lmap net $old_nets {$net getName}]
+while {[llength $old_nets] > 0} {
+    set net [$block findNet [lindex $old_nets 0]]
+    set old_nets [lrange $old_nets 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net isSpecial]} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        odb::dbNet_destroy $net
+        continue
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set others 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+            incr others
+        }
+    }
+    if {$others > 0} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend inputs [[$iterm getNet] getName]
+        }
+    }
+    lappend removed [$inst getName]
+    foreach input $inputs {
+        dict set touched $input 1
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend old_nets {*}$inputs
+}
+utl::info FLW 215 "[llength $removed] gates of the old cones swept"
+
+# Places of the new cells
+# The new registers stand beside the register that drives rec_valid, the stall count's source.
+# Each cone cell then goes to the mean place of its neighbours, with the release's cells fixed,
+# which settles in a few dozen rounds. Nets of more than eight pins (the clear, the reset, the
+# scan enable) pull nothing: a first trial let the clear from the bridge, 1 mm west, string the
+# stall count's gates out along the strip, and repair then found nets of 0.2 pF inside the counter.
+set valid_driver [driver_of [[$block findBTerm rec_valid] getNet]]
+while {[[$valid_driver getInst] findITerm CLK] eq "NULL"} {
+    set valid_driver [driver_of [[[$valid_driver getInst] findITerm A] getNet]]
+}
+set anchor [centre [$valid_driver getInst]]
+utl::info FLW 216 "stall registers placed beside [[$valid_driver getInst] getName] at [format %.1f [microns [lindex $anchor 0]]] [format %.1f [microns [lindex $anchor 1]]] um"
+set position {}
+foreach inst $new_registers {
+    dict set position [$inst getName] $anchor
+}
+set fixed_position {}
+proc neighbour_places {inst} {
+    global position placed
+    set places {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK"
+                || [llength [$net getITerms]] + [llength [$net getBTerms]] > 8} {
+            continue
+        }
+        # A net that the release drives pulls towards its driver only, since its other loads may
+        # lie anywhere along the strip
+        set driver [driver_of $net]
+        set pins [$net getITerms]
+        if {$driver ne "NULL" && [dict exists $placed [[$driver getInst] getName]]} {
+            set pins [list $driver]
+        }
+        foreach other $pins {
+            set other_inst [$other getInst]
+            set name [$other_inst getName]
+            if {$other_inst eq $inst} {
+                continue
+            }
+            if {[dict exists $position $name]} {
+                lappend places [dict get $position $name]
+            } elseif {[dict exists $placed $name]} {
+                lappend places [centre $other_inst]
+            }
+        }
+        if {$driver eq "NULL" || [dict exists $placed [[$driver getInst] getName]]} {
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+    return $places
+}
+foreach inst $new_cells {
+    dict set position [$inst getName] $anchor
+}
+for {set round 0} {$round < 40} {incr round} {
+    foreach inst $new_cells {
+        set places [neighbour_places $inst]
+        if {[llength $places] == 0} {
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        foreach place $places {
+            set x [expr {$x + [lindex $place 0]}]
+            set y [expr {$y + [lindex $place 1]}]
+        }
+        dict set position [$inst getName] [list [expr {round($x / [llength $places])}] [expr {round($y / [llength $places])}]]
+    }
+}
+foreach inst [concat $new_registers $new_cells] {
+    lassign [dict get $position [$inst getName]] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# Only the new cells move
+global_connect
+set kept {}
+foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Buffered boundary nets
+# Where the release buffered a net that the new logic reads (the core reset, the scan enable, a
+# register with many loads), each new load takes the copy whose driver is nearest.
+proc copies_of {net} {
+    set copies [list $net]
+    set index 0
+    while {$index < [llength $copies]} {
+        set current [lindex $copies $index]
+        incr index
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL" && [$output getSigType] ne "CLOCK"} {
+                    lappend copies $output
+                }
+            }
+        }
+    }
+    return $copies
+}
+set moved_loads 0
+set new_names {}
+foreach inst [concat $new_registers $new_cells] {
+    dict set new_names [$inst getName] 1
+}
+foreach inst [concat $new_registers $new_cells] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [dict exists $new_names [[$driver getInst] getName]]} {
+            continue
+        }
+        set copies [copies_of $net]
+        if {[llength $copies] == 1} {
+            continue
+        }
+        set best $net
+        set best_distance 1e12
+        foreach copy $copies {
+            set copy_driver [driver_of $copy]
+            if {$copy_driver eq "NULL"} {
+                continue
+            }
+            set gap [distance [centre [$copy_driver getInst]] [centre $inst]]
+            if {$gap < $best_distance} {
+                set best $copy
+                set best_distance $gap
+            }
+        }
+        if {$best ne $net} {
+            dict set touched [$net getName] 1
+            $iterm disconnect
+            $iterm connect $best
+            incr moved_loads
+        }
+    }
+}
+utl::info FLW 217 "$moved_loads new loads moved to the nearest buffered copy of their net"
+
+# Clocks
+# Each new register joins the nearest core_clk leaf that has room under the fanout limit of 8.
+# A leaf here is a net behind buffers only, so no gated branch takes a free-running register.
+proc ungated_core_leaf {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "core_clk"}]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [dict exists $new_names [$inst getName]]} {
+        continue
+    }
+    set net [$clock getNet]
+    if {[dict exists $leaves [$net getName]]} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![ungated_core_leaf $net]} {
+        continue
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    dict set leaves [$net getName] [list $net $sinks [centre [$driver getInst]]]
+}
+set fanout_limit 8
+set leaf_use {}
+foreach inst $new_registers {
+    set best ""
+    set best_distance 1e12
+    dict for {name leaf} $leaves {
+        lassign $leaf net sinks place
+        if {$sinks >= $fanout_limit} {
+            continue
+        }
+        set gap [distance $place [centre $inst]]
+        if {$gap < $best_distance} {
+            set best $name
+            set best_distance $gap
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 218 "no core_clk leaf has room for [$inst getName]"
+    }
+    lassign [dict get $leaves $best] net sinks place
+    [$inst findITerm CLK] connect $net
+    dict set leaves $best [list $net [expr {$sinks + 1}] $place]
+    dict lappend leaf_use $best [$inst getName]
+}
+set clock_table "leaf net                                   sinks  new  distance (um)\n"
+dict for {name registers} $leaf_use {
+    lassign [dict get $leaves $name] net sinks place
+    set far 0.0
+    foreach register $registers {
+        set far [expr {max($far, [microns [distance $place [centre [$block findInst $register]]]])}]
+    }
+    append clock_table [format "%-42s %5d %4d %8.1f\n" $name $sinks [llength $registers] $far]
+}
+utl::info FLW 219 "[llength $new_registers] new registers on [dict size $leaf_use] core_clk leaves"
+write_report $reports/eco_clock_leaves.txt $clock_table
+
+# Scan
+# The new registers form one run in the chain whose core_clk flop is nearest to them: that flop's
+# scan output feeds the first of them and the last feeds its old successor. The run follows the
+# new registers nearest first.
+proc scan_successor {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return "NULL"
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set middle {0 0}
+foreach inst $new_registers {
+    set middle [list [expr {[lindex $middle 0] + [lindex [centre $inst] 0] / [llength $new_registers]}] \
+        [expr {[lindex $middle 1] + [lindex [centre $inst] 1] / [llength $new_registers]}]]
+}
+set head "NULL"
+set head_distance 1e12
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1" || [dict exists $new_names [$inst getName]]} {
+        continue
+    }
+    if {[clock_root [$inst findITerm CLK]] ne "core_clk"} {
+        continue
+    }
+    set next [scan_successor $inst]
+    if {$next eq "NULL" || [clock_root [[$next getInst] findITerm CLK]] ne "core_clk"} {
+        continue
+    }
+    set gap [distance [centre $inst] $middle]
+    if {$gap < $head_distance} {
+        set head $inst
+        set head_distance $gap
+    }
+}
+if {$head eq "NULL"} {
+    utl::error FLW 220 "no core_clk scan flop found to take the new registers"
+}
+set tail_load [scan_successor $head]
+set chain_in [[$head findITerm Q] getNet]
+set remaining $new_registers
+set from [centre $head]
+set order {}
+while {[llength $remaining] > 0} {
+    set best 0
+    set best_distance 1e12
+    for {set index 0} {$index < [llength $remaining]} {incr index} {
+        set gap [distance $from [centre [lindex $remaining $index]]]
+        if {$gap < $best_distance} {
+            set best $index
+            set best_distance $gap
+        }
+    }
+    set inst [lindex $remaining $best]
+    set remaining [lreplace $remaining $best $best]
+    lappend order $inst
+    set from [centre $inst]
+}
+foreach inst $order {
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $chain_in
+    set chain_in [[$inst findITerm Q] getNet]
+}
+dict set touched [[$tail_load getNet] getName] 1
+$tail_load disconnect
+$tail_load connect $chain_in
+utl::info FLW 221 "[llength $order] new registers in the scan chain after [$head getName], before [[$tail_load getInst] getName]"
+
+# The scan enable reaches the new registers through its nearest buffered copy, as the other loads do
+foreach inst $order {
+    set iterm [$inst findITerm SCE]
+    set best $scan_enable
+    set best_distance 1e12
+    foreach copy [copies_of $scan_enable] {
+        set copy_driver [driver_of $copy]
+        if {$copy_driver eq "NULL"} {
+            continue
+        }
+        set gap [distance [centre [$copy_driver getInst]] [centre $inst]]
+        if {$gap < $best_distance} {
+            set best $copy
+            set best_distance $gap
+        }
+    }
+    dict set touched [[$iterm getNet] getName] 1
+    $iterm disconnect
+    $iterm connect $best
+}
+
+# Chains as stitched, in the stitch stage's format
+# From a scan output, the next stage is the nearest scan input or lockup latch behind buffers only.
+proc next_stage {net} {
+    set nets [list $net]
+    set index 0
+    while {$index < [llength $nets]} {
+        set current [lindex $nets $index]
+        incr index
+        foreach iterm [$current getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && ($pin eq "SCD" || ([string match *lockup* [[$iterm getInst] getName]] && $pin eq "D"))} {
+                return $iterm
+            }
+        }
+        foreach iterm [$current getITerms] {
+            set master_name [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name])} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return "NULL"
+}
+proc chain_end {net} {
+    set nets [list $net]
+    set index 0
+    while {$index < [llength $nets]} {
+        set current [lindex $nets $index]
+        incr index
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                return [$bterm getName]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            set master_name [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name])} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return ""
+}
+proc chain_walk {port} {
+    global block
+    set net [[$block findBTerm $port] getNet]
+    set flops 0
+    set lockups 0
+    set domains {}
+    while {1} {
+        set next [next_stage $net]
+        if {$next eq "NULL"} {
+            break
+        }
+        set inst [$next getInst]
+        if {[[$next getMTerm] getName] eq "SCD"} {
+            incr flops
+            set root [clock_root [$inst findITerm CLK]]
+            if {$root ni $domains} {
+                lappend domains $root
+            }
+        } else {
+            incr lockups
+        }
+        set net [[$inst findITerm Q] getNet]
+        if {$flops + $lockups > 100000} {
+            break
+        }
+    }
+    set end [chain_end $net]
+    if {$end eq ""} {
+        utl::error FLW 222 "the chain from $port ends at net [$net getName], not at a scan output"
+    }
+    return [list $end $flops $lockups $domains]
+}
+set chain_text "chain     flops  lockups  domains\n"
+for {set chain 0} {$chain < 8} {incr chain} {
+    lassign [chain_walk "scan_in\[$chain\]"] end flops lockups domains
+    append chain_text [format "%-9d %5d %8d  %s\n" $chain $flops $lockups [join $domains " "]]
+}
+write_report $reports/scan_chains.txt $chain_text
+
+# Record of the change
+set report "release cells removed: [llength $removed]\n"
+append report "cells added: [expr {[llength $new_registers] + [llength $new_cells]}] ([llength $new_registers] registers, [llength $new_cells] gates)\n"
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        incr moved
+    }
+}
+append report "release cells moved or resized: $moved\n"
+write_report $reports/eco_netlist.txt $report
+
+# Cells and nets of the change, for the stages that follow
+foreach inst [concat $new_registers $new_cells] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+}
+set touched_names {}
+foreach name [dict keys $touched] {
+    if {[$block findNet $name] ne "NULL"} {
+        lappend touched_names $name
+    }
+}
+set out [open $eco_build/eco_change.tcl w]
+puts $out "# Generated by eco/2_netlist.tcl: the ECO's new cells and the nets that it changed"
+puts $out [list set eco_new_cells [lsort [dict keys $new_names]]]
+puts $out [list set eco_removed_cells [lsort $removed]]
+puts $out [list set eco_touched_nets [lsort $touched_names]]
+close $out
+utl::info FLW 223 "[llength $touched_names] nets changed"
+
+write_db $eco_build/2_netlist.odb
