@@ -247,81 +247,71 @@ utl::info FLW 215 "[llength $removed] gates of the old cones swept"
 
 # Places of the new cells
 # The new registers stand beside the register that drives rec_valid, the stall count's source.
-# Each cone cell then goes to the mean place of its neighbours, with the release's cells fixed,
-# which settles in a few dozen rounds. Nets of more than eight pins (the clear, the reset, the
-# scan enable) pull nothing: a first trial let the clear from the bridge, 1 mm west, string the
-# stall count's gates out along the strip, and repair then found nets of 0.2 pF inside the counter.
+# Each cone cell stands at the mean place of the registers that it feeds, so that a cone gathers
+# at its registers and only its inputs run long, on the copies that the release buffered. A first
+# trial placed each cell at the mean of its neighbours instead: the answer multiplexer then strung
+# out along the strip towards the lanes' table words, and even after repair its paths missed setup
+# by 1.9 ns on the placement estimate.
 set valid_driver [driver_of [[$block findBTerm rec_valid] getNet]]
 while {[[$valid_driver getInst] findITerm CLK] eq "NULL"} {
     set valid_driver [driver_of [[[$valid_driver getInst] findITerm A] getNet]]
 }
 set anchor [centre [$valid_driver getInst]]
 utl::info FLW 216 "stall registers placed beside [[$valid_driver getInst] getName] at [format %.1f [microns [lindex $anchor 0]]] [format %.1f [microns [lindex $anchor 1]]] um"
-set position {}
-foreach inst $new_registers {
-    dict set position [$inst getName] $anchor
+set new_names {}
+foreach inst [concat $new_registers $new_cells] {
+    dict set new_names [$inst getName] 1
 }
-set fixed_position {}
-proc neighbour_places {inst} {
-    global position placed
-    set places {}
+set sinks {}
+foreach target $cone_targets {
+    set inst [$block findInst [lindex $target 0]]
+    if {[dict exists $new_names [$inst getName]]} {
+        set place $anchor
+    } else {
+        set place [centre $inst]
+    }
+    set pending {}
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK"
-                || [llength [$net getITerms]] + [llength [$net getBTerms]] > 8} {
-            continue
-        }
-        # A net that the release drives pulls towards its driver only, since its other loads may
-        # lie anywhere along the strip
-        set driver [driver_of $net]
-        set pins [$net getITerms]
-        if {$driver ne "NULL" && [dict exists $placed [[$driver getInst] getName]]} {
-            set pins [list $driver]
-        }
-        foreach other $pins {
-            set other_inst [$other getInst]
-            set name [$other_inst getName]
-            if {$other_inst eq $inst} {
-                continue
-            }
-            if {[dict exists $position $name]} {
-                lappend places [dict get $position $name]
-            } elseif {[dict exists $placed $name]} {
-                lappend places [centre $other_inst]
-            }
-        }
-        if {$driver eq "NULL" || [dict exists $placed [[$driver getInst] getName]]} {
-            foreach bterm [$net getBTerms] {
-                set box [$bterm getBBox]
-                lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-            }
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
+            lappend pending [$iterm getNet]
         }
     }
-    return $places
-}
-foreach inst $new_cells {
-    dict set position [$inst getName] $anchor
-}
-for {set round 0} {$round < 40} {incr round} {
-    foreach inst $new_cells {
-        set places [neighbour_places $inst]
-        if {[llength $places] == 0} {
+    set seen {}
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
             continue
         }
-        set x 0.0
-        set y 0.0
-        foreach place $places {
-            set x [expr {$x + [lindex $place 0]}]
-            set y [expr {$y + [lindex $place 1]}]
+        set cell [$driver getInst]
+        set name [$cell getName]
+        if {![dict exists $new_names $name] || [dict exists $seen $name] || [$cell findITerm CLK] ne "NULL"} {
+            continue
         }
-        dict set position [$inst getName] [list [expr {round($x / [llength $places])}] [expr {round($y / [llength $places])}]]
+        dict set seen $name 1
+        dict lappend sinks $name $place
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pending [$iterm getNet]
+            }
+        }
     }
 }
 foreach inst [concat $new_registers $new_cells] {
-    lassign [dict get $position [$inst getName]] x y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    set places [list $anchor]
+    if {[dict exists $sinks [$inst getName]]} {
+        set places [dict get $sinks [$inst getName]]
+    }
+    set x 0.0
+    set y 0.0
+    foreach place $places {
+        set x [expr {$x + [lindex $place 0]}]
+        set y [expr {$y + [lindex $place 1]}]
+    }
+    set x [expr {round($x / [llength $places])}]
+    set y [expr {round($y / [llength $places])}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
 
@@ -362,10 +352,6 @@ proc copies_of {net} {
     return $copies
 }
 set moved_loads 0
-set new_names {}
-foreach inst [concat $new_registers $new_cells] {
-    dict set new_names [$inst getName] 1
-}
 foreach inst [concat $new_registers $new_cells] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

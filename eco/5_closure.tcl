@@ -1,6 +1,7 @@
 # ECO 1 repair round on extracted parasitics, for what routing of the change left
 source flow/load.tcl
 source flow/report_clocks.tcl
+source eco/repair.tcl
 set eco_build $::env(ECO_BUILD)
 set ::clock_tree_built 1
 load_stage $eco_build/4_route.odb
@@ -30,20 +31,10 @@ if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0 && $electrical == 0} {
     exit
 }
 
-# The release's cells stay as they are, as before routing
-set new_cells {}
-foreach name $eco_new_cells {
-    dict set new_cells $name 1
-}
-set release_cells {}
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $new_cells [$inst getName]]} {
-        lappend release_cells [$inst getName]
-    }
-}
-set_dont_touch [get_cells $release_cells]
+# Repair against the extracted wires, as before routing. Routing of the repair adds wire, so
+# setup and hold keep a small margin.
+set placed [release_cells $eco_new_cells]
+set before [release_cells {}]
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
 set_route_capacity
 foreach {layer adjustment} {Metal3 0.4 Metal4 0.0 Metal5 0.0} {
@@ -51,30 +42,14 @@ foreach {layer adjustment} {Metal3 0.4 Metal4 0.0 Metal5 0.0} {
 }
 global_route -start_incremental -allow_congestion -congestion_iterations 5
 repair_design -slew_margin 20 -cap_margin 25
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_touch [get_cells $release_cells]
-
-# Only the release's cells stay put
-set kept {}
-foreach name $release_cells {
-    set inst [$block findInst $name]
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-}
-detailed_placement
-foreach inst $kept {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+repair_new_logic $placed 0.05 0.03
+keep_release_places $placed
+legalize_new_cells $placed
 
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -101,13 +76,13 @@ detailed_route \
     -verbose 1
 check_antennas -report_file $reports/eco_closure_antenna.rpt
 if {[ant::antenna_violation_count] > 0} {
-    set before [$block getInsts]
+    set existing [$block getInsts]
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-    foreach inst $before {
+    foreach inst $existing {
         $inst setPlacementStatus LOCKED
     }
     detailed_placement
-    foreach inst $before {
+    foreach inst $existing {
         $inst setPlacementStatus PLACED
     }
     global_connect

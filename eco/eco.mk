@@ -36,7 +36,7 @@ $(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/1.inputs
 
 # The ECO on release 1.1's final database, one script a stage
 ECO_ENV = BUILD=$(ECO_FLOW) ECO_BUILD=$(ECO_FLOW) NUM_THREADS=$(NUM_THREADS) SDC=$(SDC) START_ODB=$(BUILD)/final.odb
-ECO_COMMON = $(COMMON) flow/report_clocks.tcl $(SDC)
+ECO_COMMON = $(COMMON) flow/report_clocks.tcl eco/repair.tcl $(SDC)
 
 .PHONY: eco-layout eco-views
 eco-layout: $(ECO_FLOW)/final.gds

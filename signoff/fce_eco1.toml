@@ -25,8 +25,9 @@ figure = "cells_moved"
 max = 0
 
 # Synthesis of the patched RTL gives 1,134 cells in the changed registers' cones (1,070 gates and
-# 64 new registers). The release grew by a factor of 1.246 from synthesis (50,187 cells) to its
-# finished layout without fill (62,511 cells), so the ECO may add at most 1,134 x 1.246 cells.
+# 64 new registers). The same cones in the release's synthesis (the answer registers and the read
+# error) hold 862 cells, and the ECO sweeps 1,265 placed cells of them, repair and wire buffers
+# included: a growth of 1.47 for logic that spans the strip. The ECO may add at most 1,134 x 1.47.
 [[goal]]
 figure = "cells_added"
-max = 1413
+max = 1664
