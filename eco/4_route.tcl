@@ -64,6 +64,10 @@ foreach {layer adjustment} {Metal3 0.4 Metal4 0.0 Metal5 0.0} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -allow_congestion -congestion_iterations 5
+# The incremental route takes only the nets that change while it is open, and the new nets were made
+# in earlier stages without wires. On the first trial 1,430 of them were left unrouted with no
+# marker (sign-off's parasitics check found them open), so each changed net has one of its pins
+# taken off and put back here, which marks it for the route.
 set rerouted 0
 foreach name $eco_touched_nets {
     set net [$block findNet $name]
@@ -73,6 +77,11 @@ foreach name $eco_touched_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
     }
     incr rerouted
 }

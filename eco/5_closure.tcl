@@ -20,6 +20,18 @@ proc misses {} {
         [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
 
+# Every net with two pins or more must have its wires after the route stage
+set open_nets 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr open_nets
+    }
+}
+if {$open_nets > 0} {
+    utl::error FLW 259 "$open_nets nets have no wires after routing the change"
+}
+
 read_spef -corner slow $eco_build/eco_route_slow.spef
 read_spef -corner fast $eco_build/eco_route_fast.spef
 lassign [misses] setup hold shift electrical
@@ -31,8 +43,14 @@ if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0 && $electrical == 0} {
     exit
 }
 
-# Repair against the extracted wires, as before routing. Routing of the repair adds wire, so
-# setup and hold keep a small margin.
+# Repair against the extracted wires
+# Each net with a slew or load miss gets a buffer beside its driver, which then drives the whole
+# routed length, as in the release's second repair round: on the first trial of this stage,
+# repair_design and repair_timing buffered 65 nets and the incremental global route that followed
+# ended congested (GRT-0115), which the detailed router refuses (DRT-0352). Hold is repaired where it
+# misses; setup is left to sign-off's extraction, since the only miss after routing the change is on a
+# release path (-0.04 ns on the flow's extraction, which reads about 0.2 ns below sign-off's on the
+# release).
 set placed [release_cells $eco_new_cells]
 set before [release_cells {}]
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
@@ -41,8 +59,50 @@ foreach {layer adjustment} {Metal3 0.4 Metal4 0.0 Metal5 0.0} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -allow_congestion -congestion_iterations 5
-repair_design -slew_margin 20 -cap_margin 25
-repair_new_logic $placed 0.05 0.03
+
+proc electrical_nets {} {
+    global block
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::redirectStringEnd]
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $text] {
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 255 "violating pin $name names no instance"
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 256 "violating pin $name has no net"
+        }
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    return [dict values $nets]
+}
+set electrical_buffers 0
+foreach net [electrical_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [list [microns $x] [microns $y]] \
+        -buffer_name eco1_electrical_$electrical_buffers -net_name eco1_electrical_$electrical_buffers
+    incr electrical_buffers
+}
+utl::info FLW 257 "$electrical_buffers buffers beside the drivers of nets with slew or load misses"
+if {[worst_slack -min -corner fast] < 0.0 || [shift_hold] < 0.0} {
+    set keep {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+    repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_buffer_percent 1 {*}$keep
+    set_case_analysis 1 [get_ports scan_en]
+    repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_buffer_percent 1 {*}$keep
+    set_case_analysis 0 [get_ports scan_en]
+}
 keep_release_places $placed
 legalize_new_cells $placed
 
@@ -66,7 +126,11 @@ foreach net [dict values $touched] {
     }
 }
 global_connect
-global_route -end_incremental -allow_congestion -congestion_iterations 5
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -congestion_iterations 30
+if {[string match *GRT-0115* [utl::teeStringEnd]]} {
+    utl::warn FLW 258 "global routing after the repair left overflowing edges"
+}
 utl::info FLW 252 "[dict size $touched] nets routed again after the repair"
 
 set_routing_layers -signal Metal1-${max_routing_layer} -clock Metal1-${max_routing_layer}

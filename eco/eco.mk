@@ -39,7 +39,7 @@ ECO_ENV = BUILD=$(ECO_FLOW) ECO_BUILD=$(ECO_FLOW) NUM_THREADS=$(NUM_THREADS) SDC
 ECO_COMMON = $(COMMON) flow/report_clocks.tcl eco/repair.tcl $(SDC)
 
 .PHONY: eco-layout eco-views
-eco-layout: $(ECO_FLOW)/final.gds
+eco-layout: $(ECO_FLOW)/final.gds $(ECO_FLOW)/reports/eco_record.txt
 
 $(ECO_FLOW)/e1.inputs: $(ECO_FLOW)/1_synth.v FORCE
 	$(call stamp,eco/1_cones.tcl $(COMMON) $(ECO_FLOW)/1_synth.v,)
@@ -53,6 +53,8 @@ $(ECO_FLOW)/e5.inputs: $(ECO_FLOW)/4_route.odb FORCE
 	$(call stamp,eco/5_closure.tcl $(ECO_COMMON) $(ECO_FLOW)/4_route.odb,)
 $(ECO_FLOW)/e6.inputs: $(ECO_FLOW)/9_3_eco.odb FORCE
 	$(call stamp,flow/10_finish.tcl $(ECO_COMMON) $(ECO_FLOW)/9_3_eco.odb,)
+$(ECO_FLOW)/e8.inputs: $(ECO_FLOW)/final.odb FORCE
+	$(call stamp,eco/6_report.tcl $(ECO_COMMON) $(ECO_FLOW)/final.odb,)
 $(ECO_FLOW)/e7.inputs: $(ECO_FLOW)/final.odb FORCE
 	$(call stamp,flow/stream_gds.py $(ECO_FLOW)/final.def,)
 
@@ -74,4 +76,6 @@ $(ECO_FLOW)/final.odb: $(ECO_FLOW)/e6.inputs
 $(ECO_FLOW)/final.def: $(ECO_FLOW)/final.odb
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/e7.inputs
 	BUILD=$(ECO_FLOW) $(PYTHON_EXE) flow/stream_gds.py > $(ECO_FLOW)/11_stream.log 2>&1 || { tail -20 $(ECO_FLOW)/11_stream.log; exit 1; }
+$(ECO_FLOW)/reports/eco_record.txt: $(ECO_FLOW)/e8.inputs
+	$(ECO_ENV) $(OPENROAD) eco/6_report.tcl > $(ECO_FLOW)/6_report.log 2>&1 || { tail -20 $(ECO_FLOW)/6_report.log; exit 1; }
 endif

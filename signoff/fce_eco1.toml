@@ -1,5 +1,5 @@
 # FCE sign-off of ECO 1 (revision 02) on release 1.1's database
-include = ["signoff/fce.limits.toml", "signoff/fce.power.toml", "signoff/fce.common.toml"]
+include = ["signoff/fce.limits.toml", "signoff/fce.power.toml", "signoff/fce.common.toml", "signoff/fce_eco1.swept.toml"]
 design = "$eco/design.json"
 patience = 3
 
@@ -17,7 +17,7 @@ gds = "$build/final.gds"
 [frozen]
 start = "$release/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "Revision 02 is an ECO on release 1.1's database, so every cell of the release keeps its place and the block keeps its outline and pins."
+reason = "Revision 02 is an ECO on release 1.1's database: every cell of the release keeps its place and the block its outline and pins, except the release cells of the old answer and read-error cones, which the ECO sweeps as dead gates (listed in fce_eco1.swept.toml)."
 
 # Goals of the ECO
 [[goal]]
