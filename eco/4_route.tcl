@@ -66,8 +66,9 @@ foreach {layer adjustment} {Metal3 0.4 Metal4 0.0 Metal5 0.0} {
 global_route -start_incremental -allow_congestion -congestion_iterations 5
 # The incremental route takes only the nets that change while it is open, and the new nets were made
 # in earlier stages without wires. On the first trial 1,430 of them were left unrouted with no
-# marker (sign-off's parasitics check found them open), so each changed net has one of its pins
-# taken off and put back here, which marks it for the route.
+# marker (sign-off's parasitics check found them open), and taking a pin off and putting it back
+# did not mark a net. So each changed net without wires is made again here, with the same pins and
+# name, and each one with wires loses them.
 set rerouted 0
 foreach name $eco_touched_nets {
     set net [$block findNet $name]
@@ -77,11 +78,17 @@ foreach name $eco_touched_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
+    } else {
+        set iterms [$net getITerms]
+        set sig_type [$net getSigType]
+        set fresh [odb::dbNet_create $block ${name}_eco1_new]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $fresh
+        }
+        odb::dbNet_destroy $net
+        $fresh rename $name
+        $fresh setSigType $sig_type
     }
     incr rerouted
 }

@@ -262,6 +262,28 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 52,697 (placed), 62,492 (finished)
      - 54.0% (placed), 59.7% (finished)
      - 92 min to the end of sign-off and views (12 threads)
+   * - 19_release_rebuild
+     - 8,126
+     - ``make layout`` from an empty folder (commit 53ef26e)
+     - +0.248 (sign-off)
+     - 0.00
+     - +0.060 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS (30), every own check passes
+     - 62,492 (finished)
+     - 59.7% (finished)
+     - 75 min to GDS (12 threads, beside other runs)
+   * - 20_eco1, first complete database
+     - 8,190
+     - ``make eco-layout`` on 19's ``final.odb`` (commit ee9e361)
+     - -0.040 (flow, void)
+     - -0.04
+     - +0.010 (flow, void)
+     - 0
+     - 0 router markers; 1,430 nets without wires, sign-off ``parasitics`` fails
+     - 1,430 added, 1,265 removed
+     - 59.8% (finished)
+     - about 95 min (12 threads)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -311,3 +333,8 @@ with an empty build folder (the eighth, a north clock tree, stopped after routin
 counts TopMetal1 over the tables full), records the route stage's straight guides for them, and the
 ninth build made with them, which ends with SIGNOFF PASS and passes every own check; ``signoff.csv``
 now holds its run and ``18_lane_window.csv`` its lane window table (written by ``make lane-window``).
+
+``19_release_rebuild`` finds why the tree stage did not always repeat (a sort on odb handles, whose text
+holds addresses) and rebuilds release 1.1 with the fix, with the ninth build's sign-off figures.
+``20_eco1`` is ECO 1 (revision 02) on that database; its first complete database was open, so its
+figures stand for nothing, and the ECO is not signed off yet. ``eco1_routed.png`` is that database.

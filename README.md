@@ -23,7 +23,10 @@ notes in `doc/integration.rst` and the review findings in `doc/design_review.rst
 Layout figures come from the ninth build (`runs/18_clock_guides.rst`): `make signoff` at 12 threads on
 a clean clone of commit 175662b with an empty build folder, which ran the whole flow, the whole
 `signoff run --record` (**SIGNOFF PASS**, 28 checks passed), the own checks (all six pass) and the
-views, in 92 min. The bench figures come from that run's `bench` check. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+views, in 92 min. The bench figures come from that run's `bench` check. A rebuild from an empty folder
+at commit 53ef26e (`runs/19_release_rebuild.rst`) gave the same sign-off figures to the last digit, and
+its own checks gave the clock report's 2.699 ns and 0.360 ns again. Every figure below is release 1.1's
+(revision 01); revision 02 has no signed-off figure yet. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and the specification's uncertainty, hold at the fast corner.
 
 | target (specification) | measured | run | state |
@@ -87,6 +90,27 @@ build. Later commits change only documents and the comments of `flow/clock_guide
 comments make the route stage run again on a build folder of 175662b, and that rerun gave the same
 route databases byte for byte (`runs/18_clock_guides.rst`).
 
+## Release 1.2 (revision 02, ECO 1): not signed off
+
+Revision 02 adds the `STALLS` register (0x038, core cycles with `rec_valid` high and `rec_ready` low)
+and reads `ID` as 4643_4502 (`doc/interface.rst`, Revisions). It is made as an ECO on release 1.1's
+database, so release 1.1's RTL, bench and scripts stay as they are and `make` still rebuilds it: the
+RTL and bench change is a patch in `eco/` that `make eco-source` applies to a copy, the layout change
+is `make eco-layout` (one script a stage in `eco/`, on `build/flow/final.odb`), and
+`signoff/fce_eco1.toml` signs it off with the same locked limits, a `[frozen]` table whose start is
+release 1.1's final database, and goals of its own (no release cell moved, at most 1,664 cells added).
+
+**Revision 02 is not signed off.** `signoff run signoff/fce_eco1.toml` has not yet passed on a
+complete ECO database. The first one left 1,430 new nets without wires and failed `parasitics`; the
+route stage was fixed and run again (`runs/20_eco1.rst`). The patched copy passes `design`, `bench`,
+`coverage` and `mutants` in CI (30 of 30 and 20 of 20 mutants caught), and the saturation bench passes
+(`eco/saturation.sh`). Release 1.1 stays signed off and buildable: `make layout` from an empty folder
+gave a database whose sign-off run passed (30 checks) with the ninth build's figures to the last digit,
+and every own check passed on it (`runs/19_release_rebuild.rst`).
+
+The block has no spare cells, so this ECO changes base layers (placement, cells and fill), and so will
+any later one: a metal-only fix is not possible on this database.
+
 Release 1.0 was the seventh build of `runs/17_tree_balance.rst` (commit 8eec25d): SIGNOFF PASS, with
 the project's clock report failing at 3.200 ns insertion and 0.845 ns skew.
 
@@ -137,6 +161,13 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   seventh build but not on the sixth build's database.
 - The fab clock delay stops at 20 buffers, and its 0.3 ns window was chosen on one build (15 buffers there).
 - The unit benches (`make unit`) do not run in CI.
+- Revision 02: a lost reset on `u_writer.stall_answer` is seen by no bench, since the register copies the
+  count every cycle and no read reaches it in the first cycle after reset. Saturation is shown only by
+  `eco/saturation.sh`, which presets the count, so sign-off's mutants never test it there. `STALLS` reads
+  0 one cycle later than the other counters after `CTRL.clear`, which no AHB read can see.
+- ECO 1's repair before routing times every net on placement estimates, on which some release paths miss
+  setup by up to 0.43 ns that the release's extracted timing passes, so it also sized release cells and
+  buffered release nets on those paths. Setup repair after routing is left to the extracted timing.
 - `STATUS.lane_busy` of lane 2 is registered beside the bridge, not beside its source. In the flow's
   own report of the final database (`final_setup.txt`, flow extraction, slow corner) the worst
   `core_clk` path runs from `u_extractor2.cycle[0]` (x about 2,580 um) through a ripple of about
@@ -153,7 +184,10 @@ model's tests, then `signoff run signoff/fce.toml --only lock,design,bench,cover
 through global placement and scan stitching with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the floorplan
 check's own bad input), `signoff run --early` on the stitched database, and the four-state reset check on
-the synthesized netlist with its bad input. It took 8 min 59 s at the default of 12 threads, with an empty HOME,
+the synthesized netlist with its bad input. It also runs `signoff run signoff/fce_eco1.toml --only
+design,bench,coverage,mutants` on revision 02's patched copy and the saturation bench of `STALLS`
+(`eco/saturation.sh`), which presets the count inside the writer and so cannot run among sign-off's
+benches. It took 8 min 59 s at the default of 12 threads, with an empty HOME,
 on a clean clone of commit 28008bc.
 
 | target | what it does |
@@ -165,7 +199,9 @@ on a clean clone of commit 28008bc.
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, netlists, Liberty and SPEF per corner, SDC per mode), each read back (`doc/integration.rst`) |
 | `make test-views` | the views check against an empty abstract, which must fail |
 | `make unit` | the unit benches of the AHB bridge, record writer, lane, merge and window, and the answer-path bench on the whole FCE (not run in CI) |
-| `make signoff` | the layout from a clean checkout, the whole `signoff run`, the own checks and the views |
+| `make eco-source` | revision 02's copy of `rtl/` and `tb/` (`build/eco1/src`), with `eco/revision02_*.patch` applied |
+| `make eco-layout` | synthesis of the patched copy and ECO 1 on `build/flow/final.odb`, to `build/eco1/flow/final.gds` |
+| `make signoff` | release 1.1's layout and ECO 1 from a clean checkout, then for each the whole `signoff run`, the own checks and the views |
 
 Each stage restarts when the content of its inputs changes. `NUM_THREADS` (default 12, the count of the
 builds of `runs/17_tree_balance.rst` and `runs/18_clock_guides.rst`) pins the thread count, and `BUILD` moves the build folder. `signoff run signoff/fce.toml -D build=FOLDER` judges another
