@@ -44,9 +44,18 @@ record (the two above and the earlier build of the next commits) and ``ad822f99.
 list gives it on every run so far (two of two). ``1_synth.v``, ``5_2_stitch.odb`` and ``7_place.odb``
 were already equal across builds.
 
-The route databases of this build were not compared byte for byte with a build of 175662b: the only other build of
-175662b on record is the one whose tree database differed, and the ninth build's own databases are not
-kept. What was compared is the sign-off figures. ``signoff run signoff/fce.toml`` (4 jobs) on this
+The route stage of commit 175662b's scripts was then run (12 threads) on the tree database that its own
+tree stage had given above, and its route databases were compared with this build's:
+
+==============================  ======================================  ======================================
+database                        175662b's scripts                       this build (commit 53ef26e)
+==============================  ======================================  ======================================
+``9_global_route.odb``          ``4a75e2dc9e4fede0abe63b9e42f42717``    ``4a75e2dc9e4fede0abe63b9e42f42717``
+``9_route.odb``                 ``ff849d161c21496ab914dc216f33db0e``    ``ff849d161c21496ab914dc216f33db0e``
+==============================  ======================================  ======================================
+
+They are equal byte for byte. The ninth build's own databases are not kept, so they were not compared.
+Against the ninth build the sign-off figures were compared. ``signoff run signoff/fce.toml`` (4 jobs) on this
 build ended::
 
     SIGNOFF PASS fce: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -87,4 +87,14 @@ puts it back while the route is open, and the closure stage stops on any net wit
 Rerun
 -----
 
-The route stage was started again with that fix at 20:05 (12 threads).
+A probe on the repair stage's database showed that taking a pin off a net and putting it back while
+the incremental route is open does not mark the net: the four nets tried got no guides. Remaking the
+net inside the route, with the same pins and name, did: they got 5 to 12 guides each. The route stage
+does that now (commit a57f465) and was started again on 12 threads. With the 1,430 nets in it, its
+first detailed-routing iteration ran far slower than on the first database: 44 min in, it stood at 90%
+with 38,857 markers, against 18 min and 33,388 markers for the whole first iteration before. Most of
+the new nets lie round the bridge at the west end, where the answer cones were placed, so that region
+now carries the release's wires and the ECO's together. The run was still in that iteration when this
+record was written, so ECO 1 has no valid database and no sign-off yet. Before routing again, the
+next step is to read the congestion of that region and, if it is the cause, spread the answer cones
+over the free sites of the bridge's half of the strip rather than gathering each cone at its register.

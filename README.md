@@ -106,7 +106,8 @@ route stage was fixed and run again (`runs/20_eco1.rst`). The patched copy passe
 `coverage` and `mutants` in CI (30 of 30 and 20 of 20 mutants caught), and the saturation bench passes
 (`eco/saturation.sh`). Release 1.1 stays signed off and buildable: `make layout` from an empty folder
 gave a database whose sign-off run passed (30 checks) with the ninth build's figures to the last digit,
-and every own check passed on it (`runs/19_release_rebuild.rst`).
+and every own check passed on it. Its route databases are equal byte for byte to those of commit
+175662b's scripts run on the same placed database (`runs/19_release_rebuild.rst`).
 
 The block has no spare cells, so this ECO changes base layers (placement, cells and fill), and so will
 any later one: a metal-only fix is not possible on this database.
@@ -187,8 +188,8 @@ check's own bad input), `signoff run --early` on the stitched database, and the 
 the synthesized netlist with its bad input. It also runs `signoff run signoff/fce_eco1.toml --only
 design,bench,coverage,mutants` on revision 02's patched copy and the saturation bench of `STALLS`
 (`eco/saturation.sh`), which presets the count inside the writer and so cannot run among sign-off's
-benches. It took 8 min 59 s at the default of 12 threads, with an empty HOME,
-on a clean clone of commit 28008bc.
+benches. It took 11 min 40 s at the default of 12 threads, with an empty HOME, on a clean clone of commit
+6cb557a, beside an ECO route on 12 threads.
 
 | target | what it does |
 |---|---|
