@@ -188,8 +188,8 @@ check's own bad input), `signoff run --early` on the stitched database, and the 
 the synthesized netlist with its bad input. It also runs `signoff run signoff/fce_eco1.toml --only
 design,bench,coverage,mutants` on revision 02's patched copy and the saturation bench of `STALLS`
 (`eco/saturation.sh`), which presets the count inside the writer and so cannot run among sign-off's
-benches. It took 11 min 40 s at the default of 12 threads, with an empty HOME, on a clean clone of commit
-6cb557a, beside an ECO route on 12 threads.
+benches. It took 9 min 21 s at the default of 12 threads, with an empty HOME, on a clean clone of commit
+3678342, beside an ECO route on 12 threads.
 
 | target | what it does |
 |---|---|
