@@ -263,6 +263,7 @@ foreach inst [concat $new_registers $new_cells] {
     dict set new_names [$inst getName] 1
 }
 set sinks {}
+set levels {}
 foreach target $cone_targets {
     set inst [$block findInst [lindex $target 0]]
     if {[dict exists $new_names [$inst getName]]} {
@@ -273,12 +274,12 @@ foreach target $cone_targets {
     set pending {}
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
-            lappend pending [$iterm getNet]
+            lappend pending [list [$iterm getNet] 1]
         }
     }
     set seen {}
     while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net level
         set pending [lrange $pending 1 end]
         set driver [driver_of $net]
         if {$driver eq "NULL"} {
@@ -291,13 +292,17 @@ foreach target $cone_targets {
         }
         dict set seen $name 1
         dict lappend sinks $name $place
+        if {![dict exists $levels $name] || [dict get $levels $name] > $level} {
+            dict set levels $name $level
+        }
         foreach iterm [$cell getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend pending [$iterm getNet]
+                lappend pending [list [$iterm getNet] [expr {$level + 1}]]
             }
         }
     }
 }
+set aims {}
 foreach inst [concat $new_registers $new_cells] {
     set places [list $anchor]
     if {[dict exists $sinks [$inst getName]]} {
@@ -311,9 +316,103 @@ foreach inst [concat $new_registers $new_cells] {
     }
     set x [expr {round($x / [llength $places])}]
     set y [expr {round($y / [llength $places])}]
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    set level 0
+    if {[dict exists $levels [$inst getName]]} {
+        set level [dict get $levels [$inst getName]]
+    }
+    lappend aims [list $inst $x $y $level]
+}
+
+# Spreading
+# The legaliser takes the free site nearest to each aim, so on the first routed trial the thousand
+# answer cells aimed at the bridge's registers filled every site round them: 40 um bins there
+# stood at 100% (50 to 70% in the release), and the detailed route of that trial had not ended
+# its first pass after 44 minutes. So each new cell, registers and the levels nearest them first,
+# takes the nearest 20 um bin whose cells, new ones included, keep under spread_cap of the bin's
+# row area (its aim itself where that bin has room). Row area leaves out the macros and their
+# halos, since the rows are cut round them. A first version put each cell on the edge of its bin
+# nearest the aim, and the legaliser then pushed them back over that edge into the full bins
+# (40 um bins round the bridge at 92% before repair).
+set spread_bin 20000
+set spread_cap 0.70
+set capacity {}
+set occupied {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set bx [expr {[$box xMin] / $spread_bin}]} {$bx * $spread_bin < [$box xMax]} {incr bx} {
+        for {set by [expr {[$box yMin] / $spread_bin}]} {$by * $spread_bin < [$box yMax]} {incr by} {
+            set width [expr {min([$box xMax], ($bx + 1) * $spread_bin) - max([$box xMin], $bx * $spread_bin)}]
+            set height [expr {min([$box yMax], ($by + 1) * $spread_bin) - max([$box yMin], $by * $spread_bin)}]
+            if {$width > 0 && $height > 0} {
+                dict incr capacity $bx,$by [expr {$width * $height}]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set bx [expr {(([$box xMin] + [$box xMax]) / 2) / $spread_bin}]
+    set by [expr {(([$box yMin] + [$box yMax]) / 2) / $spread_bin}]
+    dict incr occupied $bx,$by [expr {[$box getDX] * [$box getDY]}]
+}
+set offsets {}
+for {set dx -40} {$dx <= 40} {incr dx} {
+    for {set dy -40} {$dy <= 40} {incr dy} {
+        lappend offsets [list [expr {abs($dx) + abs($dy)}] $dx $dy]
+    }
+}
+set offsets [lsort -integer -index 0 $offsets]
+set spread_far 0
+set spread_area 0
+set taken {}
+foreach aim [lsort -integer -index 3 $aims] {
+    lassign $aim inst x y level
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set bx [expr {$x / $spread_bin}]
+    set by [expr {$y / $spread_bin}]
+    set chosen ""
+    foreach offset $offsets {
+        set key [expr {$bx + [lindex $offset 1]}],[expr {$by + [lindex $offset 2]}]
+        if {![dict exists $capacity $key]} {
+            continue
+        }
+        set used 0
+        if {[dict exists $occupied $key]} {
+            set used [dict get $occupied $key]
+        }
+        if {$used + $area <= $spread_cap * [dict get $capacity $key]} {
+            set chosen $key
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        utl::error FLW 225 "no bin within 800 um of [$inst getName] has room for it"
+    }
+    dict incr occupied $chosen $area
+    set spread_area [expr {$spread_area + $area}]
+    lassign [split $chosen ,] cx cy
+    if {$cx == $bx && $cy == $by} {
+        set px $x
+        set py $y
+    } else {
+        # The k-th cell that a bin takes goes to the k-th point of a 4 x 4 grid in it, in a
+        # scattered order, so that the legaliser finds room inside the bin rather than on its
+        # edge nearest the aim, which is the full side.
+        dict incr taken $chosen
+        set k [dict get $taken $chosen]
+        set point [lindex {0 10 5 15 2 8 7 13 1 11 4 14 3 9 6 12} [expr {($k - 1) % 16}]]
+        set px [expr {$cx * $spread_bin + (($point % 4) * 2 + 1) * $spread_bin / 8}]
+        set py [expr {$cy * $spread_bin + (($point / 4) * 2 + 1) * $spread_bin / 8}]
+    }
+    set spread_far [expr {max($spread_far, abs($px - $x) + abs($py - $y))}]
+    $inst setLocation [expr {$px - [$master getWidth] / 2}] [expr {$py - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
+utl::info FLW 224 "[llength $aims] new cells ([format %.0f [expr {$spread_area / 1e6}]] um2) spread under [expr {round($spread_cap * 100)}]% of each 20 um bin, at most [format %.1f [microns $spread_far]] um from their aims"
 
 # Only the new cells move
 global_connect
