@@ -181,11 +181,13 @@ foreach inst $new_registers {
 
 # Registers of the release take their new data input; the old cone is swept below
 set old_nets {}
+set old_target {}
 foreach target $targets_old {
     lassign $target name master_name pins
     set inst [$block findInst $name]
     set data [$inst findITerm D]
     lappend old_nets [$data getNet]
+    dict set old_target [[$data getNet] getName] $name
     $data disconnect
     $data connect [cone_net [dict get $pins D]]
 }
@@ -195,6 +197,7 @@ foreach target $targets_old {
 # SRAMs and ports stop the sweep.
 # The work list holds names, since a net can be listed twice and destroyed in between.
 set removed {}
+set old_places {}
 set old_nets [lmap net $old_nets {$net getName}]
 while {[llength $old_nets] > 0} {
     set net [$block findNet [lindex $old_nets 0]]
@@ -236,6 +239,15 @@ while {[llength $old_nets] > 0} {
         }
     }
     lappend removed [$inst getName]
+    if {[dict exists $old_target [$net getName]]} {
+        set register [dict get $old_target [$net getName]]
+        dict lappend old_places $register [centre $inst]
+        foreach input $inputs {
+            if {![dict exists $old_target $input]} {
+                dict set old_target $input $register
+            }
+        }
+    }
     foreach input $inputs {
         dict set touched $input 1
     }
@@ -247,11 +259,17 @@ utl::info FLW 215 "[llength $removed] gates of the old cones swept"
 
 # Places of the new cells
 # The new registers stand beside the register that drives rec_valid, the stall count's source.
-# Each cone cell stands at the mean place of the registers that it feeds, so that a cone gathers
-# at its registers and only its inputs run long, on the copies that the release buffered. A first
-# trial placed each cell at the mean of its neighbours instead: the answer multiplexer then strung
-# out along the strip towards the lanes' table words, and even after repair its paths missed setup
-# by 1.9 ns on the placement estimate.
+# Each cone cell aims at the mean of one place for each register that it feeds: for a register
+# of the release, the centre of the old cone that the sweep took from it, as the release's own
+# placement spread that cone; for a new register, the register. So a cone gathers near its
+# registers and only its inputs run long, on the copies that the release buffered.
+# Trials: at the mean of each cell's neighbours, the answer multiplexer strung out along the strip
+# towards the lanes' table words and missed setup by 1.9 ns on the placement estimate after
+# repair. At the registers themselves (the bridge's answer registers, at the west end under lane
+# 0's table), its inputs from north of the table row crossed the row in the gap west of that
+# table: global routing of the whole design then overflowed 71 edges there and in one known column
+# (7.91 m of wire, against 6.96 m for the release), and detailed routing took 51 minutes for its
+# first pass. At the old cones' centres it ended with no overflow (7.52 m).
 set valid_driver [driver_of [[$block findBTerm rec_valid] getNet]]
 while {[[$valid_driver getInst] findITerm CLK] eq "NULL"} {
     set valid_driver [driver_of [[[$valid_driver getInst] findITerm A] getNet]]
@@ -268,6 +286,16 @@ foreach target $cone_targets {
     set inst [$block findInst [lindex $target 0]]
     if {[dict exists $new_names [$inst getName]]} {
         set place $anchor
+    } elseif {[dict exists $old_places [$inst getName]]} {
+        # The centre of the register's old cone, as the release's placement spread it
+        set x 0.0
+        set y 0.0
+        set old [dict get $old_places [$inst getName]]
+        foreach point $old {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        set place [list [expr {round($x / [llength $old])}] [expr {round($y / [llength $old])}]]
     } else {
         set place [centre $inst]
     }
@@ -365,6 +393,27 @@ for {set dx -40} {$dx <= 40} {incr dx} {
     }
 }
 set offsets [lsort -integer -index 0 $offsets]
+# A cell keeps to its aim's side of every macro row: on the second trial the search crossed the
+# table row at the west end, and the 108 nets that then crossed it overflowed global routing in the
+# gap west of lane 0's table.
+set macro_bands {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_bands [list [$box yMin] [$box yMax]]
+    }
+}
+proc crosses_macro_row {y1 y2} {
+    global macro_bands
+    set low [expr {min($y1, $y2)}]
+    set high [expr {max($y1, $y2)}]
+    foreach band $macro_bands {
+        if {[lindex $band 0] > $low && [lindex $band 1] < $high} {
+            return 1
+        }
+    }
+    return 0
+}
 set spread_far 0
 set spread_area 0
 set taken {}
@@ -378,6 +427,9 @@ foreach aim [lsort -integer -index 3 $aims] {
     foreach offset $offsets {
         set key [expr {$bx + [lindex $offset 1]}],[expr {$by + [lindex $offset 2]}]
         if {![dict exists $capacity $key]} {
+            continue
+        }
+        if {[crosses_macro_row $y [expr {($by + [lindex $offset 2]) * $spread_bin + $spread_bin / 2}]]} {
             continue
         }
         set used 0

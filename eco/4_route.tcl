@@ -1,4 +1,4 @@
-# ECO 1 routing: the changed nets only, on the release's wires
+# ECO 1 routing: new global guides for the changed nets, then detailed routing of every signal net
 source flow/load.tcl
 source flow/report_clocks.tcl
 set eco_build $::env(ECO_BUILD)
@@ -93,12 +93,31 @@ foreach name $eco_touched_nets {
     incr rerouted
 }
 utl::teeStringBegin
-global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt
 set incremental_log [utl::teeStringEnd]
 if {[string match *GRT-0115* $incremental_log]} {
     utl::warn FLW 241 "global routing of the changed nets left overflowing edges"
 }
 utl::info FLW 242 "$rerouted changed nets routed again"
+
+# Detailed routing from the guides
+# Every signal net loses its detailed wires and keeps its global guides: the release's guides for
+# the nets that the ECO left alone (the clock spines of flow/clock_guides.tcl among them), new ones
+# for the changed nets. The detailed router on the release's wires was far slower: with the new
+# nets in it, its first pass took 51 minutes and left 48,806 markers, where the route stage of the
+# release takes 4 minutes for a first pass from guides (28,741 markers). Supply nets keep theirs.
+set stripped 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stripped
+    }
+}
+utl::info FLW 245 "$stripped signal nets to route in detail from their guides"
 
 # Detailed route
 set_routing_layers -signal Metal1-${max_routing_layer} -clock Metal1-${max_routing_layer}
