@@ -38,6 +38,45 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Where a cell's inputs come from: the summed places of the registers, SRAMs, ports and other
+# cells outside the given set that its fan-in cone reads, and their count, through the set's gates
+proc source_sum {net member memo_name} {
+    upvar #0 $memo_name memo
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] 1]
+            }
+        }
+        return {0.0 0.0 0}
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {![dict exists $member $name]} {
+        lassign [centre $inst] x y
+        return [list $x $y 1]
+    }
+    if {[info exists memo($name)]} {
+        return $memo($name)
+    }
+    set memo($name) {0.0 0.0 0}
+    set sum {0.0 0.0 0}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lassign [source_sum [$iterm getNet] $member $memo_name] x y n
+            set sum [list [expr {[lindex $sum 0] + $x}] [expr {[lindex $sum 1] + $y}] [expr {[lindex $sum 2] + $n}]]
+        }
+    }
+    set memo($name) $sum
+    return $sum
+}
+
+proc combinational {inst} {
+    return [expr {[$inst findITerm CLK] eq "NULL" && [$inst findITerm GATE] eq "NULL" && ![[$inst getMaster] isBlock]}]
+}
+
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -192,12 +231,41 @@ foreach target $targets_old {
     $data connect [cone_net [dict get $pins D]]
 }
 
+# The old cones as the release placed them: each gate's place and where its inputs come from,
+# read before the sweep takes them
+set old_member {}
+set pending $old_nets
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $old_member [$inst getName]] || ![combinational $inst]} {
+        continue
+    }
+    dict set old_member [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend pending [$iterm getNet]
+        }
+    }
+}
+array set old_memo {}
+set old_source {}
+foreach net $old_nets {
+    source_sum $net $old_member old_memo
+}
+
 # Dead gates
 # A gate whose outputs reach nothing goes, and so in turn do the gates behind it. Registers,
 # SRAMs and ports stop the sweep.
 # The work list holds names, since a net can be listed twice and destroyed in between.
 set removed {}
 set old_places {}
+set old_gates {}
 set old_nets [lmap net $old_nets {$net getName}]
 while {[llength $old_nets] > 0} {
     set net [$block findNet [lindex $old_nets 0]]
@@ -242,6 +310,15 @@ while {[llength $old_nets] > 0} {
     if {[dict exists $old_target [$net getName]]} {
         set register [dict get $old_target [$net getName]]
         dict lappend old_places $register [centre $inst]
+        # Buffers of the old cones stand along their long wires and have one input each, so a
+        # gate of the new cone matched to one was left halfway along the wire that it drives.
+        if {[info exists old_memo([$inst getName])]
+                && ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            lassign $old_memo([$inst getName]) x y n
+            if {$n > 0} {
+                dict lappend old_gates $register [list {*}[centre $inst] [expr {$x / $n}] [expr {$y / $n}] $n]
+            }
+        }
         foreach input $inputs {
             if {![dict exists $old_target $input]} {
                 dict set old_target $input $register
@@ -259,17 +336,24 @@ utl::info FLW 215 "[llength $removed] gates of the old cones swept"
 
 # Places of the new cells
 # The new registers stand beside the register that drives rec_valid, the stall count's source.
-# Each cone cell aims at the mean of one place for each register that it feeds: for a register
-# of the release, the centre of the old cone that the sweep took from it, as the release's own
-# placement spread that cone; for a new register, the register. So a cone gathers near its
-# registers and only its inputs run long, on the copies that the release buffered.
-# Trials: at the mean of each cell's neighbours, the answer multiplexer strung out along the strip
-# towards the lanes' table words and missed setup by 1.9 ns on the placement estimate after
-# repair. At the registers themselves (the bridge's answer registers, at the west end under lane
-# 0's table), its inputs from north of the table row crossed the row in the gap west of that
-# table: global routing of the whole design then overflowed 71 edges there and in one known column
-# (7.91 m of wire, against 6.96 m for the release), and detailed routing took 51 minutes for its
-# first pass. At the old cones' centres it ended with no overflow (7.52 m).
+# A gate of a cone that feeds release registers (the answer multiplexer and the read error)
+# takes the place of the old gate of the same registers' cones whose inputs came from nearest the
+# same places, in about the same number (a buffer of the old cones never serves); so the new
+# multiplexer is spread as the release's timing-driven placement spread the old one, merging
+# each lane's answers near that lane. Any other gate aims at the mean of the registers it feeds.
+# Trials, each judged at placement and global route:
+# - at the mean of each gate's neighbours, the multiplexer strung out along the strip towards
+#   the lanes' table words: setup -1.9 ns on the placement estimate after repair;
+# - at the registers themselves (the bridge's answer registers, at the west end under lane 0's
+#   table): every answer bit ran the strip on its own and crossed the table row west of lane 0's
+#   table, so a full global route overflowed 71 edges (7.91 m of wire, release 6.96 m) and
+#   detailed routing's first pass took 51 minutes (48,806 markers);
+# - at the centre of each register's old cone: no overflow (7.52 m), but detailed routing's
+#   first pass still stood at 20,508 markers at 30% after 8 minutes;
+# - matched to old gates, buffers included: 7.37 m, and 10,005 markers at 30% after 2.5 minutes,
+#   but gates matched to old wire buffers were left halfway along long wires (setup -0.97 ns);
+# - matched to old gates without buffers (this script): setup -0.06 ns on the new paths, 9,587
+#   markers at 30% after 2.6 minutes (the release's own route from guides: 5,030 after 1.8).
 set valid_driver [driver_of [[$block findBTerm rec_valid] getNet]]
 while {[[$valid_driver getInst] findITerm CLK] eq "NULL"} {
     set valid_driver [driver_of [[[$valid_driver getInst] findITerm A] getNet]]
@@ -281,6 +365,7 @@ foreach inst [concat $new_registers $new_cells] {
     dict set new_names [$inst getName] 1
 }
 set sinks {}
+set sink_names {}
 set levels {}
 foreach target $cone_targets {
     set inst [$block findInst [lindex $target 0]]
@@ -320,6 +405,7 @@ foreach target $cone_targets {
         }
         dict set seen $name 1
         dict lappend sinks $name $place
+        dict lappend sink_names $name [$inst getName]
         if {![dict exists $levels $name] || [dict get $levels $name] > $level} {
             dict set levels $name $level
         }
@@ -330,6 +416,14 @@ foreach target $cone_targets {
         }
     }
 }
+set new_member {}
+foreach inst $new_cells {
+    if {[combinational $inst]} {
+        dict set new_member [$inst getName] 1
+    }
+}
+array set new_memo {}
+set matched 0
 set aims {}
 foreach inst [concat $new_registers $new_cells] {
     set places [list $anchor]
@@ -344,6 +438,39 @@ foreach inst [concat $new_registers $new_cells] {
     }
     set x [expr {round($x / [llength $places])}]
     set y [expr {round($y / [llength $places])}]
+    # A gate of an answer cone takes the place of the old gate of the same registers' cones whose
+    # inputs came from nearest the same places, in about the same number
+    if {[dict exists $sink_names [$inst getName]]} {
+        set sn 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lassign [source_sum [$iterm getNet] $new_member new_memo] sx sy sn
+                break
+            }
+        }
+        set best ""
+        if {$sn > 0} {
+            set sx [expr {$sx / $sn}]
+            set sy [expr {$sy / $sn}]
+            foreach register [lsort -unique [dict get $sink_names [$inst getName]]] {
+                if {![dict exists $old_gates $register]} {
+                    continue
+                }
+                foreach gate [dict get $old_gates $register] {
+                    lassign $gate gx gy ox oy on
+                    set score [expr {abs($ox - $sx) + abs($oy - $sy) + 200000.0 * abs(log(double($on) / $sn))}]
+                    if {$best eq "" || $score < [lindex $best 0]} {
+                        set best [list $score $gx $gy]
+                    }
+                }
+            }
+        }
+        if {$best ne ""} {
+            set x [lindex $best 1]
+            set y [lindex $best 2]
+            incr matched
+        }
+    }
     set level 0
     if {[dict exists $levels [$inst getName]]} {
         set level [dict get $levels [$inst getName]]
@@ -464,6 +591,7 @@ foreach aim [lsort -integer -index 3 $aims] {
     $inst setLocation [expr {$px - [$master getWidth] / 2}] [expr {$py - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
+utl::info FLW 226 "$matched answer gates aimed at the old gate whose inputs came from nearest the same places"
 utl::info FLW 224 "[llength $aims] new cells ([format %.0f [expr {$spread_area / 1e6}]] um2) spread under [expr {round($spread_cap * 100)}]% of each 20 um bin, at most [format %.1f [microns $spread_far]] um from their aims"
 
 # Only the new cells move
