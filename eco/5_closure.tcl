@@ -35,9 +35,23 @@ if {$open_nets > 0} {
 read_spef -corner slow $eco_build/eco_route_slow.spef
 read_spef -corner fast $eco_build/eco_route_fast.spef
 lassign [misses] setup hold shift electrical
-utl::info FLW 250 "extracted after routing the change: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, shift hold [format %.3f $shift] ns, $electrical slew or load misses"
+# Nets that the route stage left over the antenna rule. The report prints each name as the
+# database holds it, brackets escaped.
+check_antennas -report_file $reports/eco_closure_antenna_start.rpt
+set antenna_nets {}
+foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [exec cat $reports/eco_closure_antenna_start.rpt]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+        utl::error FLW 260 "antenna report names net $name, which is not in the database"
+    }
+    lappend antenna_nets $net
+}
+utl::info FLW 250 "extracted after routing the change: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, shift hold [format %.3f $shift] ns, $electrical slew or load misses, [llength $antenna_nets] nets over the antenna rule"
 
-if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0 && $electrical == 0} {
+if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0 && $electrical == 0 && [llength $antenna_nets] == 0} {
     utl::info FLW 251 "no miss, so the routed change stands"
     write_db $eco_build/9_3_eco.odb
     exit
@@ -96,6 +110,28 @@ foreach net [electrical_nets] {
     incr electrical_buffers
 }
 utl::info FLW 257 "$electrical_buffers buffers beside the drivers of nets with slew or load misses"
+# A diode beside each gate input of a net over the antenna rule, which the repair command of the
+# route stage left, and the net routed again
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach net $antenna_nets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set diode [odb::dbInst_create $block $diode_master eco1_closure_diode_$diodes]
+        incr diodes
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 261 "$diodes diodes beside the gate inputs of [llength $antenna_nets] nets over the antenna rule"
 if {[worst_slack -min -corner fast] < 0.0 || [shift_hold] < 0.0} {
     set keep {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
     repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_buffer_percent 1 {*}$keep
