@@ -62,9 +62,7 @@ if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0 && $electrical == 0 && [lleng
 # routed length, as in the release's second repair round: on the first trial of this stage,
 # repair_design and repair_timing buffered 65 nets and the incremental global route that followed
 # ended congested (GRT-0115), which the detailed router refuses (DRT-0352). Hold is repaired where it
-# misses; setup is left to sign-off's extraction, since the only miss after routing the change is on a
-# release path (-0.04 ns on the flow's extraction, which reads about 0.2 ns below sign-off's on the
-# release).
+# misses.
 set placed [release_cells $eco_new_cells]
 set before [release_cells {}]
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
@@ -132,8 +130,15 @@ foreach net $antenna_nets {
     }
 }
 utl::info FLW 261 "$diodes diodes beside the gate inputs of [llength $antenna_nets] nets over the antenna rule"
+# Setup on the extracted wires. The first full run of this stage left -0.470 ns at 26 endpoints
+# after the electrical buffers, on the answer paths from the bridge's held address through the
+# multiplexer's select nets, which now reach gates placed near each lane.
+set keep {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+if {[worst_slack -max -corner slow] < 0.0} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 {*}$keep
+    utl::info FLW 262 "setup after repair on the extracted wires: [format %.3f [worst_slack -max -corner slow]] ns"
+}
 if {[worst_slack -min -corner fast] < 0.0 || [shift_hold] < 0.0} {
-    set keep {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
     repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_buffer_percent 1 {*}$keep
     set_case_analysis 1 [get_ports scan_en]
     repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_buffer_percent 1 {*}$keep
