@@ -5,17 +5,17 @@ ECO 1 makes revision 02 (the ``STALLS`` register at 0x038 and ``ID`` 32'h4643_45
 final database, rebuilt in ``19_release_rebuild``. ``make eco-layout NUM_THREADS=12`` runs one script a
 stage in ``build/eco1/flow``:
 
-=====================  =========================================================================
-stage                  what it does
-=====================  =========================================================================
-``eco/1_cones.tcl``    fan-in cones of the changed registers from synthesis of the patched RTL
-``eco/2_netlist.tcl``  cones in, old cones swept, places, clocks, scan chain, legal placement
-``eco/3_repair.tcl``   slew, load, setup and hold repair on placement estimates
-``eco/4_route.tcl``    incremental global and detailed routing of the changed nets, antenna round
-``eco/5_closure.tcl``  repair on the extracted wires, routing of what it changed
-``flow/10_finish.tcl`` the release's finishing script: fill, views, extraction, picture
-``eco/6_report.tcl``   clock arrival at the new registers
-=====================  =========================================================================
+======================  =========================================================================
+stage                   what it does
+======================  =========================================================================
+``eco/1_cones.tcl``     fan-in cones of the changed registers from synthesis of the patched RTL
+``eco/2_netlist.tcl``   cones in, old cones swept, places, clocks, scan chain, legal placement
+``eco/3_repair.tcl``    slew, load, setup and hold repair on placement estimates
+``eco/4_route.tcl``     global route of the changed nets, detailed routing from guides, antenna rounds
+``eco/5_closure.tcl``   repair on the extracted wires, routing of what it changed
+``flow/10_finish.tcl``  the release's finishing script: fill, views, extraction, picture
+``eco/6_report.tcl``    clock arrival at the new registers
+======================  =========================================================================
 
 The change
 ----------
@@ -81,20 +81,137 @@ and it was stopped there. 1,430 nets of that database have no wires. The increme
 only the nets that change while it is open, and the new nets were made in the netlist and repair stages,
 before it opened, with no wire to destroy. The detailed router then had no guides for them and reported
 no marker. So every timing figure above leaves those nets out and stands for nothing, and the own
-checks passed on a database that is open. The route stage now takes one pin of each changed net off and
-puts it back while the route is open, and the closure stage stops on any net without wires.
+checks passed on a database that is open. The closure stage now stops on any net without wires,
+and the route stage was changed as below.
 
-Rerun
------
+Rerun of the route stage
+------------------------
 
 A probe on the repair stage's database showed that taking a pin off a net and putting it back while
 the incremental route is open does not mark the net: the four nets tried got no guides. Remaking the
 net inside the route, with the same pins and name, did: they got 5 to 12 guides each. The route stage
-does that now (commit a57f465) and was started again on 12 threads. With the 1,430 nets in it, its
-first detailed-routing iteration ran far slower than on the first database: 44 min in, it stood at 90%
-with 38,857 markers, against 18 min and 33,388 markers for the whole first iteration before. Most of
-the new nets lie round the bridge at the west end, where the answer cones were placed, so that region
-now carries the release's wires and the ECO's together. The run was still in that iteration when this
-record was written, so ECO 1 has no valid database and no sign-off yet. Before routing again, the
-next step is to read the congestion of that region and, if it is the cause, spread the answer cones
-over the free sites of the bridge's half of the strip rather than gathering each cone at its register.
+does that now (commit a57f465). Run again on 12 threads with the 1,430 nets in it, its first
+detailed-routing pass ran far slower than on the first database: 44 min in, it stood at 90% with 38,857
+markers, against 18 min and 33,388 markers for the whole first pass before. It was stopped when the
+session ended.
+
+Second series of trials: where the new gates stand
+--------------------------------------------------
+
+Each trial below ran the netlist and repair stages (12 threads unless said) and was judged by the
+repair stage's placement estimate, by global routing, and by the first pass of detailed routing. Bins
+are 40 um squares, utilization by cell centre over row area. For comparison, a full global route of
+the release (route stage of the rebuild) ended with no overflow and 6.96 m of wire, and the release's
+final database routed again in detail from its own guides (a probe, 6 threads, fill in or out gave the
+same) stood at 5,030 markers at 30% of the first pass after 1.8 min.
+
+- At the registers they feed (commit a57f465, as on the first database): bins round the bridge's answer
+  registers at the west end went from 40-60% to about 100%.
+- The same, spread under 70% of each 20 um bin (commit c7fc545): bins over 80% after repair 36, as in
+  the release; but a full global route overflowed 71 edges (7.91 m of wire), since the answer bits from
+  north of the table row crossed it west of lane 0's table. The route stage on 12 threads took 51 min
+  for its first detailed pass (48,806 markers) and was stopped.
+- At the centre of each register's old cone (commit 4a16357, which also routes every signal net again
+  in detail from its guides): full global route with no overflow, 7.52 m, and the incremental route of
+  the changed nets with none either; but the first detailed pass stood at 20,508 markers at 30% after
+  8 min and ended at 102,120 (stopped).
+- Matched to the old gate whose inputs came from nearest the same places (3 threads): 7.37 m, no
+  overflow, 10,005 markers at 30% after 2.5 min; but gates matched to old wire buffers were left
+  halfway along the long wires they drive (setup -0.97 ns after repair).
+- The same with the old buffers left out of the match (commit c64f746): setup after repair -0.06 ns on
+  the new paths and -0.41 ns on the release paths (placement estimate); 9,587 markers at 30% after
+  2.6 min.
+
+The matching works from the netlist alone: for every gate of the old cones (read before the sweep)
+and of the new ones, the mean place and the count of the registers, SRAM outputs, ports and other
+cells that its fan-in reads; each new gate that feeds a release register takes the place of the old
+gate of the same registers' cones that minimises the distance between those mean places plus 200 um
+times the logarithm of the ratio of the counts. So the new multiplexer merges each lane's answers
+where the release's timing-driven placement merged them. The stall counter and its answer register,
+which have no old cone, stand beside ``rec_valid``'s register. Every new cell then takes the nearest
+20 um bin on its aim's side of the table row whose cells stay under 70% of its row area.
+
+The route stage now keeps every signal net's global guides (new ones for the changed nets) and routes
+every signal net again in detail from them, since the detailed router working on the release's wires
+was many times slower than a route from guides. That changes the wires of nets that the ECO did not
+touch, which the ``[frozen]`` table allows (it keeps ports, pins, pin order, outline and placement,
+not the wires); the clock nets keep the release's guides, the TopMetal1 spines of
+``flow/clock_guides.tcl`` included.
+
+Second complete database
+------------------------
+
+``make eco-layout NUM_THREADS=12`` with the scripts of commit 118d0ab (the netlist stage of c64f746, the
+route stage of 4a16357, the closure stage with its antenna round and setup repair), on the rebuilt
+release database of ``19_release_rebuild``. Stage times: netlist and repair about 1 min each, route
+47 min (detailed routing from guides ended its first run at 0 markers after 14 iterations, first pass
+42,704 markers; one antenna round of ``repair_antennas`` took 53 nets to 4), closure 12 min, finishing
+and GDS 4 min. The closure stage ran twice on the same routed database: the first time without setup
+repair (-0.470 ns at 26 endpoints after its electrical buffers, flow's extraction), the second as
+committed.
+
+``signoff run signoff/fce_eco1.toml --out build/signoff/fce_eco1 -j 9 --record`` on it took 16 min and
+ended **SIGNOFF FAIL**: 26 checks passed, failed ``antenna``, ``slack``, ``electrical``, and
+``parasitics`` only because its pending row for the first database's open nets no longer had anything
+under it (the row is gone). ``frozen``, ``goals``, ``equiv``, ``rtl``, ``lvs``, ``drc``, ``routing``,
+``ir``, ``gatesim``, ``clocks``, ``crossings`` and ``mutants`` passed. Its figures are in
+``runs/signoff.csv`` under ``fce_eco1``.
+
+==========================================  ==================  ==================
+figure (sign-off unless said)               release (rebuild)   ECO 1
+==========================================  ==================  ==================
+cells added, removed, resized, moved        (start)             1,452, 1,265, 15, 0
+nets routed again (``frozen``)              (start)             29,009
+placed cells                                62,492              62,808
+setup, func, slow / typ / fast (ns)         +0.248 / +0.678 /   **-0.040** / +0.677 /
+                                            +0.698              +0.697
+hold, func, slow / typ / fast (ns)          +0.120 / +0.085 /   +0.167 / +0.111 /
+                                            +0.060              +0.068
+hold, shift, fast (ns)                      +0.061              +0.068
+clock-pin slew (typical)                    65 ps               63 ps
+power, IR drop                              58.08 mW, 0.149%    58.55 mW, 0.149%
+wire length                                 5.59 m              5.81 m
+utilization                                 59.7%               59.8%
+==========================================  ==================  ==================
+
+Misses, each in ``signoff/pending``:
+
+- ``slack``: one endpoint, ``u_bridge.table_word[56]`` to ``bridge_read_data[24]``, -0.040 ns. The
+  closure stage's setup repair had reached +0.062 ns on its estimate before rerouting 233 nets.
+- ``electrical``: two pins over the slew limit on one new net (``eco1__57310_/Y`` 3.02 ns against
+  2.507 ns), which the closure stage's reroute lengthened after its electrical round; and the ports
+  ``core_rst_n`` and ``rec_ready`` drive new gates directly, because the netlist stage moves new loads
+  onto buffered copies of register and gate outputs but not onto an input port's buffer.
+- ``antenna``: ``u_bridge.table_word[67]``, ratio 249.87 against 200 on Metal3, also a net that the
+  closure stage rerouted after its antenna round. The route stage's own second diode round found none
+  of its four leftover nets, because it looks a reported name up without the escaping of brackets
+  that the database uses; the closure stage reads the names as printed and mended those four.
+
+The project's own checks on the ECO database (``make own-checks BUILD=build/eco1/flow
+CHECKS=build/checks_eco1 CHECK_NETLIST=build/eco1/flow/1_synth.v``): 5 of 6 pass, ``antenna`` fails
+on the same net. Scan shift passes on 8 chains in 1,592 cycles; chain 3 now holds 1,080 flops with the
+64 new ones (after ``u_writer.queue_record[2][19]``), the others 1,015 to 1,016. Clock report (slow,
+extracted): core_clk insertion 2.690 ns and skew 0.362 ns over 7,705 sinks (release 2.699 and 0.360);
+the new registers arrive at 2.173 to 2.593 ns (slow) and 0.952 to 1.141 ns (fast), on 28 core_clk
+leaves (``eco/6_report.tcl``). Lane window, 8 of 8 lane corners met:
+
+====  ======  ==============  ==============  ==========  ==========
+lane  corner  insertion (ns)  capture skew    setup (ns)  hold (ns)
+====  ======  ==============  ==============  ==========  ==========
+0     slow    0.465           0.002           0.646       0.811
+1     slow    0.473           0.010           0.648       0.802
+2     slow    0.464           0.002           0.643       0.813
+3     slow    0.468           0.007           0.648       0.808
+0     fast    0.203           0.004           0.691       0.884
+1     fast    0.209           0.004           0.691       0.883
+2     fast    0.204           0.002           0.691       0.885
+3     fast    0.204           0.003           0.693       0.881
+====  ======  ==============  ==============  ==========  ==========
+
+``make views BUILD=build/eco1/flow``: 14 views, 9 read-backs, VIEWS PASS (1 min). The picture
+``eco1_routed.png`` is this database's.
+
+Not done: ``make signoff`` from a clean checkout (it would rebuild the release, about 75 min, then the
+ECO and both sign-offs); the ECO's misses above. The next round belongs in the closure stage: repair
+slew and setup again after its own reroute, buffer input ports that feed new gates, and a diode round
+for nets that the reroute leaves over the antenna rule; and the route stage's lookup of reported names.

@@ -284,6 +284,17 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 1,430 added, 1,265 removed
      - 59.8% (finished)
      - about 95 min (12 threads)
+   * - 20_eco1, second complete database
+     - 8,190
+     - ``make eco-layout`` on 19's ``final.odb`` (commit 118d0ab)
+     - -0.040 (sign-off)
+     - -0.04
+     - +0.068 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF FAIL: slack, electrical (2 slew pins, 2 unbuffered ports), antenna (1 net)
+     - 1,452 added, 1,265 removed, 15 resized, 0 moved
+     - 59.8% (finished)
+     - 66 min to GDS (12 threads)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -336,5 +347,8 @@ now holds its run and ``18_lane_window.csv`` its lane window table (written by `
 
 ``19_release_rebuild`` finds why the tree stage did not always repeat (a sort on odb handles, whose text
 holds addresses) and rebuilds release 1.1 with the fix, with the ninth build's sign-off figures.
-``20_eco1`` is ECO 1 (revision 02) on that database; its first complete database was open, so its
-figures stand for nothing, and the ECO is not signed off yet. ``eco1_routed.png`` is that database.
+``20_eco1`` is ECO 1 (revision 02) on that database. Its first complete database was open, so its
+figures stand for nothing. The second (new gates placed where the release's old gates stood, every
+signal net routed again from its guides, setup repair on the extracted wires) misses sign-off by one
+setup endpoint (-0.040 ns), one slew net, two unbuffered ports and one antenna net; the ECO is not
+signed off. ``eco1_routed.png`` is the second database.

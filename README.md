@@ -72,7 +72,7 @@ antenna, DRC, LVS, IR and gate-level simulation. Its core clock arrives at every
 between 2.339 and 2.699 ns (slow corner, extracted): insertion 2.699 ns and skew 0.360 ns against 3.0
 and 0.6 ns. On the seventh build it was 3.200 and 0.845 ns, because global routing had sent seven clock
 nets round through the gaps of the table row; the route stage now gives such nets a straight TopMetal1
-spine (`flow/clock_guides.tcl`). No item is pending, so the pending list `signoff/pending` was removed. What stays outside the
+spine (`flow/clock_guides.tcl`). No item of release 1.1 is pending; `signoff/pending` holds only revision 02's misses. What stays outside the
 plan:
 
 - The placed cell count is far above the plan's estimate of 31,000, which no allowed window size reaches.
@@ -100,14 +100,24 @@ is `make eco-layout` (one script a stage in `eco/`, on `build/flow/final.odb`), 
 `signoff/fce_eco1.toml` signs it off with the same locked limits, a `[frozen]` table whose start is
 release 1.1's final database, and goals of its own (no release cell moved, at most 1,664 cells added).
 
-**Revision 02 is not signed off.** `signoff run signoff/fce_eco1.toml` has not yet passed on a
-complete ECO database. The first one left 1,430 new nets without wires and failed `parasitics`; the
-route stage was fixed and run again (`runs/20_eco1.rst`). The patched copy passes `design`, `bench`,
-`coverage` and `mutants` in CI (30 of 30 and 20 of 20 mutants caught), and the saturation bench passes
-(`eco/saturation.sh`). Release 1.1 stays signed off and buildable: `make layout` from an empty folder
-gave a database whose sign-off run passed (30 checks) with the ninth build's figures to the last digit,
-and every own check passed on it. Its route databases are equal byte for byte to those of commit
-175662b's scripts run on the same placed database (`runs/19_release_rebuild.rst`).
+**Revision 02 is not signed off.** On the second complete ECO database (scripts of commit 118d0ab,
+`runs/20_eco1.rst`), `signoff run signoff/fce_eco1.toml --record` ended with **SIGNOFF FAIL**: 26 checks
+passed, among them `frozen` (1,452 cells added, 1,265 removed, 15 resized, 0 moved, 29,009 nets routed
+again), `goals`, `equiv`, `rtl`, `lvs`, `drc`, `routing`, `ir`, `gatesim` and `clocks`, and hold met
+(+0.068 ns); it misses setup by 0.040 ns at one endpoint (slow corner), two slew pins on one new net,
+two input ports (`core_rst_n`, `rec_ready`) that drive new gates without a buffer, and one net over the
+antenna rule. Each stands in `signoff/pending` with its cause. `parasitics` also failed, only because
+the pending row of the first database's open nets had nothing left under it; that row is gone. The
+project's own checks on the ECO database pass 5 of 6 (antenna fails on the same net): core_clk
+insertion 2.690 ns and skew 0.362 ns, the new registers' clock at 2.173 to 2.593 ns (slow), lane
+windows 8 of 8, scan shift 8 chains (chain 3 at 1,080 flops); `make views BUILD=build/eco1/flow` wrote
+and read back its views. `make signoff` from a clean checkout was not run for revision 02. The
+patched copy passes `design`, `bench`, `coverage` and `mutants` in CI (30 of 30 and 20 of 20 mutants
+caught), and the saturation bench passes (`eco/saturation.sh`). Release 1.1 stays signed off and
+buildable: `make layout` from an empty folder gave a database whose sign-off run passed (30 checks)
+with the ninth build's figures to the last digit, and every own check passed on it. Its route
+databases are equal byte for byte to those of commit 175662b's scripts run on the same placed
+database (`runs/19_release_rebuild.rst`).
 
 The block has no spare cells, so this ECO changes base layers (placement, cells and fill), and so will
 any later one: a metal-only fix is not possible on this database.
@@ -167,8 +177,14 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   `eco/saturation.sh`, which presets the count, so sign-off's mutants never test it there. `STALLS` reads
   0 one cycle later than the other counters after `CTRL.clear`, which no AHB read can see.
 - ECO 1's repair before routing times every net on placement estimates, on which some release paths miss
-  setup by up to 0.43 ns that the release's extracted timing passes, so it also sized release cells and
-  buffered release nets on those paths. Setup repair after routing is left to the extracted timing.
+  setup by up to 0.41 ns that the release's extracted timing passes, so it also sizes release cells on
+  those paths (15 kept on the second database). Its closure stage repairs slew, load and setup once on
+  the extracted wires and then reroutes; what that reroute breaks (one slew net, one antenna net and
+  0.040 ns of setup on the second database) is not looked at again. The netlist stage moves new loads
+  onto buffered copies of register and gate outputs but not of input ports, and the route stage's own
+  diode round looks reported net names up without the database's escaping of brackets (the closure
+  stage's round reads them as printed). The ECO routes every signal net again in detail from its
+  guides, so of the 29,009 nets with new wires most are nets that it did not change.
 - `STATUS.lane_busy` of lane 2 is registered beside the bridge, not beside its source. In the flow's
   own report of the final database (`final_setup.txt`, flow extraction, slow corner) the worst
   `core_clk` path runs from `u_extractor2.cycle[0]` (x about 2,580 um) through a ripple of about
