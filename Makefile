@@ -132,8 +132,9 @@ include flow/backend.mk
 include checks/checks.mk
 include eco/eco.mk
 
-# The test command: reference model, testbench, coverage and mutants, then the flow through global
-# placement with its checks and the early sign-off, and the four-state reset check on the netlist
+# The test command: reference model, testbench, coverage and mutants, revision 02's function checks
+# and saturation bench, then the flow through global placement with its checks and the early
+# sign-off, the four-state reset check on the netlist, and the unit benches
 CI_OUT ?= build/ci
 .PHONY: ci signoff
 ci:
@@ -145,6 +146,7 @@ ci:
 	sh eco/saturation.sh $(CI_OUT)/eco1_saturation
 	$(MAKE) ci-flow
 	$(MAKE) xprop test-xprop
+	$(MAKE) unit
 
 # Unit benches of the AHB bridge, record writer, lane, merge and window, and the answer-path bench
 .PHONY: unit

@@ -173,7 +173,6 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   (it cannot rebuffer nets that carry extracted parasitics), and closed the `table_half` tree on the
   seventh build but not on the sixth build's database.
 - The fab clock delay stops at 20 buffers, and its 0.3 ns window was chosen on one build (15 buffers there).
-- The unit benches (`make unit`) do not run in CI.
 - Revision 02: a lost reset on `u_writer.stall_answer` is seen by no bench, since the register copies the
   count every cycle and no read reaches it in the first cycle after reset. Saturation is shown only by
   `eco/saturation.sh`, which presets the count, so sign-off's mutants never test it there. `STALLS` reads
@@ -210,8 +209,8 @@ The test command is `make ci` (`.ci/run` installs what it needs and calls it). I
 model's tests, then `signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement and scan stitching with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the floorplan
-check's own bad input), `signoff run --early` on the stitched database, and the four-state reset check on
-the synthesized netlist with its bad input. It also runs `signoff run signoff/fce_eco1.toml --only
+check's own bad input), `signoff run --early` on the stitched database, the four-state reset check on
+the synthesized netlist with its bad input, and the unit benches (`make unit`, about a minute). It also runs `signoff run signoff/fce_eco1.toml --only
 design,bench,coverage,mutants` on revision 02's patched copy and the saturation bench of `STALLS`
 (`eco/saturation.sh`), which presets the count inside the writer and so cannot run among sign-off's
 benches. It took 9 min 21 s at the default of 12 threads, with an empty HOME, on a clean clone of commit
@@ -225,7 +224,7 @@ benches. It took 9 min 21 s at the default of 12 threads, with an empty HOME, on
 | `make test-own-checks` | each own check against its bad input, which must fail |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, netlists, Liberty and SPEF per corner, SDC per mode), each read back (`doc/integration.rst`) |
 | `make test-views` | the views check against an empty abstract, which must fail |
-| `make unit` | the unit benches of the AHB bridge, record writer, lane, merge and window, and the answer-path bench on the whole FCE (not run in CI) |
+| `make unit` | the unit benches of the AHB bridge, record writer, lane, merge and window, and the answer-path bench on the whole FCE (run in CI) |
 | `make eco-source` | revision 02's copy of `rtl/` and `tb/` (`build/eco1/src`), with `eco/revision02_*.patch` applied |
 | `make eco-layout` | synthesis of the patched copy and ECO 1 on `build/flow/final.odb`, to `build/eco1/flow/final.gds` |
 | `make signoff` | release 1.1's layout and ECO 1 from a clean checkout, then for each the whole `signoff run`, the own checks and the views |
