@@ -363,8 +363,7 @@ lane  corner  insertion (ns)  capture skew    setup (ns)  hold (ns)
 ``make views BUILD=build/eco1/flow``: 14 views, 9 read-backs, VIEWS PASS. The picture
 ``eco1_routed.png`` is this database's.
 
-Not done: ``make signoff`` from a clean checkout (it would rebuild the release, about 75 min, then the
-ECO, about 85 min, and both sign-offs), and with it the byte-for-byte comparison of that run's release
-route databases with a build of 175662b; ``signoff run --release`` on revision 02. The fourth and fifth
-runs repeated the closure rounds' figures exactly on the same routed database, but the ECO as a whole
-(netlist stage on) was not run twice with the same scripts.
+``make signoff`` from a clean checkout, with the byte-for-byte comparison of its release route
+databases with a build of 175662b, and ``signoff run --release`` on revision 02 are recorded in
+``21_release12``. That run made the ECO whole a second time with the scripts of the fourth and fifth
+runs, and its final database equals the fifth run's byte for byte.

@@ -317,6 +317,17 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 1,454 added, 1,265 removed, 19 resized, 0 moved
      - 59.8% (finished)
      - 33 min from the route stage's database to GDS (12 threads)
+   * - 21_release12
+     - 8,190
+     - ``make signoff`` on a clean clone (commit c6da1bf): release 1.1 and ECO 1
+     - +0.248 / +0.125 (sign-off)
+     - 0.00
+     - +0.060 / +0.051 (sign-off)
+     - 0
+     - SIGNOFF PASS at ``fce`` (29) and ``fce_eco1`` (29), every own check passes on both
+     - 1,454 added, 1,265 removed, 19 resized, 0 moved
+     - 59.7% / 59.8% (finished)
+     - 159 min from an empty folder to the end of both sign-offs and views (12 threads)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -376,3 +387,8 @@ setup endpoint (-0.040 ns), one slew net, two unbuffered ports and one antenna n
 a new buffer on ``rec_ready`` for its new load, and extraction in a session of its own (the closure
 stage's own extraction had dropped the router's patches) gave the fifth run's database, which ends with SIGNOFF PASS
 and passes every own check. ``eco1_routed.png`` is that database.
+
+``21_release12`` is release 1.2's run from a clean checkout: ``make signoff`` rebuilt release 1.1 with
+route databases equal byte for byte to those of commit 175662b's route stage, ran ECO 1 on it to a final
+database equal byte for byte to the fifth run's, and ended with SIGNOFF PASS for both configurations
+and every own check passing on both. It also holds ``signoff run --release`` on the ECO database.

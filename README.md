@@ -26,7 +26,7 @@ a clean clone of commit 175662b with an empty build folder, which ran the whole 
 views, in 92 min. The bench figures come from that run's `bench` check. A rebuild from an empty folder
 at commit 53ef26e (`runs/19_release_rebuild.rst`) gave the same sign-off figures to the last digit, and
 its own checks gave the clock report's 2.699 ns and 0.360 ns again. Every figure below is release 1.1's
-(revision 01); revision 02's are in the release 1.2 section below (fifth ECO run, `runs/20_eco1.rst`). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+(revision 01); revision 02's are in the release 1.2 section below (`runs/21_release12.rst`, whose ECO database equals the fifth ECO run's of `runs/20_eco1.rst`). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and the specification's uncertainty, hold at the fast corner.
 
 | target (specification) | measured | run | state |
@@ -55,7 +55,9 @@ The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst
 
 ## Status
 
-The block is **signed off** (SIGNOFF PASS at `fce`, ninth build), and every one of the project's own
+Release 1.2 (revision 02, by ECO 1) is **signed off**: SIGNOFF PASS at `fce_eco1` from a clean
+checkout, with every own check passing (`runs/21_release12.rst`). Release 1.1 (revision 01) is
+**signed off** (SIGNOFF PASS at `fce`, ninth build), and every one of the project's own
 checks passes on the same build: scan shift, four-state reset, lane windows, clock report,
 utilization and antenna ratios. What is closed: the specification, reference model, RTL, the
 self-checking testbench (twelve runs, 99.8% of lines and 99.7% of branches covered, 30 of 30 and 20 of
@@ -113,13 +115,28 @@ clean; `make views BUILD=build/eco1/flow` wrote its 14 views and read back all n
 passes `design`, `bench`, `coverage` and `mutants` in CI (30 of 30 and 20 of 20 mutants caught), and the
 saturation bench passes (`eco/saturation.sh`).
 
-Not done for release 1.2: `make signoff` from a clean checkout (empty build folder), which would
-rebuild release 1.1 and run the ECO on it (about four hours on this machine), and so the check that
-its route databases equal those of a build of commit 175662b within that run; the ECO was run on a
-rebuild of release 1.1 whose route databases were compared with 175662b's scripts
-(`runs/19_release_rebuild.rst`). `signoff run --release` was not run on revision 02. Release 1.1 stays
-signed off and buildable: `make layout` from an empty folder gave a database whose sign-off run passed
-(30 checks) with the ninth build's figures to the last digit, and every own check passed on it.
+`make signoff NUM_THREADS=12` on a clean clone of commit c6da1bf with an empty build folder
+(`runs/21_release12.rst`, 159 min) rebuilt release 1.1, ran ECO 1 on it, and ended with **SIGNOFF PASS**
+for both configurations (`fce`: 29 passed; `fce_eco1` with `--record`: 29 passed), every own check
+passing and `make views` writing and reading back the views of both final databases. Its release route
+databases (`8_cts.odb`, `9_global_route.odb`, `9_route.odb`) equal byte for byte those of commit
+175662b's own tree and route stages (md5 sums against `runs/19_release_rebuild.rst`), and its ECO
+database equals the fifth run's byte for byte, so the figures above are this run's too. `signoff run
+signoff/fce_eco1.toml --release` on the fifth run's database then ended with **SIGNOFF PASS** (31 passed,
+`lock` and `record` among them). Release 1.2 is **signed off**; release 1.1 stays signed off and
+buildable.
+
+| target (specification) | release 1.2 (revision 02) | run | state |
+|---|---|---|---|
+| core_clk 120 MHz, setup slack >= 0 | +0.125 ns (func, slow) | sign-off `fce_eco1`, `21_release12` | met |
+| hold slack >= 0, both modes | +0.051 ns (fast) | sign-off `fce_eco1`, `21_release12` | met |
+| core_clk insertion <= 3.0 ns, skew <= 0.6 ns | 2.697 ns, 0.373 ns (extracted, slow; new registers 2.184 to 2.573 ns) | `make own-checks`, `21_release12`; `eco/6_report.tcl`, `20_eco1` | met |
+| lane window, both corners | 8 of 8 lane corners | `make own-checks`, `21_release12` | met |
+| slew, load, routing, antenna, DRC, LVS, IR, gate-level simulation | every check passes; 58.57 mW | sign-off `fce_eco1`, `21_release12` | met |
+| `[frozen]`: ports, pins, pin order, outline, placement | 0 changes; 1,454 cells added, 1,265 removed, 19 resized, 0 moved | sign-off `frozen`, `21_release12` | met |
+| goals: no release cell moved, at most 1,664 cells added | 0 moved, 1,454 added | sign-off `goals`, `21_release12` | met |
+| scan chains | 8 chains, chain 3 at 1,080 flops, 1,592 shift cycles | `make own-checks`, `21_release12` | met |
+| SIGNOFF PASS | SIGNOFF PASS at `fce_eco1` (29 passed); `--release` 31 passed | `21_release12` | met |
 
 The block has no spare cells, so this ECO changes base layers (placement, cells and fill), and so will
 any later one: a metal-only fix is not possible on this database.
@@ -192,8 +209,9 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   closure stage OpenSTA read that net's SPEF nodes as pins of the instance and warned (STA-1652, 748
   warnings in the fifth run's log); the closure stage's timing of the stall count's paths, which run
   through that net, is therefore in doubt. The final database names it `eco1_port_buffer_0_net`, and
-  neither its reports nor sign-off warn. The whole ECO was run only once with
-  each set of scripts, so its repeatability from the netlist stage on is not shown.
+  neither its reports nor sign-off warn. The whole ECO was run twice with the same scripts (the fourth
+  run's stages up to routing with the fifth run's closure, and the clean-checkout run of
+  `runs/21_release12.rst`) and gave the same final database byte for byte; only 12 threads were tried.
 - `STATUS.lane_busy` of lane 2 is registered beside the bridge, not beside its source. In the flow's
   own report of the final database (`final_setup.txt`, flow extraction, slow corner) the worst
   `core_clk` path runs from `u_extractor2.cycle[0]` (x about 2,580 um) through a ripple of about
