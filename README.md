@@ -231,8 +231,8 @@ check's own bad input), `signoff run --early` on the stitched database, the four
 the synthesized netlist with its bad input, and the unit benches (`make unit`, about a minute). It also runs `signoff run signoff/fce_eco1.toml --only
 design,bench,coverage,mutants` on revision 02's patched copy and the saturation bench of `STALLS`
 (`eco/saturation.sh`), which presets the count inside the writer and so cannot run among sign-off's
-benches. It took 9 min 21 s at the default of 12 threads, with an empty HOME, on a clean clone of commit
-3678342, beside an ECO route on 12 threads.
+benches. It took 8 min 57 s at the default of 12 threads, with an empty HOME, on a clean clone of commit
+ffe5cf9 (16 min 51 s with `NUM_THREADS=3` on commit 93b3c6f, beside a 12-thread layout run).
 
 | target | what it does |
 |---|---|
