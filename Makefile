@@ -6,7 +6,8 @@ NUM_THREADS ?= 12
 DEDUP_ENTRIES ?=
 export TMPDIR = /tmp
 
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_JSON ?= design.json
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 VERILOG_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(sort $(wildcard rtl/*.sv)))
 SDC ?= constraints/func.sdc
 
@@ -16,6 +17,12 @@ STAGE_ENV = BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) SDC=$(SDC)
 COMMON = flow/settings.tcl flow/load.tcl
 
 export VERILOG_FILES DEDUP_ENTRIES
+
+# The 133 MHz grade's core period, port and crossing budgets and read clock delay (grade/grade.mk).
+# The releases leave them empty, so the scripts and constraints take the release's figures.
+GRADE_SETTINGS = $(strip $(CORE_PERIOD) $(SCAN_PORT_DELAY) $(CROSSING_BOUND) $(POINTER_BOUND) $(READ_CLOCK_DELAY))
+GRADE_STAMP = $(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
+export CORE_PERIOD SCAN_PORT_DELAY CROSSING_BOUND POINTER_BOUND READ_CLOCK_DELAY
 
 .DELETE_ON_ERROR:
 
@@ -42,21 +49,21 @@ define stamp
 endef
 
 $(BUILD)/1.inputs: FORCE
-	$(call stamp,flow/1_synth.tcl flow/abc.script flow/settings.tcl $(VERILOG_FILES),$(VERILOG_FILES) $(DEDUP_ENTRIES))
+	$(call stamp,flow/1_synth.tcl flow/abc.script flow/settings.tcl $(VERILOG_FILES),$(VERILOG_FILES) $(DEDUP_ENTRIES)$(GRADE_STAMP))
 $(BUILD)/2.inputs: $(BUILD)/1_synth.v FORCE
-	$(call stamp,flow/2_floorplan.tcl $(COMMON) $(SDC) $(BUILD)/1_synth.v,$(SDC))
+	$(call stamp,flow/2_floorplan.tcl $(COMMON) $(SDC) $(BUILD)/1_synth.v,$(SDC)$(GRADE_STAMP))
 $(BUILD)/3.inputs: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,flow/3_scan.tcl $(COMMON) $(SDC) $(BUILD)/2_floorplan.odb,$(SDC))
+	$(call stamp,flow/3_scan.tcl $(COMMON) $(SDC) $(BUILD)/2_floorplan.odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/4.inputs: $(BUILD)/3_scan.odb FORCE
-	$(call stamp,flow/4_pdn.tcl $(COMMON) $(SDC) $(BUILD)/3_scan.odb,$(SDC))
+	$(call stamp,flow/4_pdn.tcl $(COMMON) $(SDC) $(BUILD)/3_scan.odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/5_1.inputs: $(BUILD)/4_pdn.odb FORCE
-	$(call stamp,flow/5_1_global_place.tcl $(COMMON) $(SDC) $(BUILD)/4_pdn.odb,$(SDC))
+	$(call stamp,flow/5_1_global_place.tcl $(COMMON) $(SDC) $(BUILD)/4_pdn.odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/5_2.inputs: $(BUILD)/5_1_global_place.odb FORCE
-	$(call stamp,flow/5_2_stitch.tcl $(COMMON) $(SDC) $(BUILD)/5_1_global_place.odb,$(SDC))
+	$(call stamp,flow/5_2_stitch.tcl $(COMMON) $(SDC) $(BUILD)/5_1_global_place.odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/6.inputs: $(BUILD)/5_2_stitch.odb FORCE
-	$(call stamp,flow/6_repair.tcl $(COMMON) $(SDC) $(BUILD)/5_2_stitch.odb,$(SDC))
+	$(call stamp,flow/6_repair.tcl $(COMMON) $(SDC) $(BUILD)/5_2_stitch.odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/7.inputs: $(BUILD)/6_repair.odb FORCE
-	$(call stamp,flow/7_detail_place.tcl flow/report.tcl $(COMMON) $(SDC) $(BUILD)/6_repair.odb,$(SDC))
+	$(call stamp,flow/7_detail_place.tcl flow/report.tcl $(COMMON) $(SDC) $(BUILD)/6_repair.odb,$(SDC)$(GRADE_STAMP))
 
 $(BUILD)/1_synth.v: $(BUILD)/1.inputs
 	$(STAGE_ENV) $(YOSYS) -c flow/1_synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
@@ -80,7 +87,7 @@ $(BUILD)/7_place.odb: $(BUILD)/7.inputs
 # Shift mode timing on the placed database
 SHIFT_SDC ?= constraints/shift.sdc
 $(BUILD)/7_shift.inputs: $(BUILD)/7_place.odb FORCE
-	$(call stamp,flow/report_mode.tcl flow/report.tcl $(COMMON) $(SHIFT_SDC) $(BUILD)/7_place.odb,$(SHIFT_SDC))
+	$(call stamp,flow/report_mode.tcl flow/report.tcl $(COMMON) $(SHIFT_SDC) $(BUILD)/7_place.odb,$(SHIFT_SDC)$(GRADE_STAMP))
 $(BUILD)/reports/place_shift.txt: $(BUILD)/7_shift.inputs
 	$(STAGE_ENV) SDC=$(SHIFT_SDC) MODE=shift ODB=$(BUILD)/7_place.odb $(OPENROAD) flow/report_mode.tcl > $(BUILD)/report_shift.log 2>&1 || { tail -20 $(BUILD)/report_shift.log; exit 1; }
 
@@ -88,12 +95,13 @@ $(BUILD)/reports/place_shift.txt: $(BUILD)/7_shift.inputs
 # sign-off of constraints on the stitched database. PARTIAL is the best verdict an early run
 # gives, so the step fails on any other last line, on a failed item and on a nonzero exit.
 EARLY_OUT ?= build/ci/early
+EARLY_CONFIG ?= signoff/fce.toml
 ci-flow: $(BUILD)/5_2_stitch.odb
 	$(STAGE_ENV) ODB=$(BUILD)/5_2_stitch.odb $(OPENROAD) flow/ci_checks.tcl
 	$(STAGE_ENV) ODB=$(BUILD)/5_2_stitch.odb $(OPENROAD) flow/check_floorplan.tcl
 	$(MAKE) test-floorplan-check CHECKED_ODB=$(BUILD)/5_2_stitch.odb
 	@mkdir -p $(EARLY_OUT)
-	signoff run signoff/fce.toml --early $(BUILD)/5_2_stitch.odb --out $(EARLY_OUT) -j $(NUM_THREADS) > $(BUILD)/early.log 2>&1; \
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/5_2_stitch.odb --out $(EARLY_OUT) -j $(NUM_THREADS) > $(BUILD)/early.log 2>&1; \
 	status=$$?; cat $(BUILD)/early.log; \
 	test $$status -eq 0 || { echo "early sign-off exited with $$status"; exit 1; }; \
 	tail -1 $(BUILD)/early.log | grep -q "^SIGNOFF PARTIAL" || { echo "early sign-off is not PARTIAL"; exit 1; }; \
@@ -131,10 +139,12 @@ congestion: $(BUILD)/7_place.odb
 include flow/backend.mk
 include checks/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # The test command: reference model, testbench, coverage and mutants, revision 02's function checks
 # and saturation bench, then the flow through global placement with its checks and the early
-# sign-off, the four-state reset check on the netlist, and the unit benches
+# sign-off, the four-state reset check on the netlist, the unit benches, and the 133 MHz grade's
+# function, latency and workload checks and its flow through global placement
 CI_OUT ?= build/ci
 .PHONY: ci signoff
 ci:
@@ -147,18 +157,20 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) xprop test-xprop
 	$(MAKE) unit
+	$(MAKE) grade-ci
 
 # Unit benches of the AHB bridge, record writer, lane, merge and window, and the answer-path bench
 .PHONY: unit
 unit:
 	BUILD=$(BUILD)/unit sh tests/unit/run.sh
 
-# Sign-off from a clean checkout: release 1.1's layout to GDS and ECO 1 on it, then for each the
-# whole signoff run, the own checks and the hand-off views. Each step runs even after an earlier one
-# has failed, and the target then fails.
+# Sign-off from a clean checkout: release 1.1's layout to GDS, ECO 1 on it and the 133 MHz grade,
+# then for each the whole signoff run, the own checks and the hand-off views. Each step runs even
+# after an earlier one has failed, and the target then fails.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= --record
-signoff: layout eco-layout
+GRADE_SIGNOFF_FLAGS ?= --record
+signoff: layout eco-layout grade-layout
 	@failed=0; \
 	signoff run signoff/fce.toml --out build/signoff/fce -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) own-checks || failed=1; \
@@ -166,6 +178,10 @@ signoff: layout eco-layout
 	signoff run signoff/fce_eco1.toml --out build/signoff/fce_eco1 -j $(NUM_THREADS) $(ECO_SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) own-checks BUILD=$(ECO_FLOW) CHECKS=build/checks_eco1 CHECK_NETLIST=$(ECO_FLOW)/1_synth.v || failed=1; \
 	$(MAKE) views BUILD=$(ECO_FLOW) || failed=1; \
+	signoff run signoff/fce_133.toml --out build/signoff/fce_133 -j $(NUM_THREADS) $(GRADE_SIGNOFF_FLAGS) || failed=1; \
+	$(MAKE) grade-checks || failed=1; \
+	$(MAKE) grade-views || failed=1; \
+	$(MAKE) pointer-paths || failed=1; \
 	test $$failed -eq 0
 
 # Sign-off's IR-drop feed points, from the power grid (the output is committed)

@@ -83,6 +83,10 @@ foreach lane {0 1 2 3} {
     }
 }
 
+# Two-port macros against their read registers, for information
+set read_clocks [split [read_clock_table RM_IHPSG13_2P_512x32_c2_bm_bist $corner] \n]
+
 write_rows $::env(OUT).tree.txt $tree
+write_rows $::env(OUT).read.txt $read_clocks
 write_rows $::env(OUT).lanes.txt $lanes
 write_rows $::env(OUT).faults.txt $faults

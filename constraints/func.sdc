@@ -1,7 +1,22 @@
 # FCE functional mode
 
+# Core period and crossing bounds
+# Release 1.1 and 1.2 run core_clk at 8.333 ns with every crossing bounded at 8.0 ns. The 133 MHz grade
+# sets CORE_PERIOD to 7.5, the 40% scan port budget to 3.0 ns, the crossings to 7.0 ns and the Gray
+# pointer bits to half its period, so the defaults below are the release's figures.
+proc grade_value {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set core_period [grade_value CORE_PERIOD 8.333]
+set scan_port_delay [grade_value SCAN_PORT_DELAY 3.34]
+set crossing_bound [grade_value CROSSING_BOUND 8.0]
+set pointer_bound [grade_value POINTER_BOUND ""]
+
 # Clocks
-create_clock -name core_clk -period 8.333 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name stb_clk0 -period 10.0 [get_ports stb_clk0]
 create_clock -name stb_clk1 -period 10.0 [get_ports stb_clk1]
 create_clock -name stb_clk2 -period 10.0 [get_ports stb_clk2]
@@ -52,9 +67,9 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {rec_data* rec_valid}]
 # No functional clock owns the scan ports. core_clk budgets them at 40% of its period, because it clocks the east
 # edge and most chain ends, and the crossing bounds below cover a chain end in another domain.
 set scan_inputs [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core_outside -max 3.34 $scan_inputs
+set_input_delay {*}$core_outside -max $scan_port_delay $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max 3.34 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $scan_port_delay [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
 # fab_clk: west AHB-Lite
@@ -68,7 +83,7 @@ set_output_delay {*}$fab_outside -min 0.0 $ahb_outputs
 
 # Resets, east and west
 # Both resets assert asynchronously and only reach reset synchronizers, so they are bounded instead of budgeted.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 # Release is resynchronized inside, so no clock edge gives these ports a hold check.
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
@@ -77,31 +92,45 @@ foreach lane {0 1 2 3} {
     set strobe [get_clocks stb_clk$lane]
     set core [get_clocks core_clk]
 
-    # Gray write pointer, FIFO words, overflow flag and the lane's out-of-reset level into core_clk. The bound
-    # keeps the pointer's bit skew under one core period, and every word has settled long before its synchronized
-    # pointer marks it full.
-    set_max_delay 8.0 -ignore_clock_latency -from $strobe -to $core
+    # Gray write pointer, FIFO words, overflow flag and the lane's out-of-reset level into core_clk. Every word
+    # has settled long before its synchronized pointer marks it full. The release also bounds the pointer bits
+    # here, which is looser than they need (see the grade's pointer bound below).
+    set_max_delay $crossing_bound -ignore_clock_latency -from $strobe -to $core
     # Asynchronous clocks have no hold relation, and the bound above covers these paths.
     set_false_path -hold -from $strobe -to $core
 
-    # Gray read pointer into stb_clk<n>. It moves at most once a core cycle, so 8.0 ns keeps its bit skew under that.
-    set_max_delay 8.0 -ignore_clock_latency -from $core -to $strobe
+    # Gray read pointer into stb_clk<n>, bounded like the lane side in the release.
+    set_max_delay $crossing_bound -ignore_clock_latency -from $core -to $strobe
     # Asynchronous clocks have no hold relation, and the bound above covers these paths.
     set_false_path -hold -from $core -to $strobe
+
+    if {$pointer_bound ne ""} {
+        set write_pointer [get_pins u_receiver$lane.u_fifo.u_write_pointer_sync.first_stage*/D]
+        set read_pointer [get_pins u_receiver$lane.u_fifo.u_read_pointer_sync.first_stage*/D]
+
+        # Gray write pointer bits into their core_clk synchronizer. With up to 0.6 ns of core tree spread
+        # the bound above would let the older of two pointer changes land more than a core period late,
+        # so the pointer bits keep within half a period.
+        set_max_delay $pointer_bound -ignore_clock_latency -from $strobe -to $write_pointer
+
+        # Gray read pointer bits into their stb_clk<n> synchronizer, bounded like the write pointer, since
+        # the read pointer can change every core cycle.
+        set_max_delay $pointer_bound -ignore_clock_latency -from $core -to $read_pointer
+    }
 }
 
 # AHB handshake crossings
 set fab [get_clocks fab_clk]
 set core [get_clocks core_clk]
 
-# Request, and the address, write data and write flag that the fab side holds until acknowledge. 8.0 ns settles
-# the held bits within one core period, before the synchronized request can load them.
-set_max_delay 8.0 -ignore_clock_latency -from $fab -to $core
+# Request, and the address, write data and write flag that the fab side holds until acknowledge. The bound
+# settles the held bits within one core period, before the synchronized request can load them.
+set_max_delay $crossing_bound -ignore_clock_latency -from $fab -to $core
 # Asynchronous clocks have no hold relation, and the bound above covers these paths.
 set_false_path -hold -from $fab -to $core
 
-# Acknowledge, the answer held under it, and the core's out-of-reset level. The answer settles within 8.0 ns,
+# Acknowledge, the answer held under it, and the core's out-of-reset level. The answer settles within the bound,
 # long before the synchronized acknowledge lets the slave take it.
-set_max_delay 8.0 -ignore_clock_latency -from $core -to $fab
+set_max_delay $crossing_bound -ignore_clock_latency -from $core -to $fab
 # Asynchronous clocks have no hold relation, and the bound above covers these paths.
 set_false_path -hold -from $core -to $fab

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, given only the requirements and
 the plan. Each finding below is a failing case that they worked through. Cases R1 to R9 come from the first
 review and S1 to S4 from a second reading of the plan. A1 comes from the review of the registered answer
-path in the register bridge, which has its own section below. The last column names the testbench run or
+path in the register bridge, which has its own section below. G1 to G5 come from the review of the 133 MHz grade,
+given the requirements and the whole plan, which worked the budgets and limits at 7.5 ns against the kit's
+Liberty figures. The last column names the testbench run or
 the flow run that would fail if the fault were there, and says so where no such test exists yet.
 
 ========= ======== ================================================ ======================================== ==================================
@@ -60,6 +62,31 @@ A1        serious  A fab reset shorter than one fab_clk cycle       The slave lo
                    and takes that acknowledge: a read of ``ID``
                    answered 13570002, the dropped table word, with
                    OKAY.
+G1        serious  The plan argued from the testbench's 19.16       Latency counts to a lone word's first    ``tests/grade/latency_tb.sv`` at
+                   cycles to a key's last record that no stage may  record at the worst strobe phase (16.7   7.5 ns: first 15.33 and 17.33
+                   be added on a word's path, while its budget      and 18.7 cycles at 7.5 ns). No stage on  cycles, last 19.33. It fails with
+                   counted to the first record. Three failing       the word path. The worst case is run and one stage added on the lane path
+                   channels on distinct cells with the other        both figures printed.
+                   strobes almost a period behind give the last
+                   record at 20.7 cycles at 7.5 ns by the plan's
+                   count.
+G2        minor    An early macro clock was said to be paid back by Read registers clocked about 0.3 ns      grade layout: timing of every two-
+                   the stage after the read register, but it takes  late, the preferred schedule. The side   port read path and the clock
+                   the time from the paths into the macro's enables that gives the time is screened at 1.083 report's macro and read register
+                   (0.31 to 0.46 ns setup) and ends the sharing of  ns, and scan paths into late read        arrivals
+                   leaf buffers.                                    registers are repaired for hold.
+G3        minor    A 7.0 ns ``-ignore_clock_latency`` bound on a    Gray pointer bits bounded at 3.5 ns both sign-off ``crossings`` and
+                   Gray pointer, with 0.6 ns of core tree spread    ways, FIFO words, handshake and resets   ``constrained`` on the grade, and
+                   and about 0.3 ns on the lane side, lets the      at 7.0 ns.                               ``make pointer-paths`` (release
+                   older of two pointer changes arrive 7.7 ns late                                           1.1: 0.59 ns against 8.0 ns)
+                   against 7.5 ns between changes. The release's
+                   8.0 ns bound is as loose against 8.333 ns.
+G4        minor    The plan put the resets under the 40% port rule  Only ``scan_en``, ``test_mode`` and the  sign-off ``sdc`` and
+                   at 3.0 ns, but ``core_rst_n`` also reaches the   scan ports at 3.0 ns; the resets keep    ``constrained`` on the grade
+                   lane synchronizers on the strobe clocks.         their ``set_max_delay``.
+G5        minor    A workload that offers 1.2 distinct records per  At least 1.33 distinct records per shift ``grade/workload_rate.py`` on the
+                   shift cycle measures 0.90 records per core cycle cycle while a rate is measured, with the sign-off workload at 7.5 ns: 4.0
+                   at 7.5 ns, where 1.33 are needed.                banks below 512 words.                   to 6.4 for every stretch
 ========= ======== ================================================ ======================================== ==================================
 
 Registered answer path

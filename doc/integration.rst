@@ -7,6 +7,27 @@ block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip. These note
 must provide and keep around it. Ports and registers are in the FCE interface document, and the
 design itself in the FCE specification.
 
+Releases
+--------
+
+Three releases share the outline, ports, pins and pin order, so the chip takes any of them by swapping
+the views. Releases 1.1 and 1.2 are one layout, which ECO 1 changes to revision 02. Release 1.3 is a
+faster grade, laid out afresh from revision 02's RTL. The figures in these notes are those of release
+1.1 unless a section says otherwise.
+
+======== ======== ================ ============== ================================================
+release  revision ``ID``           ``core_clk``   made by
+======== ======== ================ ============== ================================================
+1.1      01       32'h4643_4501    120 MHz        ``make layout`` into ``build/flow``
+1.2      02       32'h4643_4502    120 MHz        ECO 1 on release 1.1 (``make eco-layout``)
+1.3      02       32'h4643_4502    133 MHz        ``make grade-layout`` into ``build/fce133``
+======== ======== ================ ============== ================================================
+
+At 133 MHz the block's own constraints change in the core period, the scan port budget (3.0 ns) and the
+crossing bounds (FCE specification, The 133 MHz grade). Every other budget below keeps its figure, so
+the chip's side of each port is the same, except that ``rec_valid`` may reach the DMA block as late as
+3.8 ns after the ``core_clk`` edge (7.5 ns less 3.7 ns).
+
 Hand-off views
 --------------
 

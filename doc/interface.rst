@@ -135,13 +135,15 @@ Revisions
 ---------
 
 Revision 02 is made by ECO 1 on release 1.1's database. It adds ``STALLS`` and changes the revision number
-in ``ID``. Ports, pins, timing budgets and the rest of the register map are the same in both revisions.
+in ``ID``. Ports, pins, timing budgets and the rest of the register map are the same in both revisions. Release 1.3 is revision 02 at 133 MHz, laid out afresh with the same ports and pins. What is seen at
+the ports and registers is the same as in release 1.2, with the cycle counts in core cycles of 7.5 ns.
 
 ======== ======== ================ ==================================================================
 release  revision ``ID``           register map
 ======== ======== ================ ==================================================================
 1.1      01       32'h4643_4501    as above, without ``STALLS``
 1.2      02       32'h4643_4502    as above
+1.3      02       32'h4643_4502    as above, ``core_clk`` at 133 MHz
 ======== ======== ================ ==================================================================
 
 In revision 01, 0x038 is an address that the map does not name. A read or a write there gets the ERROR

@@ -321,7 +321,9 @@ Latency
 -------
 
 Latency is counted in core cycles from the ``stb_clk`` edge that captures a lane word to ``rec_valid`` at the
-port, for a lone fail word with no contention and the worst clock phase. The target is 20 cycles.
+port, for a lone fail word with no contention and the worst clock phase. The target is 20 cycles, and it
+counts to the word's first record. A word with several failing channels sends its further records one a
+cycle after the first, and the testbench prints the latency to the last record as well.
 
 ============================================ ======== =========================================================
 step                                         cycles   note
@@ -437,6 +439,70 @@ lane's flops within 0.475 ns with 0.006 ns of capture skew. Routing keeps 35% of
 Metal3, every track of Metal4 and Metal5, and TopMetal1 at 60% over the tables for signal nets. It used
 5.59 m of wire.
 
+The 133 MHz grade
+-----------------
+
+Release 1.3 is a faster grade of the block for the next product: revision 02's RTL with ``core_clk`` at
+7.5 ns, laid out afresh from synthesis on release 1.2's outline, ports, pins and pin order, so that the chip
+only swaps the views. The strobes stay at 10 ns, ``fab_clk`` at 20 ns and the scan shift at 40 ns, and every
+port budget keeps its figure in ns. The core clock keeps 0.25 ns of setup uncertainty (3% of 7.5 ns would be
+0.225 ns, below the floor of the specification's limits) and 0.05 ns for hold, and its tree keeps the 3.0 ns
+insertion and 0.6 ns skew targets over every core register and macro. The constraints are the release's
+``constraints/func.sdc``, which takes the core period, the scan port budget and the crossing bounds from
+``CORE_PERIOD``, ``SCAN_PORT_DELAY``, ``CROSSING_BOUND`` and ``POINTER_BOUND``. Left unset they give the
+release's figures, so the release reads its constraints exactly as before.
+
+The budgets at 7.5 ns, slow corner with 5% derates, are these:
+
+======================================= ================================================================
+path                                    budget at 7.5 ns
+======================================= ================================================================
+two-port 512x32 read into its register  clock to ``B_DOUT`` 6.59 to 6.63 ns, 6.93 ns derated. With
+                                        0.25 ns uncertainty and 0.30 to 0.35 ns scan flop setup that
+                                        leaves -0.02 to +0.02 ns, so the read registers are clocked
+                                        about 0.3 ns after their macro
+stage after a read register             7.2 ns (bypass multiplexer, record queue)
+64x64 table read                        5.2 ns, 5.45 ns derated, about 1.5 ns left
+south port (``rec_*``)                  3.7 ns outside, so 3.55 ns inside the block
+``scan_en``, ``test_mode``, scan ports  40% of the period, 3.0 ns
+resets                                  ``set_max_delay`` 7.0 ns from the pin, no hold check
+Gray pointer bits, both ways            ``set_max_delay`` 3.5 ns (half the core period)
+FIFO words, AHB handshake               ``set_max_delay`` 7.0 ns
+lanes, AHB-Lite                         unchanged (strobe and ``fab_clk`` budgets)
+======================================= ================================================================
+
+A release path with less than 0.833 ns of slack at 8.333 ns misses at 7.5 ns unless it changes. The read
+registers give the time that the two-port reads need, so the paths into the macros' enables keep theirs,
+and the scan paths into the late read registers are repaired for hold in both modes. Out of a macro into
+its late read register, hold keeps more than 2 ns at the fast corner (2.39 ns clock to output). Each read
+register is placed just outside the macro's halo in front of its ``B_DOUT`` pin, with no buffer between
+the two. The tree is the release's, with the read registers of each two-port macro moved onto buffers of
+their own until their clock arrives 0.25 to 0.35 ns after the macro's at the slow corner.
+
+The crossing bounds of the releases are looser. At 8.0 ns with ``-ignore_clock_latency``, 0.6 ns of core
+tree spread and a few tenths on the lane side let the older of two Gray pointer changes arrive more than
+one core period late. The grade bounds the pointer bits at half its period instead, and the FIFO words,
+the handshake and the resets at 7.0 ns.
+
+Latency grows only in the two steps from strobe to core, where one strobe period is 1.33 core cycles at
+7.5 ns instead of 1.2. The budget becomes 16.7 cycles for one failing channel and 18.7 for three, counted as
+above from a lone word's capture to its first record for the worst strobe phase. One register stage on a
+word's path would leave 0.3 cycles, so none is added there, and long paths on the word path are closed by
+placement, logic and the clock schedule. Status, counter and answer paths may take extra stages, since no
+latency counts on them. A word's own records leave one a cycle, so the last record of a word with three
+failing channels comes two cycles after its first. Throughput needs at least 1.33 distinct records per
+shift cycle from the four lanes while a rate is measured, with the fail banks below 512 words. Power scales
+with the clock, to about 64.5 mW at the workload's activity, and IR drop stays far under 3%.
+
+At 7.5 ns the revision 02 testbench measures a worst latency of 17.13 cycles to a word's first record and
+19.13 to its last (sign-off ``bench``, ``signoff/fce_133.toml``). The grade's own latency testbench
+(``tests/grade/latency_tb.sv``) sweeps the failing lane's capture over the core period with the other
+strobes in step, half a period and 9.9 ns behind. Its worst first record comes 15.33 cycles after capture
+for one failing channel and 17.33 for three, and the three-channel word's last record 19.33 cycles after
+capture. The lagging strobes do not move these figures, because the other lanes' progress keys reach the
+merge about three core cycles ahead of the word's groups for any lag under 22.5 ns. Each stretch of the
+workload offers 4.0 to 6.4 distinct records per shift cycle (``grade/workload_rate.py``).
+
 Revisions
 ---------
 
@@ -444,4 +510,5 @@ Release 1.1 carries revision 01 (``ID`` = 32'h4643_4501). Release 1.2 carries re
 32'h4643_4502), which ECO 1 makes on release 1.1's database. Revision 02 adds the ``STALLS`` register at
 0x038 and the new ``ID``, and nothing else, so the ports, pins and budgets above hold for both. The
 figures under As built are those of release 1.1. The released RTL stays as it is, and the ECO applies its
-RTL change as a patch to a copy, so that make can still rebuild release 1.1's database.
+RTL change as a patch to a copy, so that make can still rebuild release 1.1's database. Release 1.3, the 133 MHz
+grade, carries revision 02 with the same ``ID`` as release 1.2 (see The 133 MHz grade).

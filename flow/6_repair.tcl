@@ -1,5 +1,63 @@
 source flow/load.tcl
 load_stage $build/5_2_stitch.odb
+
+# Read registers at their macros
+# In the 133 MHz grade a two-port macro's read data has no time left for wire. Global placement
+# spread lane 1's bank read registers up to 900 um from their pins, behind a wire buffer of
+# 0.29 ns. Each read register is set just outside the halo in front of its B_DOUT pin, and the
+# buffers that placement put between the two are removed. The releases keep global placement's
+# positions.
+if {$read_clock_delay > 0.0} {
+    set block [ord::get_db_block]
+    set between {}
+    set registers {}
+    foreach macro [instances_of $bank_master *] {
+        set box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin_box [$iterm getBBox]
+            set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+            if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+                set target_y [expr {[microns [$box yMin]] - $macro_halo - 4.0}]
+            } else {
+                set target_y [expr {[microns [$box yMax]] + $macro_halo + 1.0}]
+            }
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                set loads {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend loads $load
+                    }
+                }
+                if {[llength $loads] != 1} {
+                    break
+                }
+                set inst [[lindex $loads 0] getInst]
+                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend between [$inst getName]
+                    set net [[$inst findITerm X] getNet]
+                    continue
+                }
+                if {[$inst findITerm CLK] ne "NULL" && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+                    lappend registers [list $inst $pin_x $target_y]
+                }
+                break
+            }
+        }
+    }
+    if {[llength $between] > 0} {
+        remove_buffers {*}$between
+    }
+    foreach entry $registers {
+        lassign $entry inst x y
+        $inst setLocation [dbu $x] [dbu $y]
+    }
+    utl::info FLW 270 "[llength $registers] read registers set at their macro pins, [llength $between] buffers removed"
+    detailed_placement
+}
 estimate_parasitics -placement
 
 # Test controls

@@ -146,6 +146,48 @@ utl::info FLW 89 "$pads buffers in front of early leaves"
 detailed_placement
 estimate_parasitics -placement
 
+# Late read registers
+# In the 133 MHz grade a two-port macro's read data comes 6.6 ns after its clock at the slow
+# corner, which leaves nothing for wire or skew in 7.5 ns. Each macro's read registers (the
+# flops on B_DOUT) get a buffer of their own in front of their clock pins, one a round, until
+# they are clocked read_clock_delay after the macro. The stage after them is short. The scan
+# paths into them lose as much hold margin, which the shift hold pass below repairs.
+if {$read_clock_delay > 0.0} {
+    set delays 0
+    for {set round 0} {$round < 5} {incr round} {
+        sta::worst_slack_cmd max
+        set delayed 0
+        foreach macro [instances_of $bank_master *] {
+            set macro_arrival [dict get [pin_arrivals [get_pins [$macro getName]/B_CLK]] {core_clk slow max}]
+            dict for {net iterms} [read_register_clocks $macro] {
+                set pins [lmap iterm $iterms {sta_pin $iterm}]
+                lassign [late_span $pins core_clk slow] count early late
+                if {$early - $macro_arrival >= $read_clock_delay - 0.05} {
+                    continue
+                }
+                set x 0.0
+                set y 0.0
+                foreach iterm $iterms {
+                    set x [expr {$x + [iterm_x $iterm] / [llength $iterms]}]
+                    set y [expr {$y + [iterm_y $iterm] / [llength $iterms]}]
+                }
+                clock_buffer read_clock_$delays $iterms $x $y sg13g2_buf_2
+                incr delays
+                incr delayed
+            }
+        }
+        utl::info FLW 268 "round $round: $delayed read register groups delayed"
+        if {$delayed == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    utl::info FLW 269 "$delays buffers in front of two-port read registers"
+    detailed_placement
+    estimate_parasitics -placement
+    write_report $reports/cts_read_clocks.txt [read_clock_table $bank_master]
+}
+
 write_report $reports/cts_tree.txt [clock_tree_table]
 write_report $reports/cts_lanes.txt [lane_clock_table]
 write_report $reports/cts_before_repair.txt [corner_slack_table]
@@ -201,6 +243,7 @@ write_db $build/8_cts.odb
 # Reports
 write_report $reports/cts_tree.txt [clock_tree_table]
 write_report $reports/cts_lanes.txt [lane_clock_table]
+write_report $reports/cts_read_clocks.txt [read_clock_table $bank_master]
 write_report $reports/cts_slack.txt [corner_slack_table]
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/cts_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/cts_hold.txt

@@ -11,20 +11,22 @@ eco: $(BUILD)/9_eco.odb
 electrical: $(BUILD)/9_3_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-layout: $(BUILD)/final.gds runs/routed.png
+# The layout picture in runs/; the grade writes its own
+LAYOUT_PICTURE ?= runs/routed.png
+layout: $(BUILD)/final.gds $(LAYOUT_PICTURE)
 
 $(BUILD)/8.inputs: $(BUILD)/7_place.odb FORCE
-	$(call stamp,flow/8_cts.tcl flow/clock_trunk.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/7_place.odb,$(SDC))
+	$(call stamp,flow/8_cts.tcl flow/clock_trunk.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/7_place.odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/9.inputs: $(BUILD)/8_cts.odb FORCE
-	$(call stamp,flow/9_route.tcl flow/clock_guides.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/8_cts.odb,$(SDC))
+	$(call stamp,flow/9_route.tcl flow/clock_guides.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/8_cts.odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/9_1.inputs: $(BUILD)/9_route.odb FORCE
-	$(call stamp,flow/9_1_extract.tcl $(COMMON) $(SDC) $(BUILD)/9_route.odb,$(SDC))
+	$(call stamp,flow/9_1_extract.tcl $(COMMON) $(SDC) $(BUILD)/9_route.odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/9_2.inputs: $(BUILD)/9_1_named.odb FORCE
-	$(call stamp,flow/9_2_eco.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_1_named.odb,$(SDC))
+	$(call stamp,flow/9_2_eco.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_1_named.odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/9_3.inputs: $(BUILD)/9_eco.odb FORCE
-	$(call stamp,flow/9_3_electrical.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_eco.odb $(BUILD)/eco_after_slow.spef $(BUILD)/eco_after_fast.spef,$(SDC))
+	$(call stamp,flow/9_3_electrical.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_eco.odb $(BUILD)/eco_after_slow.spef $(BUILD)/eco_after_fast.spef,$(SDC)$(GRADE_STAMP))
 $(BUILD)/10.inputs: $(BUILD)/9_3_eco.odb FORCE
-	$(call stamp,flow/10_finish.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_3_eco.odb,$(SDC))
+	$(call stamp,flow/10_finish.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_3_eco.odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/11.inputs: $(BUILD)/final.odb FORCE
 	$(call stamp,flow/stream_gds.py $(BUILD)/final.def,)
 
@@ -49,7 +51,7 @@ $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_layout.png: $(BUILD)/final.od
 $(BUILD)/final.gds: $(BUILD)/11.inputs
 	BUILD=$(BUILD) $(PYTHON_EXE) flow/stream_gds.py > $(BUILD)/11_stream.log 2>&1 || { tail -20 $(BUILD)/11_stream.log; exit 1; }
 
-runs/routed.png: $(BUILD)/final_layout.png
+$(LAYOUT_PICTURE): $(BUILD)/final_layout.png
 	convert $< -resize 900x -colors 32 $@
 
 # Hand-off views

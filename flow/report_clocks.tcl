@@ -26,6 +26,21 @@ proc pin_arrivals {pin} {
     return $found
 }
 
+# Least and greatest late arrival over a set of clock pins, for one clock and corner
+proc late_span {pins clock corner} {
+    set late {}
+    foreach pin $pins {
+        set arrivals [pin_arrivals $pin]
+        if {[dict exists $arrivals [list $clock $corner max]]} {
+            lappend late [dict get $arrivals [list $clock $corner max]]
+        }
+    }
+    if {[llength $late] == 0} {
+        return {0 0.0 0.0}
+    }
+    return [list [llength $late] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+}
+
 # Earliest and latest arrival over a set of clock pins, for one clock and corner
 proc arrival_span {pins clock corner} {
     set early {}
@@ -106,6 +121,72 @@ proc lane_clock_table {} {
             lassign [arrival_span $captures $clock $corner] capture_count capture_early capture_late
             append table "\n" [format "%-5s %-6s %10d %10.3f %10.3f %11.3f %11.3f" $lane $corner $count $early $late \
                 [expr {$capture_late - $capture_early}] $capture_late]
+        }
+    }
+    return $table
+}
+
+# Clock pins of the flops on a two-port macro's read data, by the leaf net that clocks them. Repair
+# may have put buffers on the read data nets, so the search passes through buffers.
+proc read_register_clocks {macro} {
+    set groups {}
+    set seen {}
+    set nets {}
+    foreach iterm [$macro getITerms] {
+        if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set inst [$load getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+                continue
+            }
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [dict exists $seen $inst]} {
+                continue
+            }
+            dict set seen $inst 1
+            dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+        }
+    }
+    return $groups
+}
+
+# Per two-port macro: its read clock against its read registers
+proc read_clock_table {master {corners {slow fast}}} {
+    sta::worst_slack_cmd max
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend macros [$inst getName]
+        }
+    }
+    set table [format "%-28s %-6s %9s %9s %9s %9s %9s" macro corner macro_ns registers first_ns last_ns offset_ns]
+    foreach name [lsort $macros] {
+        set macro [[ord::get_db_block] findInst $name]
+        set macro_arrivals [pin_arrivals [get_pins $name/B_CLK]]
+        set pins {}
+        dict for {net iterms} [read_register_clocks $macro] {
+            foreach iterm $iterms {
+                lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+            }
+        }
+        foreach corner $corners {
+            set macro_arrival [dict get $macro_arrivals [list core_clk $corner max]]
+            lassign [late_span $pins core_clk $corner] count early late
+            append table "\n" [format "%-28s %-6s %9.3f %9d %9.3f %9.3f %9.3f" $name $corner \
+                $macro_arrival $count $early $late [expr {$early - $macro_arrival}]]
         }
     }
     return $table

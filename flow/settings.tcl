@@ -22,9 +22,16 @@ foreach master $macro_masters {
 # Wire capacitance by corner, against the kit's nominal extraction
 set wire_cap_scale {slow 1.12 fast 0.88}
 
+# Core clock
+# Releases 1.1 and 1.2 run core_clk at 8.333 ns; the 133 MHz grade passes CORE_PERIOD=7.5
+set core_period 8.333
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+    set core_period $::env(CORE_PERIOD)
+}
+
 # Synthesis
 set top fce
-set clock_period_ps 8333
+set clock_period_ps [expr {round($core_period * 1000)}]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Delay cells are left to hold repair
 set synth_dont_use [concat $dont_use_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
@@ -82,6 +89,14 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.1 Metal5 0.05 TopMe
 set table_topmetal_adjustment 0.4
 set scan_chains 8
 set lockup_latch sg13g2_dllrq_1
+
+# Clock tree
+# The 133 MHz grade clocks each two-port macro's read registers this much after the macro
+# (READ_CLOCK_DELAY, in ns at the slow corner). The releases leave them on the macro's leaves.
+set read_clock_delay 0.0
+if {[info exists ::env(READ_CLOCK_DELAY)] && $::env(READ_CLOCK_DELAY) ne ""} {
+    set read_clock_delay $::env(READ_CLOCK_DELAY)
+}
 
 # Repair
 set setup_margin 0.0

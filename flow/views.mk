@@ -55,15 +55,19 @@ $(addprefix $(VIEWS)/,fce.lef fce.v fce_pg.v run/fce_chip.v) &: $(VIEWS)/run/abs
 $(VIEW_CORNERS:%=$(VIEWS)/fce_%.spef): $(VIEWS)/fce_%.spef: $(VIEWS)/run/spef.inputs
 	$(call view_step,spef_$*,CORNER=$* $(VIEW_OPENROAD) flow/views_spef.tcl)
 
+# The 133 MHz grade's views carry its figures in place of the variables that set them
+VIEW_SDC_VALUES = $(foreach name,CORE_PERIOD SCAN_PORT_DELAY CROSSING_BOUND POINTER_BOUND,\
+    $(if $($(name)),-e 's/\[grade_value $(name) [^]]*\]/$($(name))/'))
+
 $(VIEW_MODES:%=$(VIEWS)/fce_%.sdc): $(VIEWS)/fce_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	cp $< $@
+	sed -e '' $(VIEW_SDC_VALUES) $< > $@
 
 # The models take the functional constraints without the driving cell, because the chip's
 # own driver is timed at the chip and would otherwise be counted twice on every input arc.
 $(VIEWS)/run/func_model.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	sed $(VIEW_SDC_VALUES) -e '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 $(VIEW_CORNERS:%=$(VIEWS)/fce_%.lib): $(VIEWS)/fce_%.lib: $(VIEWS)/fce_%.spef $(VIEWS)/run/func_model.sdc $(VIEWS)/run/model.inputs
 	$(call view_step,model_$*,CORNER=$* MODEL_SDC=$(VIEWS)/run/func_model.sdc $(VIEW_OPENROAD) flow/views_model.tcl)

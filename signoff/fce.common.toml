@@ -1,13 +1,4 @@
-# FCE sign-off settings shared by the release and its ECOs
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
+# FCE sign-off settings shared by the releases, their ECOs and the 133 MHz grade
 # Memories
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -1,5 +1,5 @@
 # FCE block sign-off
-include = ["signoff/fce.limits.toml", "signoff/fce.power.toml", "signoff/fce.common.toml"]
+include = ["signoff/fce.limits.toml", "signoff/fce.power.toml", "signoff/fce.modes.toml", "signoff/fce.common.toml"]
 design = "design.json"
 # The strip covers 3.7 mm2 and 52,000 cells, so every tool gets three times its usual time
 patience = 3

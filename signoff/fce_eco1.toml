@@ -1,5 +1,5 @@
 # FCE sign-off of ECO 1 (revision 02) on release 1.1's database
-include = ["signoff/fce.limits.toml", "signoff/fce.power.toml", "signoff/fce.common.toml", "signoff/fce_eco1.swept.toml"]
+include = ["signoff/fce.limits.toml", "signoff/fce.power.toml", "signoff/fce.modes.toml", "signoff/fce.common.toml", "signoff/fce_eco1.swept.toml"]
 design = "$eco/design.json"
 patience = 3
 

@@ -1,0 +1,438 @@
+// Latency of a lone fail word at 133 MHz, over strobe phases, on the whole FCE
+`timescale 1ns / 1ps
+
+module latency_tb;
+
+    localparam real CORE_PERIOD = 7.5;
+    localparam real STROBE_PERIOD = 10.0;
+    localparam real FAB_PERIOD = 20.0;
+
+    // First-record bounds in core cycles at 7.5 ns: 16.7 for one failing channel, one more for each
+    // further channel, and never above the specification's 20
+    localparam real BUDGET_ONE_CHANNEL = 16.7;
+    localparam real LIMIT = 20.0;
+
+    // No register stage may be added on a word's path. The grade's RTL gives at most 15.33 cycles for
+    // one channel here, so a first record half a cycle later than that means an added stage.
+    localparam real STAGE_BOUND_ONE_CHANNEL = 15.83;
+
+    localparam int PATTERN_LENGTH = 32;
+    localparam int FAIL_CYCLE = 12;
+    localparam int TAIL_IDLE = 6;
+
+    localparam logic [11:0] ADDR_ID = 12'h000;
+    localparam logic [11:0] ADDR_STATUS = 12'h008;
+    localparam logic [11:0] ADDR_RECORDS = 12'h030;
+    localparam logic [11:0] ADDR_SPLITS = 12'h034;
+    localparam logic [31:0] ID_VALUE = 32'h4643_4502;
+
+    logic        core_clk = 1'b0;
+    logic        fab_clk = 1'b0;
+    logic        core_rst_n = 1'b0;
+    logic        fab_rst_n = 1'b0;
+
+    logic [3:0]  stb_clk = '0;
+    logic [7:0]  lane_fail [4];
+    logic [3:0]  lane_valid = '0;
+    logic [3:0]  lane_start = '0;
+
+    logic [63:0] rec_data;
+    logic        rec_valid;
+    logic        rec_ready = 1'b1;
+
+    logic        hsel = 1'b0;
+    logic [11:0] haddr = '0;
+    logic [1:0]  htrans = 2'b00;
+    logic        hwrite = 1'b0;
+    logic [2:0]  hsize = 3'b010;
+    logic [31:0] hwdata = '0;
+    logic [31:0] hrdata;
+    logic        hreadyout;
+    logic        hresp;
+    logic [7:0]  scan_out;
+
+    int errors = 0;
+
+    // Core rising edges come at CORE_PERIOD / 2 + k * CORE_PERIOD
+    always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    always #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
+
+    fce dut (
+        .stb_clk0      (stb_clk[0]),
+        .lane0_fail    (lane_fail[0]),
+        .lane0_valid   (lane_valid[0]),
+        .lane0_start   (lane_start[0]),
+        .stb_clk1      (stb_clk[1]),
+        .lane1_fail    (lane_fail[1]),
+        .lane1_valid   (lane_valid[1]),
+        .lane1_start   (lane_start[1]),
+        .stb_clk2      (stb_clk[2]),
+        .lane2_fail    (lane_fail[2]),
+        .lane2_valid   (lane_valid[2]),
+        .lane2_start   (lane_start[2]),
+        .stb_clk3      (stb_clk[3]),
+        .lane3_fail    (lane_fail[3]),
+        .lane3_valid   (lane_valid[3]),
+        .lane3_start   (lane_start[3]),
+        .rec_data      (rec_data),
+        .rec_valid     (rec_valid),
+        .rec_ready     (rec_ready),
+        .fab_clk       (fab_clk),
+        .fab_rst_n     (fab_rst_n),
+        .ahb_hsel      (hsel),
+        .ahb_haddr     (haddr),
+        .ahb_htrans    (htrans),
+        .ahb_hwrite    (hwrite),
+        .ahb_hsize     (hsize),
+        .ahb_hwdata    (hwdata),
+        .ahb_hready    (hreadyout),
+        .ahb_hrdata    (hrdata),
+        .ahb_hreadyout (hreadyout),
+        .ahb_hresp     (hresp),
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .scan_en       (1'b0),
+        .test_mode     (1'b0),
+        .scan_in       (8'd0),
+        .scan_out      (scan_out)
+    );
+
+    function automatic void fail(input string message);
+        errors++;
+        if (errors <= 40)
+            $display("BENCH FAIL %s (at %0.3f ns)", message, $realtime);
+    endfunction
+
+    // Lane words
+    typedef struct packed {
+        logic       valid;
+        logic       start;
+        logic [7:0] fail;
+    } lane_word_t;
+
+    lane_word_t lane_words [4][$];
+    realtime    fail_capture;
+
+    // Data changes half a strobe period before each rising edge, so it is centred on the edge.
+    // The strobe stops after the lane's last word.
+    task automatic run_lane(input int n, input realtime first_edge);
+        realtime strobe_edge;
+        lane_word_t word;
+        strobe_edge = first_edge;
+        while (lane_words[n].size() != 0) begin
+            word = lane_words[n].pop_front();
+            #(strobe_edge - STROBE_PERIOD / 2.0 - $realtime);
+            stb_clk[n] = 1'b0;
+            lane_valid[n] = word.valid;
+            lane_start[n] = word.start;
+            lane_fail[n] = word.fail;
+            #(STROBE_PERIOD / 2.0);
+            stb_clk[n] = 1'b1;
+            if (word.valid && word.fail != 8'd0)
+                fail_capture = $realtime;
+            strobe_edge += STROBE_PERIOD;
+        end
+        #(STROBE_PERIOD / 2.0);
+        stb_clk[n] = 1'b0;
+        lane_valid[n] = 1'b0;
+        lane_start[n] = 1'b0;
+        lane_fail[n] = 8'd0;
+    endtask
+
+    function automatic void push_idle(input int n, input int count);
+        for (int index = 0; index < count; index++)
+            lane_words[n].push_back('{valid: 1'b0, start: 1'b0, fail: 8'd0});
+    endfunction
+
+    // One pattern, with a fail word at FAIL_CYCLE on the failing lane only
+    function automatic void push_pattern(input int n, input logic [7:0] mask);
+        for (int cycle = 0; cycle < PATTERN_LENGTH; cycle++)
+            lane_words[n].push_back('{valid: 1'b1, start: cycle == 0, fail: cycle == FAIL_CYCLE ? mask : 8'd0});
+        push_idle(n, TAIL_IDLE);
+    endfunction
+
+    // Record port. A record counts from the core edge that raised rec_valid for it, which is one
+    // period before the edge at which the bench first samples it high.
+    logic [63:0] received [$];
+    realtime     received_seen [$];
+    bit          current_seen = 1'b0;
+    realtime     current_seen_time;
+
+    always @(posedge core_clk) begin
+        if (core_rst_n) begin
+            if (rec_valid && !current_seen) begin
+                current_seen = 1'b1;
+                current_seen_time = $realtime;
+            end
+            if (rec_valid && rec_ready) begin
+                received.push_back(rec_data);
+                received_seen.push_back(current_seen_time);
+                current_seen = 1'b0;
+            end
+        end
+    end
+
+    // AHB master, one transfer at a time between falling edges of fab_clk
+    task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] result, output logic error);
+        int waited;
+        @(negedge fab_clk);
+        hsel = 1'b1;
+        haddr = address;
+        htrans = 2'b10;
+        hwrite = write;
+        hsize = 3'b010;
+        waited = 0;
+        while (!hreadyout && waited < 200) begin
+            @(negedge fab_clk);
+            waited++;
+        end
+        @(negedge fab_clk);
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwdata = write ? data : 32'd0;
+        while (!hreadyout && waited < 200) begin
+            @(negedge fab_clk);
+            waited++;
+        end
+        result = hrdata;
+        error = hresp | (waited >= 200);
+    endtask
+
+    task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] result;
+        logic error;
+        transfer(1'b1, address, data, result, error);
+        if (error)
+            fail($sformatf("AHB write %03h = %08h failed", address, data));
+    endtask
+
+    task automatic check_register(input string name, input logic [11:0] address, input logic [31:0] expected);
+        logic [31:0] result;
+        logic error;
+        transfer(1'b0, address, 32'd0, result, error);
+        if (error)
+            fail($sformatf("AHB read of %s failed", name));
+        else if (result !== expected)
+            fail($sformatf("%s reads %08h, expected %08h", name, result, expected));
+    endtask
+
+    // Compactor tables, mode 0. Channel c of lane n names chain 8n + c at pad offset c in its first
+    // slot alone, so that every failing channel gives a record of its own.
+    function automatic logic [5:0] chain_of(input int n, input int channel);
+        return 6'(8 * n + channel);
+    endfunction
+
+    function automatic logic [63:0] table_entry(input int n, input int channel);
+        return {43'd0, 1'b1, chain_of(n, channel), 14'(channel)};
+    endfunction
+
+    task automatic load_tables();
+        logic [63:0] entry;
+        for (int n = 0; n < 4; n++) begin
+            for (int channel = 0; channel < 8; channel++) begin
+                entry = table_entry(n, channel);
+                write_register(12'h800 | 12'(n << 9) | 12'(channel << 3), entry[31:0]);
+                write_register(12'h800 | 12'(n << 9) | 12'(channel << 3) | 12'h004, entry[63:32]);
+            end
+        end
+    endtask
+
+    // Reset with every strobe running and valid low, then four more strobe cycles
+    task automatic reset_engine();
+        for (int n = 0; n < 4; n++) begin
+            push_idle(n, 24);
+            fork
+                automatic int lane = n;
+                run_lane(lane, 6.0 + 2.3 * lane);
+            join_none
+        end
+        #50;
+        fab_rst_n = 1'b1;
+        #50.3;
+        core_rst_n = 1'b1;
+        wait fork;
+        check_register("ID", ADDR_ID, ID_VALUE);
+        check_register("STATUS", ADDR_STATUS, 32'h0000_000F);
+    endtask
+
+    // Results
+    int    pattern_number = 0;
+    int    records_total = 0;
+    real   worst_first [4];
+    real   worst_last [4];
+    string worst_first_case [4];
+    string worst_last_case [4];
+
+    function automatic string channel_text(input int count);
+        if (count == 1)
+            return "one channel";
+        if (count == 3)
+            return "three channels";
+        return $sformatf("%0d channels", count);
+    endfunction
+
+    function automatic string other_lanes(input int failing_lane);
+        case (failing_lane)
+            0: return "1-3";
+            1: return "0, 2, 3";
+            2: return "0, 1, 3";
+            default: return "0-2";
+        endcase
+    endfunction
+
+    // One lone fail word on lane failing_lane, captured phase ns after a core rising edge, while the
+    // other strobes run lag ns behind it
+    task automatic run_case(input int failing_lane, input logic [7:0] mask, input real phase, input real lag);
+        int          channels;
+        string       name;
+        realtime     capture;
+        realtime     first_edge;
+        longint      edge_index;
+        logic [63:0] expected [$];
+        int          waited;
+        real         first_latency;
+        real         last_latency;
+        real         budget;
+
+        channels = $countones(mask);
+        name = $sformatf("latency %s on lane %0d captured %0.2f ns after core_clk, lanes %s lagging %0.2f ns",
+                         channel_text(channels), failing_lane, phase, other_lanes(failing_lane), lag);
+
+        // Expected records in channel order, one per failing channel
+        for (int channel = 0; channel < 8; channel++)
+            if (mask[channel])
+                expected.push_back({16'(pattern_number), 14'(FAIL_CYCLE), chain_of(failing_lane, channel),
+                                    14'(FAIL_CYCLE - channel), 7'd1, 4'(1 << failing_lane), 1'b0, 1'b0, 1'b0});
+
+        // The fail word is captured phase ns after a core edge well ahead of now
+        edge_index = longint'(($realtime + 100.0 + STROBE_PERIOD * FAIL_CYCLE) / CORE_PERIOD) + 1;
+        capture = CORE_PERIOD / 2.0 + CORE_PERIOD * real'(edge_index) + phase;
+        first_edge = capture - STROBE_PERIOD * FAIL_CYCLE;
+
+        received.delete();
+        received_seen.delete();
+        for (int n = 0; n < 4; n++)
+            push_pattern(n, n == failing_lane ? mask : 8'd0);
+        for (int n = 0; n < 4; n++) begin
+            fork
+                automatic int lane = n;
+                automatic realtime start = lane == failing_lane ? first_edge : first_edge + lag;
+                run_lane(lane, start);
+            join_none
+        end
+        wait fork;
+
+        waited = 0;
+        while (received.size() < expected.size() && waited < 400) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        repeat (40) @(posedge core_clk);
+
+        // Records against the tables
+        if (received.size() != expected.size())
+            fail($sformatf("%s: %0d records, expected %0d", name, received.size(), expected.size()));
+        for (int index = 0; index < received.size() && index < expected.size(); index++)
+            if (received[index] !== expected[index])
+                fail($sformatf("%s: record %0d is %016h, expected %016h", name, index, received[index], expected[index]));
+        if (fail_capture < capture - 0.001 || fail_capture > capture + 0.001)
+            fail($sformatf("%s: fail word captured at %0.3f ns, planned %0.3f ns", name, fail_capture, capture));
+
+        if (received.size() != 0) begin
+            first_latency = (received_seen[0] - CORE_PERIOD - fail_capture) / CORE_PERIOD;
+            last_latency = (received_seen[received.size() - 1] - CORE_PERIOD - fail_capture) / CORE_PERIOD;
+            $display("%s: first %0.2f last %0.2f cycles", name, first_latency, last_latency);
+            if (first_latency > worst_first[channels]) begin
+                worst_first[channels] = first_latency;
+                worst_first_case[channels] = name;
+            end
+            if (last_latency > worst_last[channels]) begin
+                worst_last[channels] = last_latency;
+                worst_last_case[channels] = name;
+            end
+            budget = BUDGET_ONE_CHANNEL + real'(channels - 1);
+            if (first_latency > budget)
+                fail($sformatf("%s: first record after %0.2f cycles, budget %0.1f", name, first_latency, budget));
+            if (first_latency > STAGE_BOUND_ONE_CHANNEL + real'(channels - 1))
+                fail($sformatf("%s: first record after %0.2f cycles, a register stage more than the word path has",
+                               name, first_latency));
+            if (first_latency > LIMIT)
+                fail($sformatf("%s: first record after %0.2f cycles, above the limit of %0.0f", name, first_latency, LIMIT));
+        end
+        records_total += expected.size();
+        pattern_number++;
+    endtask
+
+    // Strobe phases
+    // The failing lane's capture is swept over the core period, and the other lanes run in phase,
+    // half a period and almost a whole period behind it. A FIFO write that falls on a core edge is
+    // left out, since the simulator and not the design decides that tie.
+    real phases [$] = '{0.05, 1.05, 2.05, 2.65, 3.05, 4.05, 4.95, 5.05, 6.05, 7.05};
+    real lags [$] = '{0.0, 5.0, 9.9};
+    real step;
+
+    function automatic bit write_on_core_edge(input real capture_phase);
+        real offset;
+        offset = capture_phase + STROBE_PERIOD;
+        offset -= CORE_PERIOD * $floor(offset / CORE_PERIOD);
+        return offset < 0.001 || offset > CORE_PERIOD - 0.001;
+    endfunction
+
+    initial begin
+        for (int count = 0; count < 4; count++) begin
+            worst_first[count] = 0.0;
+            worst_last[count] = 0.0;
+            worst_first_case[count] = "";
+            worst_last_case[count] = "";
+        end
+        for (int n = 0; n < 4; n++)
+            lane_fail[n] = 8'd0;
+
+        // Finer sweep on request (+step=0.1 takes about two seconds)
+        if ($value$plusargs("step=%f", step)) begin
+            phases.delete();
+            for (real phase = 0.05; phase < CORE_PERIOD; phase += step)
+                phases.push_back(phase);
+            lags = '{0.0, 1.25, 2.5, 3.75, 5.0, 6.25, 7.5, 8.75, 9.9};
+        end
+
+        reset_engine();
+        load_tables();
+
+        // Sweep on lane 0, then the worst phase with each other lane failing
+        foreach (phases[p])
+            foreach (lags[l]) begin
+                if (write_on_core_edge(phases[p]) || write_on_core_edge(phases[p] + lags[l]))
+                    continue;
+                run_case(0, 8'h10, phases[p], lags[l]);
+                run_case(0, 8'h86, phases[p], lags[l]);
+            end
+        for (int n = 1; n < 4; n++) begin
+            run_case(n, 8'h10, 5.05, 9.9);
+            run_case(n, 8'h86, 5.05, 9.9);
+        end
+
+        check_register("RECORDS", ADDR_RECORDS, 32'(records_total));
+        check_register("SPLITS", ADDR_SPLITS, 32'd0);
+
+        for (int count = 1; count <= 3; count += 2)
+            $display("latency worst, %s: first %0.2f cycles (%s), last %0.2f cycles (%s)", channel_text(count),
+                     worst_first[count], worst_first_case[count], worst_last[count], worst_last_case[count]);
+        $display("FIGURE latency_first_cycles %0.2f", worst_first[3] > worst_first[1] ? worst_first[3] : worst_first[1]);
+        $display("FIGURE latency_last_cycles %0.2f", worst_last[3] > worst_last[1] ? worst_last[3] : worst_last[1]);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %0d errors", errors);
+        $finish;
+    end
+
+    // Watchdog
+    initial begin
+        #2_000_000;
+        $display("BENCH FAIL watchdog: run did not finish within 2 ms");
+        $finish;
+    end
+
+endmodule
