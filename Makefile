@@ -18,7 +18,7 @@ COMMON = flow/settings.tcl flow/load.tcl
 
 export VERILOG_FILES DEDUP_ENTRIES
 
-# The 133 MHz grade's core period, port and crossing budgets and read clock delay (grade/grade.mk).
+# The 133 MHz grade's core period, port and crossing budgets, read clock delays (grade/grade.mk).
 # The releases leave them empty, so the scripts and constraints take the release's figures.
 GRADE_SETTINGS = $(strip $(CORE_PERIOD) $(SCAN_PORT_DELAY) $(CROSSING_BOUND) $(POINTER_BOUND) $(READ_CLOCK_DELAY))
 GRADE_STAMP = $(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
@@ -170,7 +170,7 @@ unit:
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= --record
 GRADE_SIGNOFF_FLAGS ?= --record
-signoff: layout eco-layout grade-layout
+signoff: layout eco-layout
 	@failed=0; \
 	signoff run signoff/fce.toml --out build/signoff/fce -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) own-checks || failed=1; \
@@ -178,6 +178,7 @@ signoff: layout eco-layout grade-layout
 	signoff run signoff/fce_eco1.toml --out build/signoff/fce_eco1 -j $(NUM_THREADS) $(ECO_SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) own-checks BUILD=$(ECO_FLOW) CHECKS=build/checks_eco1 CHECK_NETLIST=$(ECO_FLOW)/1_synth.v || failed=1; \
 	$(MAKE) views BUILD=$(ECO_FLOW) || failed=1; \
+	$(MAKE) grade-layout || failed=1; \
 	signoff run signoff/fce_133.toml --out build/signoff/fce_133 -j $(NUM_THREADS) $(GRADE_SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) grade-checks || failed=1; \
 	$(MAKE) grade-views || failed=1; \

@@ -89,6 +89,12 @@ G5        minor    A workload that offers 1.2 distinct records per  At least 1.3
                    at 7.5 ns, where 1.33 are needed.                banks below 512 words.                   to 6.4 for every stretch
 ========= ======== ================================================ ======================================== ==================================
 
+The layout runs for G2 and G3 have not yet given a routed database of the grade (``runs/22_grade_trials.rst``),
+so their sign-off cover is still open. On the estimated wires of the tree stage the read registers arrive
+0.18 ns after the fail banks and 0.27 to 0.30 ns after the record buffers. That record also found that a
+fail bank's read register feeds a long stage (the expander's range compare and progress key), which lost
+the 0.3 ns of the plan's schedule, so the banks now take 0.15 ns.
+
 Registered answer path
 ----------------------
 

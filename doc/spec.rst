@@ -477,7 +477,10 @@ and the scan paths into the late read registers are repaired for hold in both mo
 its late read register, hold keeps more than 2 ns at the fast corner (2.39 ns clock to output). Each read
 register is placed just outside the macro's halo in front of its ``B_DOUT`` pin, with no buffer between
 the two. The tree is the release's, with the read registers of each two-port macro moved onto buffers of
-their own until their clock arrives 0.25 to 0.35 ns after the macro's at the slow corner.
+their own until their clock arrives late enough after the macro's at the slow corner: 0.3 ns for the
+record buffers, whose registers feed the short stage above, and 0.15 ns for the fail banks, whose word
+feeds the expander's range compare and progress key and so can give only what the read needs (about
+0.1 ns).
 
 The crossing bounds of the releases are looser. At 8.0 ns with ``-ignore_clock_latency``, 0.6 ns of core
 tree spread and a few tenths on the lane side let the older of two Gray pointer changes arrive more than

@@ -92,6 +92,16 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     while {[string match *first_stage* [[lindex $sequence $end 0] getName]]} {
         incr end -1
     }
+    # Under a crossing bound tighter than 8.0 ns the scan port paths of a chain that begins or ends
+    # inside a lane or fab piece miss it, so there the cut moves on to the first pair of core flops
+    # after the piece
+    if {$scan_ends_on_core} {
+        while {$end + 1 < $total && ([lindex $sequence $end 1] ne $core_domain
+                                     || [lindex $sequence [expr {$end + 1}] 1] ne $core_domain
+                                     || [string match *first_stage* [[lindex $sequence $end 0] getName]])} {
+            incr end
+        }
+    }
     lappend chains [lrange $sequence $start $end]
     set start [expr {$end + 1}]
 }

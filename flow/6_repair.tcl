@@ -7,7 +7,7 @@ load_stage $build/5_2_stitch.odb
 # 0.29 ns. Each read register is set just outside the halo in front of its B_DOUT pin, and the
 # buffers that placement put between the two are removed. The releases keep global placement's
 # positions.
-if {$read_clock_delay > 0.0} {
+if {$late_read_registers} {
     set block [ord::get_db_block]
     set between {}
     set registers {}

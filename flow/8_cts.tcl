@@ -150,19 +150,24 @@ estimate_parasitics -placement
 # In the 133 MHz grade a two-port macro's read data comes 6.6 ns after its clock at the slow
 # corner, which leaves nothing for wire or skew in 7.5 ns. Each macro's read registers (the
 # flops on B_DOUT) get a buffer of their own in front of their clock pins, one a round, until
-# they are clocked read_clock_delay after the macro. The stage after them is short. The scan
-# paths into them lose as much hold margin, which the shift hold pass below repairs.
-if {$read_clock_delay > 0.0} {
+# they are clocked the macro's delay after it. The record buffers' registers feed a short stage
+# and take the plan's 0.3 ns. A fail bank's word feeds the expander's range compare and progress
+# key, which lost that time on the grade's second build, so the banks take only what their
+# read needs. The scan paths into the late registers lose as much hold margin, which the shift
+# hold pass below repairs.
+if {$late_read_registers} {
+    lassign $read_clock_delay bank_delay buffer_delay
     set delays 0
     for {set round 0} {$round < 5} {incr round} {
         sta::worst_slack_cmd max
         set delayed 0
         foreach macro [instances_of $bank_master *] {
+            set target [expr {[string match $bank_pattern [$macro getName]] ? $bank_delay : $buffer_delay}]
             set macro_arrival [dict get [pin_arrivals [get_pins [$macro getName]/B_CLK]] {core_clk slow max}]
             dict for {net iterms} [read_register_clocks $macro] {
                 set pins [lmap iterm $iterms {sta_pin $iterm}]
                 lassign [late_span $pins core_clk slow] count early late
-                if {$early - $macro_arrival >= $read_clock_delay - 0.05} {
+                if {$early - $macro_arrival >= $target - 0.05} {
                     continue
                 }
                 set x 0.0
@@ -194,7 +199,6 @@ write_report $reports/cts_before_repair.txt [corner_slack_table]
 
 # Setup at the slow corner, hold at the fast one
 # Hold keeps 80 ps for what extraction adds after routing.
-set setup_margin 0.0
 set hold_margin 0.08
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
 

@@ -88,15 +88,22 @@ set max_routing_layer TopMetal1
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.1 Metal5 0.05 TopMetal1 0.0}
 set table_topmetal_adjustment 0.4
 set scan_chains 8
+# The release's 8.0 ns crossing bound leaves room for a scan port path into a lane flop (its chain 4
+# begins in lane 2's piece). The grade's 7.0 ns bound does not, so its chains begin and end on core flops.
+set scan_ends_on_core [expr {[info exists ::env(CROSSING_BOUND)] && $::env(CROSSING_BOUND) ne ""
+                             && $::env(CROSSING_BOUND) < 8.0}]
 set lockup_latch sg13g2_dllrq_1
 
 # Clock tree
-# The 133 MHz grade clocks each two-port macro's read registers this much after the macro
-# (READ_CLOCK_DELAY, in ns at the slow corner). The releases leave them on the macro's leaves.
-set read_clock_delay 0.0
+# The 133 MHz grade places each two-port macro's read registers at its pins and clocks them later
+# than the macro, by READ_CLOCK_DELAY ns at the slow corner: two figures, the fail banks' and the
+# record buffers'. The releases leave the read registers where placement puts them, on the macro's
+# leaves.
+set read_clock_delay {0.0 0.0}
 if {[info exists ::env(READ_CLOCK_DELAY)] && $::env(READ_CLOCK_DELAY) ne ""} {
     set read_clock_delay $::env(READ_CLOCK_DELAY)
 }
+set late_read_registers [expr {[tcl::mathfunc::max {*}$read_clock_delay] > 0.0}]
 
 # Repair
 set setup_margin 0.0

@@ -4,8 +4,8 @@
 GRADE_BUILD ?= build/fce133
 GRADE_SOURCE = $(GRADE_BUILD)/src
 GRADE_PERIOD = 7.5
-GRADE_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
-GRADE_VARS = CORE_PERIOD=$(GRADE_PERIOD) SCAN_PORT_DELAY=3.0 CROSSING_BOUND=7.0 POINTER_BOUND=3.5 READ_CLOCK_DELAY=0.3
+GRADE_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade/timing/*.patch))
+GRADE_VARS = CORE_PERIOD=$(GRADE_PERIOD) SCAN_PORT_DELAY=3.0 CROSSING_BOUND=7.0 POINTER_BOUND=3.5 READ_CLOCK_DELAY="0.15 0.3"
 GRADE_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_BUILD)/design.json"))["files"]))'
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_BUILD)/design.json VERILOG_FILES="$$($(GRADE_FILES))" \
     LAYOUT_PICTURE=runs/routed_133.png $(GRADE_VARS)
@@ -14,7 +14,7 @@ GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_BUILD)/design.json
 
 grade-source: $(GRADE_BUILD)/design.json
 
-# Revision 02's patches, then the grade's own timing patches, on a copy of the released sources
+# Revision 02's patches, then the grade's own timing patches (grade/timing), on a copy of the released sources
 $(GRADE_BUILD)/source.inputs: FORCE
 	$(call stamp,$(GRADE_PATCHES) grade/design.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv)),$(GRADE_PERIOD))
 
@@ -46,13 +46,18 @@ pointer-paths:
 	    openroad -no_init -exit grade/pointer_paths.tcl > $(POINTER_OUT:.txt=.log) 2>&1 || { tail -20 $(POINTER_OUT:.txt=.log); exit 1; }
 	@tail -1 $(POINTER_OUT:.txt=.log)
 
-# CI: revision 02's bench at 7.5 ns, the offered rate of each workload stretch (and the rate check
+# CI: revision 02's bench at 7.5 ns on the grade's copy, with coverage and mutants since the copy
+# carries the grade's timing patch, the offered rate of each workload stretch (and the rate check
 # on a workload that offers too little), the worst-phase latency bench, then the grade's flow
 # through global placement with its checks and early sign-off
 GRADE_CI_OUT = $(CI_OUT)/grade
 grade-ci: grade-source
-	signoff run signoff/fce_133.toml --only design,bench --out $(GRADE_CI_OUT)/function -j $(NUM_THREADS)
+	signoff run signoff/fce_133.toml --only design,bench,coverage,mutants --out $(GRADE_CI_OUT)/function -j $(NUM_THREADS)
 	python3 grade/workload_rate.py "$(GRADE_CI_OUT)/function/bench/run.test=workload.log"
 	! python3 grade/workload_rate.py tests/cases/grade_workload_thin/workload_run.txt
 	BUILD=$(GRADE_CI_OUT)/latency sh tests/grade/run.sh
 	$(GRADE_MAKE) ci-flow EARLY_CONFIG=signoff/fce_133.toml EARLY_OUT=$(GRADE_CI_OUT)/early
+
+# The grade's placement picture in runs/, until it has a routed database
+runs/placed_133.png: $(GRADE_BUILD)/7_place.png
+	convert $< -resize 900x -colors 32 $@

@@ -328,6 +328,39 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 1,454 added, 1,265 removed, 19 resized, 0 moved
      - 59.7% / 59.8% (finished)
      - 159 min from an empty folder to the end of both sign-offs and views (12 threads)
+   * - 22_grade_trials, first build
+     - 8,190
+     - 133 MHz grade, global route (stopped)
+     - -1.18 (after repair)
+     - -17.76
+     - +0.08 (global route)
+     - 0
+     - not run
+     - 54,453 placed
+     - 54.8% (placed)
+     - about 25 min to global route (12 threads)
+   * - 22_grade_trials, second build
+     - 8,194
+     - 133 MHz grade, routed; repair after routing stopped (DRT-0352)
+     - -1.30 (extracted)
+     - -75.53
+     - -0.22 (extracted)
+     - 0
+     - 31 after detailed routing
+     - 54,899 placed
+     - 55.1% (placed)
+     - about 55 min (12 threads)
+   * - 22_grade_trials, third build
+     - 8,194
+     - 133 MHz grade, global route (stopped)
+     - -1.41 (after repair)
+     - -22.64
+     - -0.17 (global route)
+     - 0
+     - not run
+     - 54,899 placed
+     - 55.0% (placed)
+     - about 25 min to global route (12 threads, shared)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -392,3 +425,9 @@ and passes every own check. ``eco1_routed.png`` is that database.
 route databases equal byte for byte to those of commit 175662b's route stage, ran ECO 1 on it to a final
 database equal byte for byte to the fifth run's, and ended with SIGNOFF PASS for both configurations
 and every own check passing on both. It also holds ``signoff run --release`` on the ECO database.
+
+``22_grade_trials`` is the 133 MHz grade (revision 02 at 7.5 ns, ``make grade-layout``): placement
+with the read registers at their macro pins, the read clock schedule, and three builds to global
+routing, none of which closes (best -1.18 ns after repair at global route). ``placed_133.png`` is the
+third build's placement. The same record holds the release rebuild made with the grade's changes to
+the shared scripts.

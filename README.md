@@ -15,6 +15,9 @@ The picture shows the routed design of the ninth build (`runs/18_clock_guides.rs
 the north edge, compactor tables under them, record buffers on the south edge either side of the record
 pins, and the signal wiring without the supply straps.
 
+A 133 MHz grade of revision 02 (release 1.3, `core_clk` at 7.5 ns, laid out afresh on the same outline
+and pins) is in work and **not signed off**; see its section below.
+
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the integration
 notes in `doc/integration.rst` and the review findings in `doc/design_review.rst`.
 
@@ -54,6 +57,10 @@ and the specification's uncertainty, hold at the fast corner.
 The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst`, RTL freeze).
 
 ## Status
+
+Release 1.3, the 133 MHz grade, is **not signed off**: three builds missed `core_clk` setup at 7.5 ns
+(best -1.18 ns after repair at global route, `runs/22_grade_trials.rst`), and no build reached a routed
+database that closes, so it stands in `signoff/pending`. Releases 1.1 and 1.2 stay signed off.
 
 Release 1.2 (revision 02, by ECO 1) is **signed off**: SIGNOFF PASS at `fce_eco1` from a clean
 checkout, with every own check passing (`runs/21_release12.rst`). Release 1.1 (revision 01) is
@@ -144,6 +151,41 @@ any later one: a metal-only fix is not possible on this database.
 Release 1.0 was the seventh build of `runs/17_tree_balance.rst` (commit 8eec25d): SIGNOFF PASS, with
 the project's clock report failing at 3.200 ns insertion and 0.845 ns skew.
 
+## Release 1.3 (133 MHz grade, revision 02) - not signed off
+
+Release 1.3 is revision 02's function with `core_clk` at 7.5 ns, laid out afresh from synthesis with
+release 1.2's outline, ports, pins and pin order, so that the chip only swaps the views
+(`doc/spec.rst`, The 133 MHz grade). `make grade-source` makes its copy of `rtl/` and `tb/` in
+`build/fce133/src` with revision 02's patches and the grade's timing patch (`grade/timing/lane_busy.patch`,
+`STATUS.lane_busy` registered beside the lanes), and `make grade-layout` runs the release's scripts into
+`build/fce133` with the grade's settings: `CORE_PERIOD=7.5`, `SCAN_PORT_DELAY=3.0`, `CROSSING_BOUND=7.0`,
+`POINTER_BOUND=3.5` and `READ_CLOCK_DELAY="0.15 0.3"` (the fail banks' and the record buffers' read
+registers, placed at their macro pins and clocked that much after the macro). Each of these variables
+defaults to the release's figure, so the release's constraints and scripts read as before.
+`signoff/fce_133.toml` signs it off with the locked limits, the grade's modes, a `[frozen]` table whose
+start is release 1.2's final database (ports, pins, pin order, outline) and goals of its own (period at
+most 7.5 ns, insertion at most 3.0 ns). `make pointer-paths` reports the longest Gray pointer bit path
+of a database against its bound.
+
+![Grade placement](runs/placed_133.png)
+
+The picture is the third build's placement (`runs/22_grade_trials.rst`): the same floorplan as the
+releases, with each two-port macro's read registers in a row under or over its pins.
+
+| target (specification) | release 1.3 | run | state |
+|---|---|---|---|
+| core_clk 133 MHz, setup slack >= 0 | -1.18 ns at 63 endpoints after repair at global route (best of three builds) | `22_grade_trials`, first build | missed, pending |
+| hold, slew, load, clocks, routing, antenna, DRC, LVS, IR | not run: no routed database closes | | open |
+| latency <= 20 cycles (first record) | 17.13 cycles (revision 02 testbench at 7.5 ns); 15.33 and 17.33 for one and three failing channels at the worst strobe phase, 19.33 to the last record | `signoff run signoff/fce_133.toml --only design,bench`; `tests/grade/run.sh` (CI) | met in RTL simulation |
+| one record per core cycle | 1.00 in every stretch, each of which offers 4.0 to 6.4 distinct records per shift cycle (1.33 needed) | same bench run; `grade/workload_rate.py` (CI) | met in RTL simulation |
+| constraints: 7.5 ns, ports, crossings (3.5 ns pointers, 7.0 ns words, handshake, resets) | `sdc`, `constrained`, `exceptions` pass | `signoff run --early` on the grade's stitched database (CI) | met |
+| scan chains begin and end on core flops | 8 chains of 1,023 to 1,026 flops | `22_grade_trials`, second and third builds | met at placement |
+| SIGNOFF PASS | not run | | open |
+
+The grade's copy passes `design`, `bench`, `coverage` and `mutants` at 7.5 ns (`make grade-ci`, run by
+the test command). The release rebuild that shows the shared scripts unchanged for releases 1.1 and 1.2
+is in `runs/22_grade_trials.rst`.
+
 ## Known weaknesses
 
 These were found by probes, unit benches and reasoning. Each says what answers it, or why nothing does yet.
@@ -212,14 +254,29 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   neither its reports nor sign-off warn. The whole ECO was run twice with the same scripts (the fourth
   run's stages up to routing with the fifth run's closure, and the clean-checkout run of
   `runs/21_release12.rst`) and gave the same final database byte for byte; only 12 threads were tried.
+- Releases 1.1 and 1.2 bound every crossing at 8.0 ns with `-ignore_clock_latency`, which lets the
+  older of two Gray pointer changes arrive more than one core period late once the tree's spread is
+  counted; their constraints stay as they are. On release 1.1's final database the longest pointer bit
+  path is 0.59 ns against that 8.0 ns bound (`make pointer-paths`, slow corner, flow extraction), so the
+  looseness is in the bound and not in the layout. The grade bounds the pointer bits at 3.5 ns.
+- The grade's latency bench (`tests/grade/latency_tb.sv`) also fails when a word's first record comes
+  half a cycle later than this RTL gives (15.83 and 17.83 cycles), which catches one added register stage
+  but also ties the bench to this RTL's figures. Lagging strobes did not change the latency for lags under
+  22.5 ns, so the case that the design review worked (other lanes almost a period behind) is run but does
+  not bind. `grade/workload_rate.py` takes each stretch's length in shift cycles as typed in from the
+  revision 02 testbench, and averages over whole stretches.
+- The grade's synthesis at 7.5 ns gives the same netlist as at 8.333 ns, because the ABC script maps for
+  least delay and reads no period. The cycle count's increment comes out as a ripple of 14 stages.
 - `STATUS.lane_busy` of lane 2 is registered beside the bridge, not beside its source. In the flow's
   own report of the final database (`final_setup.txt`, flow extraction, slow corner) the worst
   `core_clk` path runs from `u_extractor2.cycle[0]` (x about 2,580 um) through a ripple of about
   twenty gates on the cycle count, then about 1.6 mm west through five repeaters to
   `u_bridge.status_held[10]` (x about 965 um), with +0.05 ns of slack (arrival 9.96 ns, required
   10.01 ns, on a rebuild of the release at the head of main). Sign-off's own setup slack is
-  +0.248 ns. The released RTL stays as it is; a faster grade would first need that bit registered
-  beside the extractor.
+  +0.248 ns. The released RTL stays as it is. The grade's timing patch registers the flag at the top of
+  the design, where placement put the register between lane and bridge and its input then missed by
+  1.30 ns (second build of `runs/22_grade_trials.rst`); its lane terms still need a register beside the
+  lane.
 
 ## Building and testing
 
@@ -231,7 +288,11 @@ check's own bad input), `signoff run --early` on the stitched database, the four
 the synthesized netlist with its bad input, and the unit benches (`make unit`, about a minute). It also runs `signoff run signoff/fce_eco1.toml --only
 design,bench,coverage,mutants` on revision 02's patched copy and the saturation bench of `STALLS`
 (`eco/saturation.sh`), which presets the count inside the writer and so cannot run among sign-off's
-benches. It took 8 min 57 s at the default of 12 threads, with an empty HOME, on a clean clone of commit
+benches. For the 133 MHz grade it runs `signoff run signoff/fce_133.toml --only
+design,bench,coverage,mutants` on the grade's copy at 7.5 ns, the workload rate script on that run's log
+and on its bad input, the latency bench with its bad input (one more register stage on the lanes' path),
+and the grade's flow through global placement with its floorplan and scan checks and `signoff run
+--early` (`make grade-ci`). Before the grade was added it took 8 min 57 s at the default of 12 threads, with an empty HOME, on a clean clone of commit
 ffe5cf9 (16 min 51 s with `NUM_THREADS=3` on commit 93b3c6f, beside a 12-thread layout run).
 
 | target | what it does |
@@ -245,7 +306,11 @@ ffe5cf9 (16 min 51 s with `NUM_THREADS=3` on commit 93b3c6f, beside a 12-thread 
 | `make unit` | the unit benches of the AHB bridge, record writer, lane, merge and window, and the answer-path bench on the whole FCE (run in CI) |
 | `make eco-source` | revision 02's copy of `rtl/` and `tb/` (`build/eco1/src`), with `eco/revision02_*.patch` applied |
 | `make eco-layout` | synthesis of the patched copy and ECO 1 on `build/flow/final.odb`, to `build/eco1/flow/final.gds` |
-| `make signoff` | release 1.1's layout and ECO 1 from a clean checkout, then for each the whole `signoff run`, the own checks and the views |
+| `make grade-layout` | the 133 MHz grade from synthesis to GDS in `build/fce133` (`make grade-place` stops after placement) |
+| `make grade-checks`, `make grade-views` | the own checks and the views of the grade's final database |
+| `make grade-ci` | the grade's part of the test command |
+| `make pointer-paths` | the longest Gray pointer bit path of a database against its bound (`POINTER_ODB`, `POINTER_OUT`) |
+| `make signoff` | release 1.1's layout, ECO 1 and the 133 MHz grade from a clean checkout, then for each the whole `signoff run`, the own checks and the views |
 
 Each stage restarts when the content of its inputs changes. `NUM_THREADS` (default 12, the count of the
 builds of `runs/17_tree_balance.rst` and `runs/18_clock_guides.rst`) pins the thread count, and `BUILD` moves the build folder. `signoff run signoff/fce.toml -D build=FOLDER` judges another
