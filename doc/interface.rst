@@ -136,7 +136,9 @@ Revisions
 
 Revision 02 is made by ECO 1 on release 1.1's database. It adds ``STALLS`` and changes the revision number
 in ``ID``. Ports, pins, timing budgets and the rest of the register map are the same in both revisions. Release 1.3 is revision 02 at 133 MHz, laid out afresh with the same ports and pins. What is seen at
-the ports and registers is the same as in release 1.2, with the cycle counts in core cycles of 7.5 ns.
+the ports and registers is the same as in release 1.2, with the cycle counts in core cycles of 7.5 ns,
+except that ``STATUS.lane_busy`` can clear one core cycle later, since the grade registers its lane
+terms beside each lane.
 
 ======== ======== ================ ==================================================================
 release  revision ``ID``           register map

@@ -132,24 +132,89 @@ which the repair stage moves to the pins only after global placement. The first 
 netlist, without the patch, placed that logic next to the registers. The run was stopped after global
 routing, which ended with no overflow and -1.41 ns at 62 endpoints, ``lane_busy[0]`` the worst.
 
+Fourth build
+------------
+
+The fourth build changes only the timing patch, as the second build's paths pointed: the lane terms of
+``lane_busy`` (extractor, bank and expander flags and the key compare) are registered beside the lane,
+and the merge input's flag, which is already a register at the merge, is added at the bridge. The
+grade's copy passes ``design``, ``bench``, ``coverage`` and ``mutants`` with it. The build places
+54,386 cells (8,194 flops) at 54.8%, and the banks' read registers arrive 0.18 ns after their macros
+and the record buffers' 0.28 ns (estimated).
+
+================================= ======================= ===================================
+stage                             fourth build            worst
+================================= ======================= ===================================
+placement, ideal clocks            -0.50 ns, 7            ``u_bank2.stored_count``
+tree, after repair (estimated)    -0.62 ns, 20            ``u_bank2.stored_count``
+global route, before repair       -8.74 ns, 421
+global route, after repair        -1.00 ns, 35            ``u_merge.behind[2]``, then
+                                  (TNS -4.19 ns)          ``u_merge.covered`` (-0.50 ns)
+routed, extracted                 -3.13 ns, 195           ``u_merge.behind[2]``
+================================= ======================= ===================================
+
+No ``lane_busy`` path is left among the failing endpoints, and global routing's misses after repair
+are now the merge's head select and the expanders' progress keys, with a third of the first build's
+total negative slack. Detailed routing left 39 DRC markers. On the extracted wires one gate carried
+the worst path:
+
+.. code-block:: text
+
+     1    0.44    5.86    4.41   10.40 v _45027_/Y (sg13g2_nand3_1)
+     1    0.04    0.25    1.27   11.67 v wire31236/X (sg13g2_buf_4)
+                                 -3.13   slack (VIOLATED)
+
+A one-drive gate on 0.44 pF is a slew and load miss that the repair after routing mends, but that
+stage stopped again with DRT-0352 (congested guides) after its buffers, as on the second build. The
+release's own repair after routing had room for its buffers at 8.333 ns. The run ended there.
+
 Where this leaves the grade
 ---------------------------
 
 No build reached a routed database that closes, so the grade is not signed off. The best figure is
-the first build's -1.18 ns after repair at global route, against the release's -0.234 ns at the same
-stage, which extraction took to +0.248 ns. The causes found so far, each with the change it points
-to:
+the fourth build's -1.00 ns at 35 endpoints (TNS -4.19 ns) after repair at global route, against the
+release's -0.234 ns at the same stage, which extraction took to +0.248 ns. The causes found so far,
+each with the change it points to:
 
 - Read registers moved to their pins after global placement leave the logic they feed where
   placement put it. Placing them at their pins as fixed cells before global placement would let the
   placer build the expanders and the record queue around them.
-- ``lane_busy`` registered at the top of the design lands between the lane and the bridge. Its lane
-  terms belong in a register of their own beside the lane, with the merge input's flag, which is
-  already a register at the merge, added at the bridge.
+- The repair after routing stops with DRT-0352 once it has buffered the grade's misses, so it needs the
+  ECO closure stage's treatment (one buffer beside each driver with a load miss, and more rounds for the
+  incremental route).
+- The merge's head select (``behind``, ``covered``, ``entry_group``), the requirements' known one-cycle
+  loop, misses by 0.5 to 1.0 ns at global route, and no change so far has touched it.
 - The cycle count's increment is mapped as a ripple of 14 stages (about 1.8 ns), in the extractor's
   key and again in every compare against it.
 - The window's update registers wait for fanout trees of ``u_merge.out_read`` (about 3 ns of
   buffers) and sit on leaves 0.3 ns earlier than the merge.
 
 Each build took about 25 minutes to global routing at 12 threads on a machine shared with a second
-flow run.
+flow run, and about 55 minutes to the end of its route stage.
+
+Release rebuild
+---------------
+
+The grade changed shared scripts and constraints (``constraints/func.sdc``, ``flow/settings.tcl``,
+``flow/5_2_stitch.tcl``, ``flow/6_repair.tcl``, ``flow/8_cts.tcl``, ``flow/report_clocks.tcl``), each
+behind a variable whose default is the release's figure. ``make layout eco-layout NUM_THREADS=12`` in the
+working build folders, with the stage scripts of commit 733923c, ran every stage of release 1.1 and of
+ECO 1 again (140 min, beside the grade's third and fourth builds), and every database came out byte for
+byte as before:
+
+===================================== ================================ ================================
+database                              md5 before (``21_release12``)    md5 after
+===================================== ================================ ================================
+``build/flow/8_cts.odb``              ``3658a397...``                  ``3658a397...``
+``build/flow/9_global_route.odb``     ``4a75e2dc...``                  ``4a75e2dc...``
+``build/flow/9_route.odb``            ``ff849d16...``                  ``ff849d16...``
+``build/flow/final.odb``              ``1a346af9...``                  ``1a346af9...``
+``build/eco1/flow/2_netlist.odb``     ``91bab400...``                  ``91bab400...``
+``build/eco1/flow/3_repair.odb``      ``1c26e847...``                  ``1c26e847...``
+``build/eco1/flow/4_route.odb``       ``6b7ecf41...``                  ``6b7ecf41...``
+``build/eco1/flow/final.odb``         ``abb009e9...``                  ``abb009e9...``
+===================================== ================================ ================================
+
+So release 1.1's and release 1.2's sign-off figures stand for the scripts as they are now. The layout
+picture was drawn again with the same pixels (ImageMagick ``compare``: 0 pixels differ) and different
+bytes, so the committed ``routed.png`` was kept. Sign-off itself was not run again on these databases.

@@ -361,6 +361,17 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 54,899 placed
      - 55.0% (placed)
      - about 25 min to global route (12 threads, shared)
+   * - 22_grade_trials, fourth build
+     - 8,194
+     - 133 MHz grade, routed; repair after routing stopped (DRT-0352)
+     - -1.00 (global route, after repair); -3.13 (extracted)
+     - -4.19
+     - +0.01 (global route)
+     - 0
+     - 39 after detailed routing
+     - 54,386 placed
+     - 54.8% (placed)
+     - about 55 min (12 threads, shared)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -427,7 +438,7 @@ database equal byte for byte to the fifth run's, and ended with SIGNOFF PASS for
 and every own check passing on both. It also holds ``signoff run --release`` on the ECO database.
 
 ``22_grade_trials`` is the 133 MHz grade (revision 02 at 7.5 ns, ``make grade-layout``): placement
-with the read registers at their macro pins, the read clock schedule, and three builds to global
-routing, none of which closes (best -1.18 ns after repair at global route). ``placed_133.png`` is the
-third build's placement. The same record holds the release rebuild made with the grade's changes to
-the shared scripts.
+with the read registers at their macro pins, the read clock schedule, and four builds, two of them
+through detailed routing, none of which closes (best -1.00 ns after repair at global route, fourth
+build). ``placed_133.png`` is the fourth build's placement. The same record holds the release rebuild
+made with the grade's changes to the shared scripts.

@@ -58,9 +58,9 @@ The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst
 
 ## Status
 
-Release 1.3, the 133 MHz grade, is **not signed off**: three builds missed `core_clk` setup at 7.5 ns
-(best -1.18 ns after repair at global route, `runs/22_grade_trials.rst`), and no build reached a routed
-database that closes, so it stands in `signoff/pending`. Releases 1.1 and 1.2 stay signed off.
+Release 1.3, the 133 MHz grade, is **not signed off**: four builds missed `core_clk` setup at 7.5 ns
+(best -1.00 ns at 35 endpoints after repair at global route, `runs/22_grade_trials.rst`), and no build
+reached a routed database that closes, so it stands in `signoff/pending`. Releases 1.1 and 1.2 stay signed off.
 
 Release 1.2 (revision 02, by ECO 1) is **signed off**: SIGNOFF PASS at `fce_eco1` from a clean
 checkout, with every own check passing (`runs/21_release12.rst`). Release 1.1 (revision 01) is
@@ -157,7 +157,7 @@ Release 1.3 is revision 02's function with `core_clk` at 7.5 ns, laid out afresh
 release 1.2's outline, ports, pins and pin order, so that the chip only swaps the views
 (`doc/spec.rst`, The 133 MHz grade). `make grade-source` makes its copy of `rtl/` and `tb/` in
 `build/fce133/src` with revision 02's patches and the grade's timing patch (`grade/timing/lane_busy.patch`,
-`STATUS.lane_busy` registered beside the lanes), and `make grade-layout` runs the release's scripts into
+the lane terms of `STATUS.lane_busy` registered beside each lane), and `make grade-layout` runs the release's scripts into
 `build/fce133` with the grade's settings: `CORE_PERIOD=7.5`, `SCAN_PORT_DELAY=3.0`, `CROSSING_BOUND=7.0`,
 `POINTER_BOUND=3.5` and `READ_CLOCK_DELAY="0.15 0.3"` (the fail banks' and the record buffers' read
 registers, placed at their macro pins and clocked that much after the macro). Each of these variables
@@ -169,22 +169,24 @@ of a database against its bound.
 
 ![Grade placement](runs/placed_133.png)
 
-The picture is the third build's placement (`runs/22_grade_trials.rst`): the same floorplan as the
+The picture is the fourth build's placement (`runs/22_grade_trials.rst`): the same floorplan as the
 releases, with each two-port macro's read registers in a row under or over its pins.
 
 | target (specification) | release 1.3 | run | state |
 |---|---|---|---|
-| core_clk 133 MHz, setup slack >= 0 | -1.18 ns at 63 endpoints after repair at global route (best of three builds) | `22_grade_trials`, first build | missed, pending |
+| core_clk 133 MHz, setup slack >= 0 | -1.00 ns at 35 endpoints after repair at global route (best of four builds); -3.13 ns extracted before the repair after routing, which stopped (DRT-0352) | `22_grade_trials`, fourth build | missed, pending |
 | hold, slew, load, clocks, routing, antenna, DRC, LVS, IR | not run: no routed database closes | | open |
 | latency <= 20 cycles (first record) | 17.13 cycles (revision 02 testbench at 7.5 ns); 15.33 and 17.33 for one and three failing channels at the worst strobe phase, 19.33 to the last record | `signoff run signoff/fce_133.toml --only design,bench`; `tests/grade/run.sh` (CI) | met in RTL simulation |
 | one record per core cycle | 1.00 in every stretch, each of which offers 4.0 to 6.4 distinct records per shift cycle (1.33 needed) | same bench run; `grade/workload_rate.py` (CI) | met in RTL simulation |
 | constraints: 7.5 ns, ports, crossings (3.5 ns pointers, 7.0 ns words, handshake, resets) | `sdc`, `constrained`, `exceptions` pass | `signoff run --early` on the grade's stitched database (CI) | met |
-| scan chains begin and end on core flops | 8 chains of 1,023 to 1,026 flops | `22_grade_trials`, second and third builds | met at placement |
+| scan chains begin and end on core flops | 8 chains of 1,023 to 1,026 flops | `22_grade_trials`, second to fourth builds | met at placement |
 | SIGNOFF PASS | not run | | open |
 
 The grade's copy passes `design`, `bench`, `coverage` and `mutants` at 7.5 ns (`make grade-ci`, run by
-the test command). The release rebuild that shows the shared scripts unchanged for releases 1.1 and 1.2
-is in `runs/22_grade_trials.rst`.
+the test command). The grade's changes to the shared scripts and constraints keep the release's figures as
+their defaults: `make layout eco-layout NUM_THREADS=12` with the stage scripts of commit 733923c rebuilt
+release 1.1's tree, route and final databases and ECO 1's four databases byte for byte
+(`runs/22_grade_trials.rst`, Release rebuild), so releases 1.1 and 1.2 stay signed off and buildable.
 
 ## Known weaknesses
 
@@ -273,10 +275,9 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   twenty gates on the cycle count, then about 1.6 mm west through five repeaters to
   `u_bridge.status_held[10]` (x about 965 um), with +0.05 ns of slack (arrival 9.96 ns, required
   10.01 ns, on a rebuild of the release at the head of main). Sign-off's own setup slack is
-  +0.248 ns. The released RTL stays as it is. The grade's timing patch registers the flag at the top of
-  the design, where placement put the register between lane and bridge and its input then missed by
-  1.30 ns (second build of `runs/22_grade_trials.rst`); its lane terms still need a register beside the
-  lane.
+  +0.248 ns. The released RTL stays as it is. The grade's timing patch registers the lane terms beside
+  each lane (after a first version, registered at the top of the design, missed by 1.30 ns on the
+  second build of `runs/22_grade_trials.rst`); no `lane_busy` path fails on the fourth build.
 
 ## Building and testing
 
