@@ -25,11 +25,13 @@ $(BUILD)/9_2.inputs: $(BUILD)/9_1_named.odb FORCE
 	$(call stamp,flow/9_2_eco.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_1_named.odb,$(SDC)$(GRADE_STAMP)$(ROUTE_STAMP))
 $(BUILD)/9_3.inputs: $(BUILD)/9_eco.odb FORCE
 	$(call stamp,flow/9_3_electrical.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_eco.odb $(BUILD)/eco_after_slow.spef $(BUILD)/eco_after_fast.spef,$(SDC)$(GRADE_STAMP))
-# The grade's closure rounds on the extracted wires (CLOSURE_ROUNDS); the releases finish from the
-# second repair round
-FINISH_FROM = $(if $(CLOSURE_ROUNDS),9_4_eco,9_3_eco)
+# The grade's closure rounds on the extracted wires (CLOSURE_ROUNDS) and its area recovery
+# (AREA_RECOVERY); the releases finish from the second repair round
+FINISH_FROM = $(if $(AREA_RECOVERY),9_5_recover,$(if $(CLOSURE_ROUNDS),9_4_eco,9_3_eco))
 $(BUILD)/9_4.inputs: $(BUILD)/9_3_eco.odb FORCE
 	$(call stamp,flow/9_4_closure.tcl eco/extract.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_3_eco.odb $(BUILD)/electrical_after_slow.spef $(BUILD)/electrical_after_fast.spef,$(SDC)$(GRADE_STAMP)$(ROUTE_STAMP)$(CLOSURE_STAMP))
+$(BUILD)/9_5.inputs: $(BUILD)/9_4_eco.odb FORCE
+	$(call stamp,flow/9_5_recover.tcl eco/extract.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_4_eco.odb $(BUILD)/closure_slow.spef $(BUILD)/closure_fast.spef,$(SDC)$(GRADE_STAMP)$(ROUTE_STAMP)$(CLOSURE_STAMP))
 $(BUILD)/10.inputs: $(BUILD)/$(FINISH_FROM).odb FORCE
 	$(call stamp,flow/10_finish.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/$(FINISH_FROM).odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/11.inputs: $(BUILD)/final.odb FORCE
@@ -50,6 +52,9 @@ $(BUILD)/9_3_eco.odb: $(BUILD)/9_3.inputs
 
 $(BUILD)/9_4_eco.odb: $(BUILD)/9_4.inputs
 	$(STAGE_ENV) $(OPENROAD) flow/9_4_closure.tcl > $(BUILD)/9_4_closure.log 2>&1 || { tail -20 $(BUILD)/9_4_closure.log; exit 1; }
+$(BUILD)/closure_slow.spef $(BUILD)/closure_fast.spef: $(BUILD)/9_4_eco.odb
+$(BUILD)/9_5_recover.odb: $(BUILD)/9_5.inputs
+	$(STAGE_ENV) $(OPENROAD) flow/9_5_recover.tcl > $(BUILD)/9_5_recover.log 2>&1 || { tail -20 $(BUILD)/9_5_recover.log; exit 1; }
 # The layout picture is drawn without a display
 $(BUILD)/final.odb: $(BUILD)/10.inputs
 	$(STAGE_ENV) FINISH_FROM=$(FINISH_FROM) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/10_finish.tcl > $(BUILD)/10_finish.log 2>&1 || { tail -20 $(BUILD)/10_finish.log; exit 1; }
