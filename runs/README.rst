@@ -394,6 +394,17 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 64,714 finished, no fill
      - 60.9% (finished)
      - 2 h 30 min with four closure runs (12 threads, shared)
+   * - 24_grade_area, seventh build
+     - 8,194
+     - 133 MHz grade, sixth build's closure database, area recovery, finished; SIGNOFF PASS
+     - +0.142 (sign-off); +0.081 (flow extraction)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - 64,902 finished, no fill
+     - 59.6% (finished)
+     - 56 min from the closure (12 threads, shared)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -471,4 +482,11 @@ the fifth build (repair rounds on the global routes, own antenna diodes after ro
 (the same scripts from an empty build folder, then closure rounds on the extracted wires, which also
 move three late window registers to their clock gates and reorder one synchronizer in its scan chain).
 The sixth build ends with SIGNOFF PASS at ``fce_133``; its utilization, 60.9%, is over the project's own
-60% band. ``routed_133.png`` is its final database.
+60% band.
+
+``24_grade_area`` finds where the grade's area went (buffers added or sized up by repair for 7.5 ns)
+and adds an area recovery stage on the closed database: 4,755 data cells with 0.5 ns of slack or more
+take a smaller drive, their nets are routed again, and the extracted result is judged before it is
+kept. The seventh build (the sixth build's databases up to the closure, then the new stage) fills 59.6%
+of the core and ends with SIGNOFF PASS at ``fce_133`` with every own check and its views passing.
+``routed_133.png`` is its final database.

@@ -26,19 +26,19 @@ fce_133,bench_records_per_cycle_alternating,1
 fce_133,bench_records_per_cycle_backlog,1
 fce_133,bench_records_per_cycle_mixed,1
 fce_133,bench_split_records_per_cycle,1
-fce_133,cell_area_um2,1.17476e+06
+fce_133,cell_area_um2,1.1291e+06
 fce_133,core_area_um2,3.74748e+06
 fce_133,die_area_um2,3.74748e+06
-fce_133,excepted_endpoints,1493
+fce_133,excepted_endpoints,1497
 fce_133,exceptions,20
-fce_133,hold_slack_ns,0.05877
+fce_133,hold_slack_ns,0.059465
 fce_133,max_delays_ns,10.5
 fce_133,period_ns,7.5
-fce_133,power_mw,65.6842
-fce_133,setup_slack_ns,0.142558
+fce_133,power_mw,65.4722
+fce_133,setup_slack_ns,0.14238
 fce_133,synth_cells,50731
-fce_133,timed_endpoints,37250
-fce_133,wire_length_um,5.98782e+06
+fce_133,timed_endpoints,37252
+fce_133,wire_length_um,5.97406e+06
 fce_eco1,bench_latency_cycles,17.12
 fce_eco1,bench_latency_last_record_cycles,19.16
 fce_eco1,bench_records_per_cycle,1

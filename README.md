@@ -16,9 +16,8 @@ the north edge, compactor tables under them, record buffers on the south edge ei
 pins, and the signal wiring without the supply straps.
 
 A 133 MHz grade of revision 02 (release 1.3, `core_clk` at 7.5 ns, laid out afresh on the same outline
-and pins) reaches SIGNOFF PASS at `fce_133` on its sixth build, but one of the project's own checks
-(utilization, 60.9% against the project's 60% band) fails on it and it has not been built by `make
-signoff` from a clean checkout, so it is **not yet released**; see its section below.
+and pins) reaches SIGNOFF PASS at `fce_133` on its seventh build (`runs/24_grade_area.rst`), with
+every own check and its views passing; see its section below for what its release still waits on.
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the integration
 notes in `doc/integration.rst` and the review findings in `doc/design_review.rst`.
@@ -60,11 +59,10 @@ The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst
 
 ## Status
 
-Release 1.3, the 133 MHz grade, is **not yet released**. Its sixth build (`runs/23_grade_closure.rst`)
-closes `core_clk` at 7.5 ns (+0.143 ns setup, +0.059 ns hold in sign-off) and gives SIGNOFF PASS at
-`fce_133`, and five of its six own checks and its views pass; the utilization check fails at 60.9%
-against the project's 60% band, and `make signoff` from a clean checkout has not been run with the
-grade. Releases 1.1 and 1.2 stay signed off.
+Release 1.3, the 133 MHz grade, is **not yet released**. Its seventh build (`runs/24_grade_area.rst`)
+closes `core_clk` at 7.5 ns (+0.142 ns setup, +0.059 ns hold in sign-off), gives SIGNOFF PASS at
+`fce_133`, and passes all six own checks (utilization 59.6%, within the project's 60% band after the
+area recovery stage) and its views. `make signoff` from a clean checkout has not yet built the grade. Releases 1.1 and 1.2 stay signed off.
 
 Release 1.2 (revision 02, by ECO 1) is **signed off**: SIGNOFF PASS at `fce_eco1` from a clean
 checkout, with every own check passing (`runs/21_release12.rst`). Release 1.1 (revision 01) is
@@ -174,30 +172,32 @@ of a database against its bound.
 The grade's stages after the tree differ from the releases' only where its settings ask:
 `ROUTE_ROUNDS=3` (repair rounds on the global routes for nets that detour round the table row),
 `ECO_OWN_DIODES=1` (its own antenna diodes after routing in place of the repair command) and
-`CLOSURE_ROUNDS=4` (closure rounds on the extracted wires, `flow/9_4_closure.tcl`, from which the finish
-stage starts). `runs/23_grade_closure.rst` gives the causes and the figures of each.
+`CLOSURE_ROUNDS=4` (closure rounds on the extracted wires, `flow/9_4_closure.tcl`) and `AREA_RECOVERY=1`
+(data cells with time to spare take a smaller drive on the closed database, `flow/9_5_recover.tcl`, from
+which the finish stage starts). `runs/23_grade_closure.rst` and `runs/24_grade_area.rst` give the causes
+and the figures of each.
 
 ![Grade routed layout](runs/routed_133.png)
 
-The picture is the sixth build's final database (`runs/23_grade_closure.rst`): the releases'
+The picture is the seventh build's final database (`runs/24_grade_area.rst`): the releases'
 floorplan, with each two-port macro's read registers in a row under or over its pins.
 
 | target (specification) | release 1.3 | run | state |
 |---|---|---|---|
-| core_clk 133 MHz, setup slack >= 0 | +0.143 ns (func, slow); +0.108 ns in the flow's own extraction | sign-off, `23_grade_closure`, sixth build | met |
-| hold slack >= 0, both modes | +0.059 ns (func, fast); shift +0.068 ns | sign-off, sixth build | met |
-| core_clk insertion <= 3.0 ns, skew <= 0.6 ns over every register and macro | 2.867 ns and 0.556 ns (extracted, slow) | `make grade-checks`, sixth build | met |
-| read registers after their macro (G2) | fail banks 0.17 to 0.18 ns, record buffers 0.29 ns (slow) | clock report's read table, sixth build | met |
-| lane insertion <= 0.8 ns, capture skew <= 0.15 ns, lane window both corners | 8 of 8 lane corners; worst insertion 0.478 ns, capture skew 0.010 ns | `make grade-checks`, sixth build | met |
-| Gray pointer bits <= 3.5 ns, words, handshake, resets <= 7.0 ns (G3) | `crossings`, `constrained`, `exceptions` pass; longest pointer bit path 0.650 ns | sign-off; `make pointer-paths`, sixth build | met |
-| slew, load, clock-pin slew, routing, antenna, DRC, LVS, IR, gate-level simulation | all pass; IR drop 0.213% (65.7 mW, typical corner); 0 DRC markers | sign-off, sixth build | met |
-| ports, pins, pin order and outline of release 1.2 | `frozen` passes | sign-off, sixth build | met |
+| core_clk 133 MHz, setup slack >= 0 | +0.142 ns (func, slow); +0.081 ns in the flow's own extraction | sign-off, `24_grade_area`, seventh build | met |
+| hold slack >= 0, both modes | +0.059 ns (func, fast); shift +0.064 ns | sign-off, seventh build | met |
+| core_clk insertion <= 3.0 ns, skew <= 0.6 ns over every register and macro | 2.852 ns and 0.564 ns (extracted, slow) | `make grade-checks`, seventh build | met |
+| read registers after their macro (G2) | fail banks 0.17 to 0.18 ns, record buffers 0.29 ns (slow) | clock report's read table, seventh build | met |
+| lane insertion <= 0.8 ns, capture skew <= 0.15 ns, lane window both corners | 8 of 8 lane corners; worst insertion 0.478 ns, capture skew 0.010 ns | `make grade-checks`, seventh build | met |
+| Gray pointer bits <= 3.5 ns, words, handshake, resets <= 7.0 ns (G3) | `crossings`, `constrained`, `exceptions` pass; longest pointer bit path 0.650 ns | sign-off; `make pointer-paths`, seventh build | met |
+| slew, load, clock-pin slew, routing, antenna, DRC, LVS, IR, gate-level simulation | all pass; IR drop 0.217% (65.5 mW, typical corner); 0 DRC markers | sign-off, seventh build | met |
+| ports, pins, pin order and outline of release 1.2 | `frozen` passes | sign-off, seventh build | met |
 | latency <= 20 cycles (first record) | 17.13 cycles (revision 02 testbench at 7.5 ns); 15.33 and 17.33 for one and three failing channels at the worst strobe phase, 19.33 to the last record | sign-off `bench`; `tests/grade/run.sh` (CI) | met in RTL simulation |
 | one record per core cycle | 1.00 in every stretch, each of which offers 4.0 to 6.4 distinct records per shift cycle (1.33 needed) | same bench run; `grade/workload_rate.py` (CI) | met in RTL simulation |
-| scan chains begin and end on core flops, shift through every chain | 8 chains of 979 to 1,070 flops, each beginning and ending on core flops; 8 of 8 shift their pattern (1,582 cycles) | `make grade-checks`, sixth build | met |
-| utilization within the project's 50% to 60% band | 60.9% finished (54.8% placed) | `make grade-checks`, sixth build | **missed** (own band) |
-| hand-off views | 14 views, 9 read-backs pass | `make grade-views`, sixth build | met |
-| SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `signoff run signoff/fce_133.toml --record`, sixth build | met |
+| scan chains begin and end on core flops, shift through every chain | 8 chains of 979 to 1,070 flops, each beginning and ending on core flops; 8 of 8 shift their pattern (1,582 cycles) | `make grade-checks`, seventh build | met |
+| utilization within the project's 50% to 60% band | 59.6% finished (54.8% placed; 60.9% before the area recovery) | `make grade-checks`, seventh build | met |
+| hand-off views | 14 views, 9 read-backs pass | `make grade-views`, seventh build | met |
+| SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `signoff run signoff/fce_133.toml --record`, seventh build | met |
 
 The grade's copy passes `design`, `bench`, `coverage` and `mutants` at 7.5 ns (`make grade-ci`, run by
 the test command). The grade's changes to the shared scripts and constraints keep the release's figures as
@@ -297,15 +297,16 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   +0.248 ns. The released RTL stays as it is. The grade's timing patch registers the lane terms beside
   each lane (after a first version, registered at the top of the design, missed by 1.30 ns on the
   second build of `runs/22_grade_trials.rst`); no `lane_busy` path fails on the fourth build.
-- The grade's finished database fills 60.9% of the core with cells and macros, over the project's
-  own 60% band (`make grade-checks`, sixth build): buffers take 306,494 um2 against release 1.1's
-  271,383 um2, and the cell area grows 24% from placement to the end against the 15 to 20% that the
-  band was drawn for. The specification's 53% at freeze still holds. Nothing has been done about it
-  yet: area recovery by `repair_timing -recover_power` crashed on the routed database, and the band was
-  left as it is. A count of the finished database's buffers points at the clock tree: 2,090 of its
-  `buf_16` (95,000 um2) drive clock nets, each of them at most eight pins
-  (`-sink_clustering_size 8`, buffers `buf_8` and `buf_16`), and 512 more drive data nets against
-  release 1.1's 223. Either change means a new tree and a new closure, from the tree stage on.
+- The grade meets the project's 60% utilization band only by winning area back after closure: its
+  repair stages leave 60.9% (sixth build), and the area recovery stage (`flow/9_5_recover.tcl`) brings
+  the seventh build to 59.6% by giving 4,755 data cells a smaller drive on the closed database
+  (`runs/24_grade_area.rst`). Its rules are the stage's own (0.5 ns of setup slack and 0.75 ns of slew
+  through each resized cell, on the closure's extraction), not the resizer's, whose
+  `repair_timing -recover_power` crashed on the routed database. It reroutes about 7,700 nets, and
+  setup on the flow's extraction falls from +0.108 to +0.081 ns (sign-off +0.143 to +0.142 ns). The
+  grade's clock tree is unchanged: 2,090 `buf_16` on clock nets, each at most eight pins; a tree of
+  smaller leaf buffers was probed (about 13,600 um2 less) but not built. The margin under the band is
+  0.4% of the core.
 - The grade's closure rounds change the routed database beyond buffers and sizing: three of the
   window's split registers move 480 um to their entries' clock gates (their clock-edge buffers go), and
   lane 2's write pointer first stage trades places with the flop before it in chain 3 after routing.
@@ -315,11 +316,11 @@ These were found by probes, unit benches and reasoning. Each says what answers i
 - The grade's route stage estimates -0.252 ns on the global routes, but its routed database reads
   -1.543 ns extracted, with 112 slew or load misses: nets that cross the table row still run longer
   than their global routes. The repair rounds after routing mend it; the global routes do not.
-- The grade's sixth build was made once, at 12 threads, in the working build folder, with the closure
-  stage run four times on the same repair database as its causes came to light
-  (`runs/23_grade_closure.rst`); the last closure run, repeated in a scratch folder, gave the same
-  database byte for byte, but `make signoff` from a clean checkout has not built the grade, and only
-  12 threads were tried.
+- The grade's sixth build was made once in the working build folder, with the closure stage run four
+  times on the same repair database as its causes came to light (`runs/23_grade_closure.rst`). The
+  seventh build repeats it up to the closure and adds the area recovery, whose run in the build folder
+  gave the scratch trial's database byte for byte (`runs/24_grade_area.rst`); `make signoff` from a clean checkout has not yet built it. Only 12
+  threads were tried.
 
 ## Building and testing
 
