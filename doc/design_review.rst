@@ -89,11 +89,12 @@ G5        minor    A workload that offers 1.2 distinct records per  At least 1.3
                    at 7.5 ns, where 1.33 are needed.                banks below 512 words.                   to 6.4 for every stretch
 ========= ======== ================================================ ======================================== ==================================
 
-The grade's sixth build (``runs/23_grade_closure.rst``) is the routed database that covers G2 and G3:
-sign-off passes ``slack``, ``crossings``, ``constrained`` and ``exceptions`` on it at 7.5 ns (setup
-+0.143 ns), its clock report puts the fail banks' read registers 0.17 to 0.18 ns after their macros
-and the record buffers' 0.29 ns (extracted, slow corner) with 2.867 ns insertion and 0.556 ns skew over
-every core register and macro, and ``make pointer-paths`` gives its longest pointer bit path as 0.650 ns
+The grade's seventh build (``runs/24_grade_area.rst``, the sixth build of ``runs/23_grade_closure.rst``
+with area recovery after its closure) is the routed database that covers G2 and G3: sign-off passes
+``slack``, ``crossings``, ``constrained`` and ``exceptions`` on it at 7.5 ns (setup +0.142 ns), its
+clock report puts the fail banks' read registers 0.17 to 0.18 ns after their macros and the record
+buffers' 0.29 ns (extracted, slow corner) with 2.852 ns insertion and 0.564 ns skew over every core
+register and macro, and ``make pointer-paths`` gives its longest pointer bit path as 0.650 ns
 against 3.5 ns. A fail bank's read register feeds a long stage (the expander's range compare and progress
 key), which lost the 0.3 ns of the plan's schedule on the grade's second build, so the banks take
 0.15 ns (``runs/22_grade_trials.rst``).
