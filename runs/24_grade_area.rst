@@ -191,3 +191,57 @@ Release databases
 The new stage runs only where ``AREA_RECOVERY`` is set (the grade's settings); the releases' finish
 stage still starts from ``9_3_eco.odb``, and no script of the releases' stages changed, so their
 content stamps, and with them release 1.1's and ECO 1's databases, stay as they were.
+
+Clean checkout
+--------------
+
+A clean clone of commit 6c62734 with an empty build folder and an empty HOME built release 1.1 and
+ECO 1 (``make layout eco-layout NUM_THREADS=12``, 212 min) and, beside it, the grade
+(``make grade-layout NUM_THREADS=12``, 145 min; both beside the trials above, so the times are long).
+The clone then moved to commit 66e3ed1, which adds only the area recovery stage and its make rules
+(``flow/9_5_recover.tcl``, ``flow/backend.mk``, ``grade/grade.mk``), ran ``make grade-layout
+NUM_THREADS=12`` again (the new stage and the finish, 53 min) and then ``make signoff NUM_THREADS=12``,
+which found every layout stage up to date by its content stamps and ran the three sign-offs, the own
+checks, the views and the pointer paths: exit 0 in 64 min 55 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS fce: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   OWN-CHECKS PASS                      (utilization 59.7%)
+   VIEWS PASS 14 views in build/flow/views, 9 read-backs
+   SIGNOFF PASS fce_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   OWN-CHECKS PASS                      (utilization 59.8%)
+   VIEWS PASS 14 views in build/eco1/flow/views, 9 read-backs
+   SIGNOFF PASS fce_133: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   OWN-CHECKS PASS                      (utilization 59.6%)
+   VIEWS PASS 14 views in build/fce133/views, 9 read-backs
+   POINTER_PATHS longest pointer bit path 0.650 ns against a 3.50 ns bound
+
+(``lock`` has nothing to compare in a clone.) The figures are those of the records to the last digit:
+``fce`` setup +0.24762 ns and hold +0.060497 ns with ``record`` 22 of 22; ``fce_eco1`` +0.12498 and
++0.050987 ns; ``fce_133`` +0.14238 and +0.059465 ns, 65.472 mW. The clone's ``runs/signoff.csv``
+after the two ``--record`` runs equals the one committed with the seventh build. The databases, by
+md5 sum:
+
+.. code-block:: text
+
+   build/flow/8_cts.odb            3658a397...   release 1.1, as recorded
+   build/flow/9_global_route.odb   4a75e2dc...
+   build/flow/9_route.odb          ff849d16...
+   build/flow/final.odb            1a346af9...
+   build/eco1/flow/2_netlist.odb   91bab400...   ECO 1, as recorded
+   build/eco1/flow/3_repair.odb    1c26e847...
+   build/eco1/flow/4_route.odb     6b7ecf41...
+   build/eco1/flow/final.odb       abb009e9...
+   build/fce133/9_4_eco.odb        8bbc2e88...   the sixth build's closure database
+   build/fce133/9_5_recover.odb    a67ab7c5...   the seventh build's (and final.odb)
+
+So release 1.1, release 1.2 and the grade all rebuild byte for byte from committed files. The run
+was not one uninterrupted ``make signoff`` from an empty folder: the layouts were built by the targets
+named above, partly at the earlier commit, and ``make signoff`` found them up to date; a single run
+would make the same databases, since the stage scripts of 6c62734 and 66e3ed1 are the same apart from
+the new stage. All runs were at 12 threads.
+
+``signoff run signoff/fce_133.toml --release --out build/signoff/fce_133_release -j 12`` on the
+seventh build in the working checkout (nothing pending): ``SIGNOFF PASS fce_133: 31 passed; not
+applicable: rebuilt, levels, faults``, with ``lock`` 2 of 2 and ``record`` 22 of 22, in about 17 min.

@@ -405,6 +405,17 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 64,902 finished, no fill
      - 59.6% (finished)
      - 56 min from the closure (12 threads, shared)
+   * - 24_grade_area, clean checkout
+     - 8,194
+     - release 1.1, ECO 1 and the grade rebuilt in a clean clone, then ``make signoff``: SIGNOFF PASS for all three
+     - +0.248 / +0.125 / +0.142 (sign-off)
+     - 0
+     - +0.060 / +0.051 / +0.059 (sign-off)
+     - 0
+     - 0
+     - every database byte for byte as recorded
+     - 59.7% / 59.8% / 59.6%
+     - ``make signoff`` 65 min on the built layouts (12 threads)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -489,4 +500,5 @@ and adds an area recovery stage on the closed database: 4,755 data cells with 0.
 take a smaller drive, their nets are routed again, and the extracted result is judged before it is
 kept. The seventh build (the sixth build's databases up to the closure, then the new stage) fills 59.6%
 of the core and ends with SIGNOFF PASS at ``fce_133`` with every own check and its views passing.
-``routed_133.png`` is its final database.
+A clean clone then rebuilt release 1.1, ECO 1 and the grade byte for byte and passed ``make signoff``
+for all three. ``routed_133.png`` is the seventh build's final database.
