@@ -53,9 +53,9 @@ least four cycles with ``valid`` low after ``core_rst_n`` rises and after the la
 AHB-Lite
 --------
 
-The slave accepts single word transfers (``ahb_hsize`` = 3'b010). Every transfer inserts wait states while it
-crosses to the core domain, about six ``fab_clk`` cycles (a table access takes one core cycle more than a
-register access). The response is ERROR (two cycles, as AHB-Lite
+The slave accepts word transfers (``ahb_hsize`` = 3'b010), single or in bursts. Every transfer inserts wait
+states while it crosses to the core domain, about six ``fab_clk`` cycles. A table write takes three core
+cycles more than a register access, and a table read four. The response is ERROR (two cycles, as AHB-Lite
 requires) for:
 
 - any transfer while the core is in reset;
@@ -70,13 +70,16 @@ address  name           access contents
 ======== ============== ====== ==============================================================================
 0x000    ``ID``         RO     [31:8] 24'h46_4345 ("FCE" in ASCII), [7:0] revision number (8'h02)
 0x004    ``CTRL``       RW     [3:0] ``lane_enable`` (reset 4'hF). [8] ``clear``, write 1 to clear every
-                               counter and every ``ERROR`` bit, reads 0
+                               counter and the ``bank_overflow`` and ``cycle_overflow`` bits of ``ERROR``,
+                               reads 0
 0x008    ``STATUS``     RO     [3:0] ``lane_ready``: lane n is out of reset. [7:4] ``waiting``: the merge
-                               waits for lane n's progress. [11:8] ``lane_busy``: lane n holds a word
-                               between its FIFO and its head buffer. [12] ``records_pending``: a record is
-                               in the window, the record buffer or the output register
-0x00C    ``ERROR``      RW1C   [3:0] ``bank_overflow``. [7:4] ``fifo_overflow`` (cleared only by a core
-                               reset). [11:8] ``cycle_overflow``
+                               holds its oldest head for lane n's progress (0 while no lane holds a head).
+                               [11:8] ``lane_busy``: lane n holds a word after its FIFO and before its
+                               head buffer. [12] ``records_pending``: a candidate or record is in the
+                               window, open or closed, in the record buffer or in the output register
+0x00C    ``ERROR``      RW1C   [3:0] ``bank_overflow``: a fail word of lane n was dropped at the fail bank.
+                               [7:4] ``fifo_overflow`` (cleared only by a core reset). [11:8]
+                               ``cycle_overflow``
 0x010    ``LOST0``      RO     fail words of lane 0 dropped at the fail bank (saturating 32-bit count)
 0x014    ``LOST1``      RO     as ``LOST0`` for lane 1
 0x018    ``LOST2``      RO     as ``LOST0`` for lane 2
@@ -93,7 +96,8 @@ address  name           access contents
 ...      ...            ...    ...
 0x05C    ``RANGE7``     RW     as ``RANGE0``
 0x800    ``TABLE``      RW     compactor tables: lane = address[10:9], entry = address[8:3],
--0xFFF                         address[2] selects bits 63:32 (1) or 31:0 (0) of the entry
+-0xFFF                         address[2] selects bits 63:32 (1) or 31:0 (0) of the entry. Bit 63 of an
+                               entry is unused, but stored and read back
 ======== ============== ====== ==============================================================================
 
 Unused bits read 0 and ignore writes. A write to a read-only register is accepted and changes nothing.
@@ -114,6 +118,8 @@ AHB table write and expander read, same table    The bridge takes the table for 
                                                  waits that cycle. An expander read that was issued earlier
                                                  returns the old entry, a later one the new entry.
 AHB access while the core is in reset            ERROR response, no effect.
+AHB access in progress when ``core_rst_n`` falls OKAY or ERROR. A table write answered ERROR may have been
+                                                 written.
 AHB access in the first cycle after core reset   Accepted once the slave sees the core out of reset,
                                                  otherwise ERROR.
 Two lanes with equal keys                        The lower lane's group goes first. Both go into the same
@@ -125,7 +131,12 @@ Full record buffer                               The window stops draining, then
 Record backpressure (``rec_ready`` low)          ``rec_data`` holds. Records wait in the buffer.
 Lane disabled mid-pattern                        Its words stop at the extractor. Words already stored are
                                                  merged in order, then the merge ignores the lane.
-Lane enabled but not shifting                    The merge waits for it and ``STATUS.waiting`` shows it.
+Lane enabled but not shifting                    The merge waits for it once another lane has a group, and
+                                                 ``STATUS.waiting`` shows it.
+Lane enabled behind the other lanes              Its records leave late, out of key order. Enable a lane
+                                                 only while no enabled lane has passed its next key, for
+                                                 example between patterns with every lane stopped at the
+                                                 same key.
 Counter increment and ``CTRL.clear`` together    The clear wins.
 Sticky error set and cleared in one cycle        The bit stays set.
 Range changed mid-pattern                        Takes effect at the next marker the expander reads.

@@ -52,8 +52,9 @@ it, so the storage flops are stable while they are read.
 
 The core reads one word a cycle, faster than any lane writes, so the FIFO fills only while the extractor is
 held up for a marker (one cycle for a start word with a failing channel) or while the core is in reset. A word that finds the FIFO full is
-dropped and sets the lane's sticky ``fifo_overflow`` status, which only a core reset clears. The FIFO never
-overflows when every pattern is at least two shift cycles long.
+dropped and sets the lane's sticky ``fifo_overflow`` status, which only a core reset clears. The dropped word
+is not counted and sets no lost flag, so the lane's later keys are unreliable until a core reset. The FIFO
+never overflows when every pattern is at least two shift cycles long.
 
 The lane domain's reset comes from ``core_rst_n`` through a reset synchronizer on ``stb_clk<n>``, so it
 asserts at once and releases on the second strobe edge after ``core_rst_n`` rises. The released lane reset
@@ -96,9 +97,8 @@ marker is stored. Fails stored after an overflow therefore always carry their ow
 words are missing from the output.
 
 Lane enable. While ``CTRL.lane_enable[n]`` is 0 the extractor still reads and counts the lane's words but
-writes nothing to the bank. When the lane is enabled again, a marker with the current pattern is due before
-the next fail word. Words already in the bank, the expander and the head buffer are still expanded and merged
-in order.
+writes nothing to the bank. When the lane is enabled again, a marker with the current pattern is written at
+once. Words already in the bank, the expander and the head buffer are still expanded and merged in order.
 
 Fail bank
 ---------
@@ -119,7 +119,7 @@ so a change takes effect at the next pattern.
 
 For a fail word the expander takes the failing channels one a cycle, lowest channel first, reads the
 compactor table at address {mode[2:0], channel[2:0]} and forms one candidate group per channel. A table entry
-holds three slots in bits 62:0 (bit 63 is unused):
+holds three slots in bits 62:0:
 
 ================ =====================================================
 bits             slot s (s = 0, 1, 2)
@@ -161,7 +161,7 @@ head buffer. It is formed at the expander side of the bank, each cycle:
 
 ``P`` never moves back. It travels behind the lane's groups on the same path, so it never overtakes them,
 and it moves on through shift cycles with no fails. ``idle`` is set when the lane is disabled and holds no
-word anywhere up to the head buffer. The merge ignores an idle lane.
+word anywhere up to the head buffer.
 
 A fail word read from the FIFO with key K: its marker (if any) is written first and the fail word a cycle
 later. During both cycles the extractor holds the word, so ``P`` stays below K until the word's last group
@@ -172,17 +172,19 @@ Ordered merge
 
 The merge keeps, for each lane, a head buffer of 6 groups (one more than the credit round trip of 5 cycles)
 and the lane's latest ``P``. Let K be the oldest key among the heads, with the lowest lane number on equal
-keys, and m its lane. The merge pops lane m's head when every other enabled, non-idle lane j either has a
-head with a key newer than K, or an equal key and j > m, or has ``P`` at or past K. Otherwise it waits, and
-``STATUS.waiting[j]`` shows each lane j that it is waiting for. The pick is a one-cycle loop, because the
-popped lane's next head must take part in the next cycle's pick. We keep the 30-bit compares out of that loop:
-each head buffer holds its head and its next entry in registers, and the compare results for both (head
-against head, next against the other heads, progress against head and next) are computed a cycle ahead and
-registered. The loop is then the pick over registered bits, the pop, and the choice of the new head's bits.
+keys, and m its lane. The merge pops lane m's head when every other lane j that is enabled, not idle or
+holding a head either has a head with a key newer than K, or an equal key and j > m, or has ``P`` at or past
+K. Otherwise it waits, and ``STATUS.waiting[j]`` shows each lane j that it is waiting for. The pick is a
+one-cycle loop, because the popped lane's next head must take part in the next cycle's pick. We keep the
+30-bit compares out of that loop: each head buffer holds its head and its next entry in registers, and the
+compare results for both (head against head, next against the other heads, progress against head and next) are
+computed a cycle ahead and registered. The loop is then the pick over registered bits, the pop, and the choice
+of the new head's bits.
 
-The merge also tells the window how far every lane has got: ``closed_key`` is the oldest, over the enabled
-non-idle lanes, of (head key - 1) for a lane with a head, else ``P``. No lane can deliver a group with a key
-at or before ``closed_key`` any more. With no enabled lane, everything is closed.
+The merge also tells the window how far every lane has got: ``closed_key`` is the oldest, over the lanes
+that are enabled, not idle or holding a head, of (head key - 1) for a lane with a head, else ``P``. No lane
+can deliver a group with a key at or before ``closed_key`` any more. With every lane disabled and idle,
+everything is closed.
 
 Dedup window
 ------------
@@ -199,8 +201,8 @@ The open window gathers the candidates of one key:
 - When ``closed_key`` reaches the open window's key, the window closes without any newer group, so the last
   window of a test closes too.
 - A window holds at most ``DEDUP_ENTRIES`` entries. A group whose new candidates do not fit closes the window
-  (a split) and opens another for the same key, which costs one extra cycle. The whole group then goes into
-  the new window, even its candidates that matched the closed one, so a cell can give two records for one
+  (a split) and opens another for the same key, which costs at most one extra cycle. The whole group then goes
+  into the new window, even its candidates that matched the closed one, so a cell can give two records for one
   key. Every record of a split key has ``split`` set, in both windows.
 
 Closed entries drain one a cycle to the record writer, in the order in which they were taken, so records
@@ -259,10 +261,8 @@ into the answer registers crosses the strip twice. The ``STATUS`` bits and the F
 ``ERROR`` are registered on every core cycle, so a read returns them as they were one cycle before the
 request was taken. The ``STALLS`` answer register in the record writer plays the same part, so its reads
 are one cycle late too. Each table's read word is registered in the bridge when its lane reports the access
-done, and the access finishes one core cycle later. A register access takes the same number of core
-cycles as before and a table access one more, which the four-phase handshake absorbs (a few nanoseconds
-in about six ``fab_clk`` cycles of wait states). ``CTRL.lane_enable`` is held in three copies with the same
-data and gate enable, one read back, one beside each lane and one beside the merge.
+done, and the access finishes one core cycle later. ``CTRL.lane_enable`` is held in three copies with the
+same data and gate enable, one read back, one beside each lane and one beside the merge.
 
 Resets
 ------
@@ -352,8 +352,8 @@ Throughput
 
 All four lanes shifting at 100 MHz give at most 3.33 words per core cycle, but every unit after the merge
 handles one group or record a cycle, which is the requirement. A shift cycle with more distinct candidates
-than ``DEDUP_ENTRIES`` costs one extra cycle per window. The head buffers are one entry deeper than the
-credit round trip (expander output register, pipe stage, head buffer write, pop, two credit stages), so a
+than ``DEDUP_ENTRIES`` costs at most one extra cycle per window. The head buffers are one entry deeper than
+the credit round trip (expander output register, pipe stage, head buffer write, pop, two credit stages), so a
 backlog on a single lane still drains at one group a cycle. Fail banks absorb bursts and lane-to-lane skew:
 512 words at the full rate of one lane cover about 6 us of fails that the merge can't take.
 
