@@ -146,37 +146,44 @@ include flow/backend.mk
 include checks/checks.mk
 include eco/eco.mk
 include grade/grade.mk
+include eco/revision03.mk
 
-# The test command: reference model, testbench, coverage and mutants, revision 02's function checks
-# and saturation bench, then the flow through global placement with its checks and the early
-# sign-off, the four-state reset check on the netlist, the unit benches, and the 133 MHz grade's
-# function, latency and workload checks and its flow through global placement
+# The test command: reference model, release 1.1's testbench, coverage and mutants, revision 03's
+# function checks and saturation bench, the release flow through global placement with its checks and
+# the early sign-off, the four-state reset check, the table reset check's bad input, the unit benches,
+# and revision 03's 133 MHz function, latency and workload checks and its flow through global placement.
+# ECO 1 and revision 02's 133 MHz grade are no longer part of it (make signoff-releases).
 CI_OUT ?= build/ci
-.PHONY: ci signoff
+.PHONY: ci signoff signoff-releases
 ci:
 	python3 -m pytest -q tests
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function -j $(NUM_THREADS)
-	$(MAKE) eco-source
-	signoff run signoff/fce_eco1.toml --only design,bench,coverage,mutants --out $(CI_OUT)/eco1_function -j $(NUM_THREADS)
-	sh eco/saturation.sh $(CI_OUT)/eco1_saturation
+	$(MAKE) rev03-source
+	signoff run signoff/fce_rev03.toml --only design,bench,coverage,mutants --out $(CI_OUT)/rev03_function -j $(NUM_THREADS)
+	ECO_BUILD=$(REV03_BUILD) sh eco/saturation.sh $(CI_OUT)/rev03_saturation
 	$(MAKE) ci-flow
 	$(MAKE) xprop test-xprop
+	$(MAKE) test-table-reset
 	$(MAKE) unit
-	$(MAKE) grade-ci
+	$(MAKE) rev03-ci
 
 # Unit benches of the AHB bridge, record writer, lane, merge and window, and the answer-path bench
 .PHONY: unit
 unit:
 	BUILD=$(BUILD)/unit sh tests/unit/run.sh
 
-# Sign-off from a clean checkout: release 1.1's layout to GDS, ECO 1 on it and the 133 MHz grade,
-# then for each the whole signoff run, the own checks and the hand-off views. Each step runs even
-# after an earlier one has failed, and the target then fails.
+# Sign-off from a clean checkout: revision 03's layouts at 120 and 133 MHz (releases 1.4 and 1.5),
+# then for each the whole signoff run, the own checks and the hand-off views (eco/revision03.mk)
+signoff: rev03-signoff
+
+# Releases 1.1 to 1.3: release 1.1's layout to GDS, ECO 1 on it and revision 02's 133 MHz grade, then
+# for each the whole signoff run, the own checks and the hand-off views. Each step runs even after an
+# earlier one has failed, and the target then fails.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= --record
 GRADE_SIGNOFF_FLAGS ?= --record
-signoff: layout eco-layout
+signoff-releases: layout eco-layout
 	@failed=0; \
 	signoff run signoff/fce.toml --out build/signoff/fce -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) own-checks || failed=1; \

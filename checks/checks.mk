@@ -105,3 +105,20 @@ test-antenna:
 	ODB=$(TEST_CHECKS)/antenna_no_diodes/bad.odb OUT=$(TEST_CHECKS)/antenna_no_diodes/antenna.rpt $(CHECK_OPENROAD) checks/antenna.tcl \
 	    > $(TEST_CHECKS)/antenna_no_diodes/check.out 2>&1; status=$$?; cat $(TEST_CHECKS)/antenna_no_diodes/check.out | grep '^ANTENNA'; \
 	test $$status -ne 0 && grep -q '^ANTENNA FAIL [0-9]* nets over the ratio' $(TEST_CHECKS)/antenna_no_diodes/check.out
+
+# Revision 03: registers in front of the tables' enables and address take the core reset at an edge.
+# The bad input is release 1.1's own floorplan database, whose table registers reset asynchronously.
+TABLE_RESET_ODB ?= $(CHECK_ODB)
+TABLE_RESET_BAD_ODB ?= build/flow/2_floorplan.odb
+.PHONY: table-reset test-table-reset
+table-reset:
+	@mkdir -p $(CHECKS)/table_reset
+	ODB=$(TABLE_RESET_ODB) $(CHECK_OPENROAD) checks/table_reset.tcl > $(CHECKS)/table_reset/check.out 2>&1; status=$$?; \
+	grep '^TABLE_RESET ' $(CHECKS)/table_reset/check.out || echo "TABLE_RESET FAIL no result (see $(CHECKS)/table_reset/check.out)"; \
+	test $$status -eq 0 && grep -q '^TABLE_RESET PASS' $(CHECKS)/table_reset/check.out
+test-table-reset:
+	@mkdir -p $(TEST_CHECKS)/table_reset_async
+	ODB=$(TABLE_RESET_BAD_ODB) $(CHECK_OPENROAD) checks/table_reset.tcl > $(TEST_CHECKS)/table_reset_async/check.out 2>&1; status=$$?; \
+	grep '^TABLE_RESET' $(TEST_CHECKS)/table_reset_async/check.out; \
+	test $$status -ne 0 && grep -q '^TABLE_RESET FAIL [0-9]* start points' $(TEST_CHECKS)/table_reset_async/check.out && \
+	    grep -q 'u_bridge.table_pulse.* has RESET_B on core_reset_n' $(TEST_CHECKS)/table_reset_async/check.out
