@@ -1,30 +1,59 @@
-// Latency of a lone fail word at 133 MHz, over strobe phases, on the whole FCE
+// Latency of a lone fail word, over strobe phases, on the whole FCE
 `timescale 1ns / 1ps
 
 module latency_tb;
 
-    localparam real CORE_PERIOD = 7.5;
     localparam real STROBE_PERIOD = 10.0;
     localparam real FAB_PERIOD = 20.0;
 
-    // First-record bounds in core cycles at 7.5 ns: 16.7 for one failing channel, one more for each
-    // further channel, and never above the specification's 20
-    localparam real BUDGET_ONE_CHANNEL = 16.7;
-    localparam real LIMIT = 20.0;
+    // Core period, 7.5 ns (the 133 MHz grade) unless +core_period=8.333 asks for 120 MHz
+    real core_period = core_period_argument();
 
-    // No register stage may be added on a word's path. The grade's RTL gives at most 15.33 cycles for
-    // one channel here, so a first record half a cycle later than that means an added stage.
-    localparam real STAGE_BOUND_ONE_CHANNEL = 15.83;
+    function automatic real core_period_argument();
+        real period;
+        if (!$value$plusargs("core_period=%f", period))
+            period = 7.5;
+        return period;
+    endfunction
+
+    // First-record bounds in core cycles: the specification's budget for one failing channel at the
+    // period, one more for each further channel, and never above the specification's 20
+    localparam real LIMIT = 20.0;
+    real budget_one_channel;
+
+    // No register stage may be added on a word's path at 7.5 ns. The grade's RTL gives at most 15.33
+    // cycles for one channel there, so a first record half a cycle later than that means an added
+    // stage. The rule is the grade's alone, so 8.333 ns has no stage bound.
+    real stage_bound_one_channel;
+    bit  stage_bound_set = 1'b0;
+
+    function automatic bit set_bounds();
+        if (core_period > 7.499 && core_period < 7.501) begin
+            budget_one_channel = 16.7;
+            stage_bound_one_channel = 15.83;
+            stage_bound_set = 1'b1;
+            return 1'b1;
+        end
+        if (core_period > 8.332 && core_period < 8.334) begin
+            budget_one_channel = 16.4;
+            return 1'b1;
+        end
+        return 1'b0;
+    endfunction
 
     localparam int PATTERN_LENGTH = 32;
     localparam int FAIL_CYCLE = 12;
     localparam int TAIL_IDLE = 6;
 
+    // A failing start word sits at cycle 0, ahead of every pad offset of mode 0, so its patterns use
+    // mode 1, whose entries have pad offset 0
+    localparam logic [2:0] START_MODE = 3'd1;
+
     localparam logic [11:0] ADDR_ID = 12'h000;
     localparam logic [11:0] ADDR_STATUS = 12'h008;
     localparam logic [11:0] ADDR_RECORDS = 12'h030;
     localparam logic [11:0] ADDR_SPLITS = 12'h034;
-    localparam logic [31:0] ID_VALUE = 32'h4643_4502;
+    localparam logic [11:0] ADDR_RANGE = 12'h040;
 
     logic        core_clk = 1'b0;
     logic        fab_clk = 1'b0;
@@ -53,8 +82,19 @@ module latency_tb;
 
     int errors = 0;
 
-    // Core rising edges come at CORE_PERIOD / 2 + k * CORE_PERIOD
-    always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    // Core rising edges come at core_period / 2 + k * core_period. Each edge is placed from time
+    // zero, because half of 8.333 ns is not a whole number of picoseconds and repeated delays would
+    // drift away from the planned capture phases.
+    initial begin
+        longint half_periods;
+        half_periods = 0;
+        forever begin
+            half_periods++;
+            #(core_period / 2.0 * real'(half_periods) - $realtime);
+            core_clk = ~core_clk;
+        end
+    end
+
     always #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
 
     fce dut (
@@ -144,10 +184,12 @@ module latency_tb;
             lane_words[n].push_back('{valid: 1'b0, start: 1'b0, fail: 8'd0});
     endfunction
 
-    // One pattern, with a fail word at FAIL_CYCLE on the failing lane only
-    function automatic void push_pattern(input int n, input logic [7:0] mask);
+    // One pattern, with a fail word at fail_cycle on the failing lane only. Idle strobes ahead of
+    // the pattern keep the fail word FAIL_CYCLE strobes after the lane's first.
+    function automatic void push_pattern(input int n, input logic [7:0] mask, input int fail_cycle);
+        push_idle(n, FAIL_CYCLE - fail_cycle);
         for (int cycle = 0; cycle < PATTERN_LENGTH; cycle++)
-            lane_words[n].push_back('{valid: 1'b1, start: cycle == 0, fail: cycle == FAIL_CYCLE ? mask : 8'd0});
+            lane_words[n].push_back('{valid: 1'b1, start: cycle == 0, fail: cycle == fail_cycle ? mask : 8'd0});
         push_idle(n, TAIL_IDLE);
     endfunction
 
@@ -217,23 +259,33 @@ module latency_tb;
             fail($sformatf("%s reads %08h, expected %08h", name, result, expected));
     endtask
 
-    // Compactor tables, mode 0. Channel c of lane n names chain 8n + c at pad offset c in its first
-    // slot alone, so that every failing channel gives a record of its own.
+    // Compactor tables, modes 0 and 1. Channel c of lane n names chain 8n + c in its first slot
+    // alone, so that every failing channel gives a record of its own. The pad offset is c in mode 0
+    // and 0 in mode 1.
     function automatic logic [5:0] chain_of(input int n, input int channel);
         return 6'(8 * n + channel);
     endfunction
 
-    function automatic logic [63:0] table_entry(input int n, input int channel);
-        return {43'd0, 1'b1, chain_of(n, channel), 14'(channel)};
+    function automatic int pad_offset(input logic [2:0] mode, input int channel);
+        return mode == 3'd0 ? channel : 0;
+    endfunction
+
+    function automatic logic [63:0] table_entry(input int n, input logic [2:0] mode, input int channel);
+        return {43'd0, 1'b1, chain_of(n, channel), 14'(pad_offset(mode, channel))};
     endfunction
 
     task automatic load_tables();
         logic [63:0] entry;
+        logic [11:0] address;
+        logic [2:0]  modes [2] = '{3'd0, START_MODE};
         for (int n = 0; n < 4; n++) begin
-            for (int channel = 0; channel < 8; channel++) begin
-                entry = table_entry(n, channel);
-                write_register(12'h800 | 12'(n << 9) | 12'(channel << 3), entry[31:0]);
-                write_register(12'h800 | 12'(n << 9) | 12'(channel << 3) | 12'h004, entry[63:32]);
+            foreach (modes[m]) begin
+                for (int channel = 0; channel < 8; channel++) begin
+                    entry = table_entry(n, modes[m], channel);
+                    address = 12'h800 | 12'(n << 9) | 12'(modes[m] << 6) | 12'(channel << 3);
+                    write_register(address, entry[31:0]);
+                    write_register(address | 12'h004, entry[63:32]);
+                end
             end
         end
     endtask
@@ -252,17 +304,31 @@ module latency_tb;
         #50.3;
         core_rst_n = 1'b1;
         wait fork;
-        check_register("ID", ADDR_ID, ID_VALUE);
+        check_register("ID", ADDR_ID, fce_tb_pkg::ID_VALUE);
         check_register("STATUS", ADDR_STATUS, 32'h0000_000F);
     endtask
 
-    // Results
+    // Results, by word kind and failing channel count
+    typedef enum int {
+        MID_PATTERN,
+        START_WORD
+    } word_kind_t;
+
     int    pattern_number = 0;
     int    records_total = 0;
-    real   worst_first [4];
-    real   worst_last [4];
-    string worst_first_case [4];
-    string worst_last_case [4];
+    real   worst_first [2][4];
+    real   worst_last [2][4];
+    string worst_first_case [2][4];
+    string worst_last_case [2][4];
+
+    // Lane 0's worst phase and lag for each kind, by the first record less one cycle per further channel
+    real   lane_worst_latency [2] = '{0.0, 0.0};
+    real   lane_worst_phase [2];
+    real   lane_worst_lag [2];
+
+    function automatic string kind_text(input word_kind_t kind);
+        return kind == START_WORD ? "start word" : "mid-pattern word";
+    endfunction
 
     function automatic string channel_text(input int count);
         if (count == 1)
@@ -282,9 +348,13 @@ module latency_tb;
     endfunction
 
     // One lone fail word on lane failing_lane, captured phase ns after a core rising edge, while the
-    // other strobes run lag ns behind it
-    task automatic run_case(input int failing_lane, input logic [7:0] mask, input real phase, input real lag);
+    // other strobes run lag ns behind it. A mid-pattern word sits at FAIL_CYCLE, a start word at 0.
+    task automatic run_case(input word_kind_t kind, input int failing_lane, input logic [7:0] mask,
+                            input real phase, input real lag);
         int          channels;
+        int          fail_cycle;
+        logic [2:0]  mode;
+        string       place;
         string       name;
         realtime     capture;
         realtime     first_edge;
@@ -296,24 +366,28 @@ module latency_tb;
         real         budget;
 
         channels = $countones(mask);
-        name = $sformatf("latency %s on lane %0d captured %0.2f ns after core_clk, lanes %s lagging %0.2f ns",
-                         channel_text(channels), failing_lane, phase, other_lanes(failing_lane), lag);
+        fail_cycle = kind == START_WORD ? 0 : FAIL_CYCLE;
+        mode = kind == START_WORD ? START_MODE : 3'd0;
+        place = $sformatf("lane %0d captured %0.2f ns after core_clk, lanes %s lagging %0.2f ns",
+                          failing_lane, phase, other_lanes(failing_lane), lag);
+        name = $sformatf("latency %s, %s on %s", kind_text(kind), channel_text(channels), place);
 
         // Expected records in channel order, one per failing channel
         for (int channel = 0; channel < 8; channel++)
             if (mask[channel])
-                expected.push_back({16'(pattern_number), 14'(FAIL_CYCLE), chain_of(failing_lane, channel),
-                                    14'(FAIL_CYCLE - channel), 7'd1, 4'(1 << failing_lane), 1'b0, 1'b0, 1'b0});
+                expected.push_back({16'(pattern_number), 14'(fail_cycle), chain_of(failing_lane, channel),
+                                    14'(fail_cycle - pad_offset(mode, channel)), 7'd1, 4'(1 << failing_lane),
+                                    1'b0, 1'b0, 1'b0});
 
         // The fail word is captured phase ns after a core edge well ahead of now
-        edge_index = longint'(($realtime + 100.0 + STROBE_PERIOD * FAIL_CYCLE) / CORE_PERIOD) + 1;
-        capture = CORE_PERIOD / 2.0 + CORE_PERIOD * real'(edge_index) + phase;
+        edge_index = longint'(($realtime + 100.0 + STROBE_PERIOD * FAIL_CYCLE) / core_period) + 1;
+        capture = core_period / 2.0 + core_period * real'(edge_index) + phase;
         first_edge = capture - STROBE_PERIOD * FAIL_CYCLE;
 
         received.delete();
         received_seen.delete();
         for (int n = 0; n < 4; n++)
-            push_pattern(n, n == failing_lane ? mask : 8'd0);
+            push_pattern(n, n == failing_lane ? mask : 8'd0, fail_cycle);
         for (int n = 0; n < 4; n++) begin
             fork
                 automatic int lane = n;
@@ -340,21 +414,30 @@ module latency_tb;
             fail($sformatf("%s: fail word captured at %0.3f ns, planned %0.3f ns", name, fail_capture, capture));
 
         if (received.size() != 0) begin
-            first_latency = (received_seen[0] - CORE_PERIOD - fail_capture) / CORE_PERIOD;
-            last_latency = (received_seen[received.size() - 1] - CORE_PERIOD - fail_capture) / CORE_PERIOD;
+            first_latency = (received_seen[0] - core_period - fail_capture) / core_period;
+            last_latency = (received_seen[received.size() - 1] - core_period - fail_capture) / core_period;
             $display("%s: first %0.2f last %0.2f cycles", name, first_latency, last_latency);
-            if (first_latency > worst_first[channels]) begin
-                worst_first[channels] = first_latency;
-                worst_first_case[channels] = name;
+
+            // Worst figures, ties keeping the first case
+            if (first_latency > worst_first[kind][channels] + 0.001) begin
+                worst_first[kind][channels] = first_latency;
+                worst_first_case[kind][channels] = place;
             end
-            if (last_latency > worst_last[channels]) begin
-                worst_last[channels] = last_latency;
-                worst_last_case[channels] = name;
+            if (last_latency > worst_last[kind][channels] + 0.001) begin
+                worst_last[kind][channels] = last_latency;
+                worst_last_case[kind][channels] = place;
             end
-            budget = BUDGET_ONE_CHANNEL + real'(channels - 1);
-            if (first_latency > budget)
+            if (failing_lane == 0 && first_latency - real'(channels - 1) > lane_worst_latency[kind] + 0.001) begin
+                lane_worst_latency[kind] = first_latency - real'(channels - 1);
+                lane_worst_phase[kind] = phase;
+                lane_worst_lag[kind] = lag;
+            end
+
+            // Budget and stage bound for mid-pattern words, the limit for both kinds
+            budget = budget_one_channel + real'(channels - 1);
+            if (kind == MID_PATTERN && first_latency > budget)
                 fail($sformatf("%s: first record after %0.2f cycles, budget %0.1f", name, first_latency, budget));
-            if (first_latency > STAGE_BOUND_ONE_CHANNEL + real'(channels - 1))
+            if (kind == MID_PATTERN && stage_bound_set && first_latency > stage_bound_one_channel + real'(channels - 1))
                 fail($sformatf("%s: first record after %0.2f cycles, a register stage more than the word path has",
                                name, first_latency));
             if (first_latency > LIMIT)
@@ -367,60 +450,121 @@ module latency_tb;
     // Strobe phases
     // The failing lane's capture is swept over the core period, and the other lanes run in phase,
     // half a period and almost a whole period behind it. A FIFO write that falls on a core edge is
-    // left out, since the simulator and not the design decides that tie.
-    real phases [$] = '{0.05, 1.05, 2.05, 2.65, 3.05, 4.05, 4.95, 5.05, 6.05, 7.05};
+    // left out, since the simulator and not the design decides that tie. Beside a grid of 1 ns (or
+    // +step), the sweep puts the writes of each lag just after a core edge, and the failing lane's
+    // write also just before one.
+    real phases [$];
     real lags [$] = '{0.0, 5.0, 9.9};
-    real step;
+    real step = 1.0;
+
+    function automatic real core_offset(input real time_value);
+        return time_value - core_period * $floor(time_value / core_period);
+    endfunction
 
     function automatic bit write_on_core_edge(input real capture_phase);
         real offset;
-        offset = capture_phase + STROBE_PERIOD;
-        offset -= CORE_PERIOD * $floor(offset / CORE_PERIOD);
-        return offset < 0.001 || offset > CORE_PERIOD - 0.001;
+        offset = core_offset(capture_phase + STROBE_PERIOD);
+        return offset < 0.001 || offset > core_period - 0.001;
+    endfunction
+
+    function automatic void add_phase(input real phase);
+        foreach (phases[p])
+            if (phases[p] > phase - 0.001 && phases[p] < phase + 0.001)
+                return;
+        phases.push_back(phase);
+    endfunction
+
+    // Capture phase whose FIFO write, lag ns later, falls on a core edge
+    function automatic real tie_phase(input real lag);
+        return core_offset(-STROBE_PERIOD - lag);
+    endfunction
+
+    function automatic real larger(input real first, input real second);
+        return first > second ? first : second;
     endfunction
 
     initial begin
-        for (int count = 0; count < 4; count++) begin
-            worst_first[count] = 0.0;
-            worst_last[count] = 0.0;
-            worst_first_case[count] = "";
-            worst_last_case[count] = "";
-        end
+        logic [7:0] masks [2] = '{8'h10, 8'h86};
+        real        other_phases [$];
+        real        other_lags [$];
+
+        for (int kind = 0; kind < 2; kind++)
+            for (int count = 0; count < 4; count++) begin
+                worst_first[kind][count] = 0.0;
+                worst_last[kind][count] = 0.0;
+                worst_first_case[kind][count] = "";
+                worst_last_case[kind][count] = "";
+            end
         for (int n = 0; n < 4; n++)
             lane_fail[n] = 8'd0;
 
-        // Finer sweep on request (+step=0.1 takes about two seconds)
-        if ($value$plusargs("step=%f", step)) begin
-            phases.delete();
-            for (real phase = 0.05; phase < CORE_PERIOD; phase += step)
-                phases.push_back(phase);
-            lags = '{0.0, 1.25, 2.5, 3.75, 5.0, 6.25, 7.5, 8.75, 9.9};
+        if (!set_bounds()) begin
+            $display("BENCH FAIL no latency budget for a core period of %0.3f ns (7.5 and 8.333 have one)",
+                     core_period);
+            $finish;
+        end else if (stage_bound_set) begin
+            $display("latency bounds at %0.3f ns, one failing channel: budget %0.2f cycles, stage bound %0.2f cycles",
+                     core_period, budget_one_channel, stage_bound_one_channel);
+        end else begin
+            $display("latency bounds at %0.3f ns, one failing channel: budget %0.2f cycles, stage bound none",
+                     core_period, budget_one_channel);
         end
+
+        // Finer sweep on request (+step=0.1 takes about four seconds)
+        if ($value$plusargs("step=%f", step))
+            lags = '{0.0, 1.25, 2.5, 3.75, 5.0, 6.25, 7.5, 8.75, 9.9};
+        for (real phase = 0.05; phase < core_period; phase += step)
+            add_phase(phase);
+        foreach (lags[l])
+            add_phase(tie_phase(lags[l]) + 0.05);
+        add_phase(tie_phase(0.0) - 0.05);
+        phases.sort();
 
         reset_engine();
         load_tables();
 
-        // Sweep on lane 0, then the worst phase with each other lane failing
-        foreach (phases[p])
-            foreach (lags[l]) begin
-                if (write_on_core_edge(phases[p]) || write_on_core_edge(phases[p] + lags[l]))
-                    continue;
-                run_case(0, 8'h10, phases[p], lags[l]);
-                run_case(0, 8'h86, phases[p], lags[l]);
+        // Sweep on lane 0, then each other lane at the phase just after the failing lane's own tie
+        // with the longest lag, and at lane 0's worst phase and lag where that differs. Mid-pattern
+        // words come first, and start words read mode 1 from their first pattern on.
+        for (int kind = 0; kind < 2; kind++) begin
+            if (kind == START_WORD)
+                write_register(ADDR_RANGE, {1'b1, 12'd0, START_MODE, 16'(pattern_number)});
+            foreach (phases[p])
+                foreach (lags[l]) begin
+                    if (write_on_core_edge(phases[p]) || write_on_core_edge(phases[p] + lags[l]))
+                        continue;
+                    foreach (masks[m])
+                        run_case(word_kind_t'(kind), 0, masks[m], phases[p], lags[l]);
+                end
+
+            other_phases = '{tie_phase(0.0) + 0.05};
+            other_lags = '{lags[lags.size() - 1]};
+            if (lane_worst_lag[kind] != other_lags[0]
+                    || lane_worst_phase[kind] < other_phases[0] - 0.001
+                    || lane_worst_phase[kind] > other_phases[0] + 0.001) begin
+                other_phases.push_back(lane_worst_phase[kind]);
+                other_lags.push_back(lane_worst_lag[kind]);
             end
-        for (int n = 1; n < 4; n++) begin
-            run_case(n, 8'h10, 5.05, 9.9);
-            run_case(n, 8'h86, 5.05, 9.9);
+            for (int n = 1; n < 4; n++)
+                foreach (other_phases[o])
+                    foreach (masks[m])
+                        run_case(word_kind_t'(kind), n, masks[m], other_phases[o], other_lags[o]);
         end
 
         check_register("RECORDS", ADDR_RECORDS, 32'(records_total));
         check_register("SPLITS", ADDR_SPLITS, 32'd0);
 
-        for (int count = 1; count <= 3; count += 2)
-            $display("latency worst, %s: first %0.2f cycles (%s), last %0.2f cycles (%s)", channel_text(count),
-                     worst_first[count], worst_first_case[count], worst_last[count], worst_last_case[count]);
-        $display("FIGURE latency_first_cycles %0.2f", worst_first[3] > worst_first[1] ? worst_first[3] : worst_first[1]);
-        $display("FIGURE latency_last_cycles %0.2f", worst_last[3] > worst_last[1] ? worst_last[3] : worst_last[1]);
+        for (int kind = 0; kind < 2; kind++)
+            for (int count = 1; count <= 3; count += 2)
+                $display("latency worst, %s, %s: first %0.2f cycles (%s), last %0.2f cycles (%s)",
+                         kind_text(word_kind_t'(kind)), channel_text(count), worst_first[kind][count],
+                         worst_first_case[kind][count], worst_last[kind][count], worst_last_case[kind][count]);
+        $display("FIGURE latency_first_cycles %0.2f", larger(worst_first[MID_PATTERN][1], worst_first[MID_PATTERN][3]));
+        $display("FIGURE latency_last_cycles %0.2f", larger(worst_last[MID_PATTERN][1], worst_last[MID_PATTERN][3]));
+        $display("FIGURE latency_start_first_cycles %0.2f",
+                 larger(worst_first[START_WORD][1], worst_first[START_WORD][3]));
+        $display("FIGURE latency_start_last_cycles %0.2f",
+                 larger(worst_last[START_WORD][1], worst_last[START_WORD][3]));
         if (errors == 0)
             $display("BENCH PASS");
         else
@@ -430,8 +574,8 @@ module latency_tb;
 
     // Watchdog
     initial begin
-        #2_000_000;
-        $display("BENCH FAIL watchdog: run did not finish within 2 ms");
+        #10_000_000;
+        $display("BENCH FAIL watchdog: run did not finish within 10 ms");
         $finish;
     end
 

@@ -1,12 +1,19 @@
 #!/bin/sh
-# Latency testbench of the 133 MHz grade, on its source copy and on a bad input that must fail
+# Latency testbench on a patched source copy and core period, then on a bad input that must fail
+# (DESIGN, SOURCE and PERIOD default to the 133 MHz grade's copy at 7.5 ns)
 set -e
 cd "$(dirname "$0")/../.."
 out=${BUILD:-build/grade_tests}
-design=build/fce133/design.json
-source=build/fce133/src
+design=${DESIGN:-build/fce133/design.json}
+source=${SOURCE:-build/fce133/src}
+period=${PERIOD:-7.5}
 if [ ! -f $design ]; then
-    echo "latency: $design is missing, run make grade-source first"
+    echo "latency: $design is missing, run make grade-source (or the copy's own source target) first"
+    exit 1
+fi
+package=$source/tb/fce_tb_pkg.sv
+if [ ! -f $package ]; then
+    echo "latency: $package is missing"
     exit 1
 fi
 mkdir -p $out
@@ -16,23 +23,24 @@ models="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v $srams/RM_IHPSG13_2P_512x32_
 table_models="$srams/RM_IHPSG13_1P_64x64_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 flags="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN +define+FUNCTIONAL"
 
-# Bench on the grade's files in design order, taken from the given source folder
+# Bench on the copy's files in design order, taken from the given source folder
 build() {
     name=$1
     folder=$2
     mkdir -p $out/$name
     files=$(python3 -c 'import json; print(" ".join(json.load(open("'$design'"))["files"]))' | sed "s#$source/#$folder/#g")
-    if ! verilator $flags --top-module latency_tb -Mdir $out/$name/obj -o sim tests/grade/latency_tb.sv $files \
-            $models $table_models > $out/$name.build.log 2>&1; then
+    if ! verilator $flags --top-module latency_tb -Mdir $out/$name/obj -o sim $package tests/grade/latency_tb.sv \
+            $files $models $table_models > $out/$name.build.log 2>&1; then
         tail -20 $out/$name.build.log
         echo "$name: build failed"
         exit 1
     fi
-    $out/$name/obj/sim > $out/$name.log 2>&1 || true
-    grep '^latency worst' $out/$name.log || true
+    $out/$name/obj/sim +core_period=$period > $out/$name.log 2>&1 || true
+    grep '^latency bounds\|^latency worst' $out/$name.log || true
 }
 
-# The grade as patched
+# The copy as patched
+echo "latency: $source at $period ns"
 build latency $source
 verdict=$(grep '^BENCH' $out/latency.log | tail -1)
 echo "latency: ${verdict:-no verdict}"
@@ -40,7 +48,12 @@ if [ "$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $out/latency.log; the
     exit 1
 fi
 
-# One more register stage on every lane's path must break the first-record bound
+# One more register stage on every lane's path must break the first-record bound. The bench holds
+# that bound at the grade's 7.5 ns only.
+if grep -q '^latency bounds.*stage bound none' $out/latency.log; then
+    echo "grade_latency_stage: not run, no stage bound at $period ns"
+    exit 0
+fi
 bad=$out/grade_latency_stage
 rm -rf $bad/src
 mkdir -p $bad/src
