@@ -321,6 +321,12 @@ module latency_tb;
     string worst_first_case [2][4];
     string worst_last_case [2][4];
 
+    // Worst figures at each lag, in the order of lags
+    real   lag_worst_first [][2][4];
+    real   lag_worst_last [][2][4];
+    string lag_worst_first_case [][2][4];
+    string lag_worst_last_case [][2][4];
+
     // Lane 0's worst phase and lag for each kind, by the first record less one cycle per further channel
     real   lane_worst_latency [2] = '{0.0, 0.0};
     real   lane_worst_phase [2];
@@ -354,6 +360,7 @@ module latency_tb;
         int          channels;
         int          fail_cycle;
         logic [2:0]  mode;
+        string       capture_place;
         string       place;
         string       name;
         realtime     capture;
@@ -364,12 +371,13 @@ module latency_tb;
         real         first_latency;
         real         last_latency;
         real         budget;
+        int          lag_index;
 
         channels = $countones(mask);
         fail_cycle = kind == START_WORD ? 0 : FAIL_CYCLE;
         mode = kind == START_WORD ? START_MODE : 3'd0;
-        place = $sformatf("lane %0d captured %0.2f ns after core_clk, lanes %s lagging %0.2f ns",
-                          failing_lane, phase, other_lanes(failing_lane), lag);
+        capture_place = $sformatf("lane %0d captured %0.2f ns after core_clk", failing_lane, phase);
+        place = $sformatf("%s, lanes %s lagging %0.2f ns", capture_place, other_lanes(failing_lane), lag);
         name = $sformatf("latency %s, %s on %s", kind_text(kind), channel_text(channels), place);
 
         // Expected records in channel order, one per failing channel
@@ -427,6 +435,15 @@ module latency_tb;
                 worst_last[kind][channels] = last_latency;
                 worst_last_case[kind][channels] = place;
             end
+            lag_index = find_lag(lag);
+            if (first_latency > lag_worst_first[lag_index][kind][channels] + 0.001) begin
+                lag_worst_first[lag_index][kind][channels] = first_latency;
+                lag_worst_first_case[lag_index][kind][channels] = capture_place;
+            end
+            if (last_latency > lag_worst_last[lag_index][kind][channels] + 0.001) begin
+                lag_worst_last[lag_index][kind][channels] = last_latency;
+                lag_worst_last_case[lag_index][kind][channels] = capture_place;
+            end
             if (failing_lane == 0 && first_latency - real'(channels - 1) > lane_worst_latency[kind] + 0.001) begin
                 lane_worst_latency[kind] = first_latency - real'(channels - 1);
                 lane_worst_phase[kind] = phase;
@@ -449,13 +466,23 @@ module latency_tb;
 
     // Strobe phases
     // The failing lane's capture is swept over the core period, and the other lanes run in phase,
-    // half a period and almost a whole period behind it. A FIFO write that falls on a core edge is
-    // left out, since the simulator and not the design decides that tie. Beside a grid of 1 ns (or
+    // half a period, almost a whole period, 15.0 ns and 22.4 ns behind it. A failing start word
+    // waits until the other lanes' own start markers have passed their banks and expanders, so its
+    // first record comes later the further they lag. A FIFO write that falls on a core edge is left
+    // out, since the simulator and not the design decides that tie. Beside a grid of 1 ns (or
     // +step), the sweep puts the writes of each lag just after a core edge, and the failing lane's
     // write also just before one.
     real phases [$];
-    real lags [$] = '{0.0, 5.0, 9.9};
+    real lags [$] = '{0.0, 5.0, 9.9, 15.0, 22.4};
     real step = 1.0;
+
+    function automatic int find_lag(input real lag);
+        foreach (lags[l])
+            if (lags[l] > lag - 0.001 && lags[l] < lag + 0.001)
+                return l;
+        $fatal(1, "lag %0.2f ns is not in the sweep", lag);
+        return 0;
+    endfunction
 
     function automatic real core_offset(input real time_value);
         return time_value - core_period * $floor(time_value / core_period);
@@ -510,9 +537,13 @@ module latency_tb;
                      core_period, budget_one_channel);
         end
 
-        // Finer sweep on request (+step=0.1 takes about four seconds)
+        // Finer sweep on request (+step=0.1 takes about ten seconds)
         if ($value$plusargs("step=%f", step))
-            lags = '{0.0, 1.25, 2.5, 3.75, 5.0, 6.25, 7.5, 8.75, 9.9};
+            lags = '{0.0, 1.25, 2.5, 3.75, 5.0, 6.25, 7.5, 8.75, 9.9, 12.5, 15.0, 17.5, 19.9, 22.4};
+        lag_worst_first = new[lags.size()];
+        lag_worst_last = new[lags.size()];
+        lag_worst_first_case = new[lags.size()];
+        lag_worst_last_case = new[lags.size()];
         for (real phase = 0.05; phase < core_period; phase += step)
             add_phase(phase);
         foreach (lags[l])
@@ -559,6 +590,13 @@ module latency_tb;
                 $display("latency worst, %s, %s: first %0.2f cycles (%s), last %0.2f cycles (%s)",
                          kind_text(word_kind_t'(kind)), channel_text(count), worst_first[kind][count],
                          worst_first_case[kind][count], worst_last[kind][count], worst_last_case[kind][count]);
+        for (int kind = 0; kind < 2; kind++)
+            for (int count = 1; count <= 3; count += 2)
+                foreach (lags[l])
+                    $display("latency worst, %s, %s, lag %0.2f ns: first %0.2f cycles (%s), last %0.2f cycles (%s)",
+                             kind_text(word_kind_t'(kind)), channel_text(count), lags[l],
+                             lag_worst_first[l][kind][count], lag_worst_first_case[l][kind][count],
+                             lag_worst_last[l][kind][count], lag_worst_last_case[l][kind][count]);
         $display("FIGURE latency_first_cycles %0.2f", larger(worst_first[MID_PATTERN][1], worst_first[MID_PATTERN][3]));
         $display("FIGURE latency_last_cycles %0.2f", larger(worst_last[MID_PATTERN][1], worst_last[MID_PATTERN][3]));
         $display("FIGURE latency_start_first_cycles %0.2f",
