@@ -18,7 +18,7 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
  module compactor_expander #(
      parameter int LANE = 0,
      parameter int CREDITS = 6
-@@ -69,9 +73,17 @@
+@@ -69,9 +73,18 @@
      logic        bank_marker;
      logic        bank_lost;
      logic        marker_lost;
@@ -27,16 +27,17 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
      logic [7:0]  bank_mask;
 +    logic        bank_fails;
      logic [2:0]  lookup_mode;
++    logic        bank_step;
 +    logic [15:0] pattern_after;
-+    logic [15:0] next_pattern;
 +    logic [2:0]  next_mode;
 +    logic [2:0]  next_lookup_mode;
++    logic        next_fresh;
 +    logic        marker_in_step;
 +    logic [2:0]  issue_mode;
  
      logic [3:0]  credits_available;
      logic [2:0]  items;
-@@ -104,24 +116,44 @@
+@@ -104,24 +117,45 @@
      // Bank word fields
      assign bank_marker = bank_word[31];
      assign bank_lost = bank_word[30];
@@ -44,6 +45,7 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
      assign bank_cycle = bank_word[21:8];
      assign bank_mask = bank_word[7:0];
 +    assign bank_fails = (bank_mask != 8'd0);
++    assign bank_step = bank_word[29];
  
      // Mode of the highest enabled range that starts at or before the marker's pattern
      always_comb begin
@@ -56,10 +58,10 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
          end
      end
  
-+    // Mode of the pattern after the current one, looked up a cycle ahead. A marker of that pattern
-+    // with fails then reads the table in the cycle it is taken, since the range compare would
-+    // otherwise lie in front of the macro's address. Any other marker with fails, and one that comes
-+    // in the cycle after the previous marker, waits a cycle.
++    // Mode of the pattern after the current one, looked up a cycle ahead. A marker with fails that
++    // the extractor flagged as the next pattern then reads the table in the cycle it is taken, since
++    // the range compare would otherwise lie in front of the macro's address. Any other marker with
++    // fails, and one that comes in the cycle after the previous marker, waits a cycle.
 +    assign pattern_after = pattern + 16'd1;
 +
 +    always_comb begin
@@ -71,19 +73,19 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
 +        end
 +    end
 +
-+    assign marker_in_step = (bank_pattern == next_pattern);
++    assign marker_in_step = bank_step & next_fresh;
 +
      // Table read issue, one failing channel a cycle
      assign credits_available = 4'(credits) + 4'(credit_return);
      assign items = 3'(read_valid) + 3'(entry_valid) + 3'(group_waiting);
 -    assign take_fail = ~word_valid & bank_valid & ~bank_marker;
-+    assign take_fail = ~word_valid & bank_valid & bank_fails & (~bank_marker | marker_in_step);
++    assign take_fail = ~word_valid & bank_valid & (~bank_marker | marker_in_step);
      assign issue = ~table_request & (word_valid | take_fail) & (4'(items) <= credits_available);
 +    assign issue_mode = (~word_valid & bank_marker) ? next_mode : mode;
  
      assign source_mask = word_valid ? word_mask : bank_mask;
      assign remaining_mask = source_mask & (source_mask - 8'd1);
-@@ -136,38 +168,59 @@
+@@ -136,38 +170,59 @@
          end
      end
  
@@ -121,14 +123,14 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
 +    always_ff @(posedge clock) begin
 +        if (!reset_n) begin
 +            mode <= 3'd0;
-+            next_pattern <= 16'd0;
 +            next_mode <= 3'd0;
++            next_fresh <= 1'b1;
 +        end else begin
 +            if (accept_marker) begin
 +                mode <= marker_in_step ? next_mode : lookup_mode;
 +            end
-+            next_pattern <= pattern_after;
 +            next_mode <= next_lookup_mode;
++            next_fresh <= ~accept_marker;
          end
      end
  
@@ -152,7 +154,7 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
          if (!reset_n) begin
              word_valid <= 1'b0;
              word_cycle <= '0;
-@@ -179,7 +232,7 @@
+@@ -179,7 +234,7 @@
                  word_mask <= remaining_mask;
              end
              if (accept_fail) begin
@@ -161,7 +163,7 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
                  word_lost <= bank_lost | marker_lost;
                  if (!word_valid && issue) begin
                      word_valid <= ~last_channel;
-@@ -197,13 +250,13 @@
+@@ -197,13 +252,13 @@
          .clock        (clock),
          .enable       (table_request | issue),
          .write_enable (table_request & table_write),
@@ -177,7 +179,7 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
          if (!reset_n) begin
              read_valid <= 1'b0;
              read_bridge <= 1'b0;
-@@ -257,7 +310,7 @@
+@@ -257,7 +312,7 @@
      assign leave = head_valid & (send | ~head_has_slot);
  
      // Credits
@@ -186,7 +188,7 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
          if (!reset_n) begin
              credits <= 3'(CREDITS);
          end else begin
-@@ -269,7 +322,7 @@
+@@ -269,7 +324,7 @@
      // from either side, overwrites the entry register. A group that finds no credit waits here
      // and is sent once a credit returns. The issue rule lets a group wait only when no other is
      // in flight.
@@ -195,7 +197,7 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
          if (!reset_n) begin
              group_valid <= 1'b0;
              group_waiting <= 1'b0;
-@@ -321,7 +374,7 @@
+@@ -321,7 +376,7 @@
          end
      end
  
@@ -204,7 +206,7 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
  
      // Progress never moves back. A held fail word is always newer than the progress key, except
      // for an equal key once the cycle counter has saturated. A marker can be older, when a lane
-@@ -335,7 +388,7 @@
+@@ -335,7 +390,7 @@
                  progress_next = oldest_key - 30'd1;
              end
          end else if (bank_valid && marker_lead[15]) begin
@@ -250,15 +252,24 @@ diff -ruN a/rtl/fail_extractor.sv b/rtl/fail_extractor.sv
  // a due marker waits and always carries the newest pattern.
  module fail_extractor (
      input  logic        clock,
-@@ -36,6 +37,7 @@
+@@ -29,6 +30,7 @@
+     logic        marker_due;
+     logic        lost_pending;
+     logic        started;
++    logic [15:0] marker_pattern;
+ 
+     logic        counting;
+     logic        cycle_saturated;
+@@ -36,6 +38,8 @@
      logic [13:0] key_cycle;
      logic        has_fail;
      logic        marker_needed;
 +    logic        start_fail;
++    logic        marker_step;
      logic        write_marker;
      logic        write_fail;
      logic        word_waits;
-@@ -60,21 +62,24 @@
+@@ -60,21 +64,28 @@
  
      assign cycle_overflow = counting & ~word_start & cycle_saturated;
  
@@ -280,13 +291,29 @@ diff -ruN a/rtl/fail_extractor.sv b/rtl/fail_extractor.sv
 +    assign fail_stored = write_fail | (write_marker & start_fail);
      assign fail_lost = has_fail & bank_full;
  
++    // A start word's marker for the pattern right after the previous marker is flagged, so that the
++    // expander can expand it with the mode it has looked up ahead
++    assign marker_step = start_fail & (pattern == marker_pattern);
++
      always_comb begin
          if (write_marker) begin
 -            bank_word = {1'b1, lost_pending, 14'd0, key_pattern};
-+            bank_word = {1'b1, lost_pending, 6'd0, key_pattern, start_fail ? word_mask : 8'd0};
++            bank_word = {1'b1, lost_pending, marker_step, 5'd0, key_pattern, start_fail ? word_mask : 8'd0};
          end else begin
              bank_word = {1'b0, lost_pending, 8'd0, key_cycle, word_mask};
          end
+@@ -118,7 +129,11 @@
+             marker_due <= 1'b0;
+             lost_pending <= 1'b0;
+             started <= 1'b0;
++            marker_pattern <= 16'hFFFF;
+         end else begin
++            if (write_marker) begin
++                marker_pattern <= key_pattern;
++            end
+             if (counting & word_start) begin
+                 started <= 1'b1;
+             end
 diff -ruN a/rtl/lane_pipe.sv b/rtl/lane_pipe.sv
 --- a/rtl/lane_pipe.sv
 +++ b/rtl/lane_pipe.sv
@@ -354,3 +381,28 @@ diff -ruN a/rtl/register_bridge.sv b/rtl/register_bridge.sv
      assign table_request = table_select & {4{table_pulse}};
  
      // Each lane's read word is registered in the cycle that its lane reports the access done, and
+diff -ruN a/rtl/sram_1p_64x64.sv b/rtl/sram_1p_64x64.sv
+--- a/rtl/sram_1p_64x64.sv
++++ b/rtl/sram_1p_64x64.sv
+@@ -30,4 +30,21 @@
+         .A_BIST_BM   (64'd0)
+     );
+ 
++    // Port timing check for simulation. The macro has setup and hold arcs from its enables and
++    // address to A_CLK, so those pins may change only right after a clock edge, also when a reset
++    // falls between edges.
++`ifndef SYNTHESIS
++    realtime edge_time = 0.0;
++
++    always @(posedge clock) begin
++        edge_time = $realtime;
++    end
++
++    always @(enable or write_enable or address) begin
++        if ($realtime != 0.0 && $realtime != edge_time) begin
++            $error("%m: enable, write enable or address changed %0.3f ns after a clock edge", $realtime - edge_time);
++        end
++    end
++`endif
++
+ endmodule
