@@ -26,7 +26,161 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
          stb_clk[n] = 1'b0;
      endtask
  
-@@ -1739,18 +1742,21 @@
+@@ -1019,6 +1022,8 @@
+         for (int lane = 0; lane < 4; lane++)
+             overflow_lane(lane);
+         clear_ranges();
++        overflow_short_patterns();
++        overflow_marker_waits();
+     endtask
+ 
+     task automatic overflow_lane(input int dense);
+@@ -1127,6 +1132,135 @@
+         check_counters($sformatf("%s after clear", name), 32'd0);
+     endtask
+ 
++    // Back-to-back patterns of two to four shift cycles on lane 0, with every word failing, start words
++    // included. The FIFO must not overflow and no word may be lost.
++    task automatic overflow_short_patterns();
++        // One valid slot at pad 0 in every entry of lane 0, so that every fail word gives one record
++        for (int mode = 0; mode < 8; mode++)
++            for (int channel = 0; channel < 8; channel++)
++                put_slots(0, mode, channel, 1, 6'(mode * 8 + channel), 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
++        ready_mode = 0;
++
++        for (int length = 2; length <= 4; length++)
++            short_pattern_run(length, 4000);
++    endtask
++
++    task automatic short_pattern_run(input int length, input int patterns);
++        bit sent [logic [29:0]];
++        int words;
++        int foreign;
++        string name;
++        logic [31:0] error;
++        logic [31:0] lost;
++        logic [31:0] fails;
++        name = $sformatf("short patterns of %0d cycles", length);
++
++        // A core reset clears the sticky FIFO overflow of the previous length
++        core_reset_pulse(100.0);
++        set_enables(4'b0001);
++
++        words = 0;
++        foreign = 0;
++        for (int pattern = 0; pattern < patterns; pattern++) begin
++            for (int cycle = 0; cycle < length; cycle++) begin
++                stim.push_word(0, cycle == 0, 8'(1 << (words % 8)));
++                words++;
++            end
++        end
++        stim.push_idle(0, 8);
++
++        // Records fall short after a FIFO overflow, so wait for the stream to stop rather than for a count
++        wait_lanes_quiet();
++        wait_stream_idle(1000);
++        sb.compute();
++        foreach (sb.expected[index])
++            sent[record_key(sb.expected[index])] = 1'b1;
++        foreach (sb.received[index])
++            if (!sent.exists(record_key(sb.received[index])))
++                foreign++;
++        if (foreign != 0)
++            fail($sformatf("%s: %0d of %0d records carry keys that were never sent", name, foreign, sb.received.size()));
++        sb.compare_records(name, 0);
++        if (sb.expected.size() != words)
++            fail($sformatf("stimulus: %s gave %0d expected records for %0d fail words", name, sb.expected.size(), words));
++
++        // No word may be lost on the way, at the FIFO or at the bank
++        read_reg(ADDR_ERROR, error);
++        read_reg(ADDR_LOST, lost);
++        read_reg(ADDR_FAILS, fails);
++        $display("phase %s: %0d fail words, %0d records expected, %0d received, ERROR %08h, FAILS0 %0d, LOST0 %0d", name,
++                 words, sb.expected.size(), sb.received.size(), error, fails, lost);
++        if (error[4])
++            fail($sformatf("%s: ERROR.fifo_overflow[0] is set", name));
++        if (error[0])
++            fail($sformatf("%s: ERROR.bank_overflow[0] is set", name));
++        if ((error & ~32'h0000_0011) != 32'd0)
++            fail($sformatf("%s: ERROR reads %08h, expected 0", name, error));
++        if (lost != 32'd0)
++            fail($sformatf("%s: LOST0 is %0d, expected 0", name, lost));
++        if (fails != 32'(words))
++            fail($sformatf("%s: FAILS0 is %0d, expected the %0d fail words sent", name, fails, words));
++        check_reg(ADDR_RECORDS, 32'(sb.received.size()), $sformatf("%s RECORDS", name));
++        check_reg(ADDR_STATUS, 32'h0000_000F, $sformatf("%s STATUS after the drain", name));
++        sb.next_phase();
++        sb.clear_received();
++    endtask
++
++    // Short failing patterns on lane 0 against a full fail bank, with the tables of the short patterns.
++    // A start that finds the bank full leaves its marker due, and the fail word in hand when the marker
++    // is stored waits a cycle behind it.
++    task automatic overflow_marker_waits();
++        bit present [logic [29:0]];
++        int events;
++        int dropped;
++        string name;
++        name = "short patterns against a full bank";
++        core_reset_pulse(100.0);
++        set_enables(4'b0001);
++        ready_mode = 2;
++        events = lane_events[0];
++
++        // One long pattern fills the record buffer and the bank while rec_ready is low
++        stim.push_word(0, 1'b1, 8'h01);
++        for (int cycle = 1; cycle < 1500; cycle++)
++            stim.push_word(0, 1'b0, 8'(1 << (cycle % 8)));
++        stim.push_event(0);
++
++        // Then patterns of ten cycles while records drain slower than fails arrive
++        for (int pattern = 0; pattern < 40; pattern++)
++            for (int cycle = 0; cycle < 10; cycle++)
++                stim.push_word(0, cycle == 0, 8'(1 << ((pattern + cycle) % 8)));
++        stim.push_event(0);
++        stim.push_clean_pattern(0, 10);
++
++        wait_lane_event(0, events + 1);
++        ready_mode = 1;
++        ready_percent = 30;
++        wait_lane_event(0, events + 2);
++        ready_mode = 0;
++        wait_lanes_quiet();
++        wait_stream_idle(3000);
++
++        // A fail word is taken as dropped when its key never reached the port
++        foreach (sb.received[index])
++            present[record_key(sb.received[index])] = 1'b1;
++        sb.compute();
++        dropped = 0;
++        foreach (sb.lane_groups[0][index]) begin
++            if (present.exists(sb.lane_groups[0][index].key))
++                continue;
++            sb.dropped[{32'd0, sb.lane_groups[0][index].word}] = 1'b1;
++            dropped++;
++            if (sb.lane_groups[0][index].word < 1000)
++                fail($sformatf("%s: fail word %0d missing before the bank could fill", name, sb.lane_groups[0][index].word));
++        end
++        $display("%s: %0d fail words dropped", name, dropped);
++        if (dropped < 100)
++            fail($sformatf("%s: only %0d words dropped, the bank never overflowed", name, dropped));
++        finish_phase(name, 1'b1);
++        check_counters(name, 32'h0000_0001);
++    endtask
++
+     // ------------------------------------------------------------------
+     // skew: lanes far apart in time, equal keys, disable, stopped strobes
+     // ------------------------------------------------------------------
+@@ -1734,23 +1868,30 @@
+         bit error;
+         bit range_taken;
+         logic [31:0] old_entry;
++
++        // Table writes cut by a core reset, before any traffic
++        core_reset_table_writes();
++
+         distinct_tables(0, 1);
+         table_put(0, 63, 64'h0123_4567_89AB_CDEF);
          ready_mode = 1;
          ready_percent = 70;
  
@@ -51,6 +205,167 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
          write_reg(ADDR_ERROR, 32'h0000_0FFF);
          read_reg(ADDR_ERROR, data);
          if (data[7:4] != 4'b1000)
+@@ -1906,6 +2047,146 @@
+         core_reset_first_access();
+     endtask
+ 
++    // Core reset across AHB table writes. Each write is cut by a core reset in one core_clk cycle of
++    // the access, and every cycle is tried twice: once early or in the middle, and once within 1 ns
++    // before the next edge. Only the written half may change, to its old or its new value.
++    task automatic core_reset_table_writes();
++        real early [4];
++        real late [4];
++        real offset_ns;
++        int cycles;
++        int trial;
++        int kept;
++        int taken;
++        bit took_new;
++
++        // Known contents in every entry of every table
++        for (int fill_lane = 0; fill_lane < 4; fill_lane++)
++            for (int fill_entry = 0; fill_entry < 64; fill_entry++)
++                table_put(fill_lane, fill_entry, {1'b0, 31'(stim.random_word()), stim.random_word()});
++
++        // Length of an undisturbed table write
++        table_write_length(table_address(0, 5, 1'b0), sb.tables[0][5][31:0], cycles);
++        $display("core reset across table writes: a table write spans %0d core cycles", cycles);
++
++        // Offsets into the cycle
++        early[0] = 0.5;
++        early[1] = core_period_ns * 0.25;
++        early[2] = core_period_ns * 0.5;
++        early[3] = core_period_ns * 0.75;
++        late[0] = core_period_ns - 0.9;
++        late[1] = core_period_ns - 0.5;
++        late[2] = core_period_ns - 0.2;
++        late[3] = core_period_ns - 0.05;
++
++        // Lane 0 entry 5 low half (828) first, then the lanes and halves in turn
++        trial = 0;
++        kept = 0;
++        taken = 0;
++        for (int cycle = 0; cycle < cycles; cycle++) begin
++            for (int place = 0; place < 2; place++) begin
++                offset_ns = place == 0 ? early[cycle % 4] : late[cycle % 4];
++                table_write_reset(trial % 4, (5 + 9 * trial) % 64, (trial / 4) % 2 == 1, cycle, offset_ns, took_new);
++                if (took_new)
++                    taken++;
++                else
++                    kept++;
++                trial++;
++            end
++        end
++        $display("core reset across table writes: %0d trials, %0d kept the old value, %0d took the new one", trial, kept, taken);
++        if (kept == 0 || taken == 0)
++            fail($sformatf("stimulus: %0d table writes cut by a core reset kept the old value and %0d took the new one, so the resets missed the write",
++                           kept, taken));
++    endtask
++
++    // Core edges are counted from the end of the first data phase cycle, because the number of core
++    // edges within that fab_clk cycle depends on the phase between the clocks, and the core cannot
++    // see the transfer before it ends.
++    task automatic table_write_length(input logic [11:0] address, input logic [31:0] value, output int cycles);
++        bit done;
++        done = 1'b0;
++        cycles = 0;
++        #200;
++        fork
++            begin
++                write_reg(address, value);
++                done = 1'b1;
++            end
++            begin
++                @(posedge ahb_hsel);
++                repeat (2) @(posedge fab_clk);
++                while (!done) begin
++                    @(posedge core_clk);
++                    if (!done)
++                        cycles++;
++                end
++            end
++        join
++    endtask
++
++    task automatic table_write_reset(input int lane, input int entry, input bit high, input int cycle, input real offset_ns,
++                                     output bit took_new);
++        logic [11:0] address;
++        logic [31:0] old_value;
++        logic [31:0] new_value;
++        logic [31:0] data;
++        logic [31:0] expected;
++        bit error;
++        string outcome;
++        address = table_address(lane, entry, high);
++        old_value = high ? sb.tables[lane][entry][63:32] : sb.tables[lane][entry][31:0];
++        new_value = high ? ~old_value & 32'h7FFF_FFFF : ~old_value;
++
++        // The acknowledge of the access before must have fallen, or the slave passes the request on later
++        #200;
++        fork
++            ahb_access(1'b1, address, new_value, 3'b010, data, error);
++            begin
++                @(posedge ahb_hsel);
++                repeat (2) @(posedge fab_clk);
++                repeat (cycle + 1) @(posedge core_clk);
++                #(offset_ns);
++                core_rst_n = 1'b0;
++            end
++        join
++
++        // Release
++        #100;
++        @(posedge fab_clk);
++        #1;
++        core_rst_n = 1'b1;
++        sb.core_reset();
++        #150;
++
++        // Every half of every table
++        took_new = 1'b0;
++        for (int read_lane = 0; read_lane < 4; read_lane++) begin
++            for (int read_entry = 0; read_entry < 64; read_entry++) begin
++                for (int half = 0; half < 2; half++) begin
++                    read_reg(table_address(read_lane, read_entry, half == 1), data);
++                    expected = half == 1 ? sb.tables[read_lane][read_entry][63:32] : sb.tables[read_lane][read_entry][31:0];
++                    if (read_lane == lane && read_entry == entry && half == int'(high)) begin
++                        took_new = data === new_value;
++                        outcome = data === old_value ? "old" : took_new ? "new" : "neither";
++                        $display("core reset at core edge %0d + %0.3f ns of the write to %03h: AHB %s, %s value %08h", cycle,
++                                 offset_ns, address, error ? "ERROR" : "OKAY", outcome, data);
++                        if (data !== old_value && !took_new)
++                            fail($sformatf("core reset at core edge %0d + %0.3f ns of the write to %03h left %08h, neither old %08h nor new %08h",
++                                           cycle, offset_ns, address, data, old_value, new_value));
++                        else if (!error && !took_new)
++                            fail($sformatf("write to %03h answered OKAY before a core reset, but the table kept %08h", address, data));
++                        else
++                            sb.set_table_half(lane, entry, high, data);
++                    end else if (data !== expected) begin
++                        fail($sformatf("core reset at core edge %0d + %0.3f ns of the write to %03h changed %03h from %08h to %08h",
++                                       cycle, offset_ns, address, table_address(read_lane, read_entry, half == 1), expected, data));
++                    end
++                end
++            end
++        end
++    endtask
++
+     // The first access after a core reset, started 0 to 7 fab_clk cycles after the release. Until the slave
+     // sees the core out of reset an access gets ERROR and has no effect, and from then on every access is
+     // accepted with its data. The strobes keep running, so every lane has left reset (second strobe edge)
+@@ -2599,7 +2880,12 @@
+             core_period_ns = 8.333;
+         core_period_ps = longint'(core_period_ns * 1000.0);
+         stim = new(32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ test_name.len());
+-        watchdog_ns = test_name == "cases" ? 2_500_000.0 : 1_000_000.0;
++        case (test_name)
++            "cases":      watchdog_ns = 2_500_000.0;
++            "overflow":   watchdog_ns = 1_500_000.0;
++            "core_reset": watchdog_ns = 5_000_000.0;
++            default:      watchdog_ns = 1_000_000.0;
++        endcase
+         $display("test %s, seed %0d, core_clk period %0d ps", test_name, seed, core_period_ps);
+ 
+         initial_reset();
 diff -ruN a/tb/fce_tb_pkg.sv b/tb/fce_tb_pkg.sv
 --- a/tb/fce_tb_pkg.sv
 +++ b/tb/fce_tb_pkg.sv
