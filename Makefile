@@ -25,10 +25,10 @@ GRADE_STAMP = $(if $(GRADE_SETTINGS), $(GRADE_SETTINGS))
 export CORE_PERIOD SCAN_PORT_DELAY CROSSING_BOUND POINTER_BOUND READ_CLOCK_DELAY
 # The grade's repair rounds on the global routes, its diode rounds after routing and its closure
 # rounds on the extracted wires, which only the stages after the tree read
-ROUTE_SETTINGS = $(strip $(ROUTE_ROUNDS) $(ECO_OWN_DIODES))
+ROUTE_SETTINGS = $(strip $(ROUTE_ROUNDS) $(ECO_OWN_DIODES) $(ROUTE_ADJUSTMENTS))
 ROUTE_STAMP = $(if $(ROUTE_SETTINGS), route $(ROUTE_SETTINGS))
 CLOSURE_STAMP = $(if $(CLOSURE_ROUNDS), closure $(CLOSURE_ROUNDS))
-export ROUTE_ROUNDS ECO_OWN_DIODES CLOSURE_ROUNDS
+export ROUTE_ROUNDS ECO_OWN_DIODES CLOSURE_ROUNDS ROUTE_ADJUSTMENTS
 
 .DELETE_ON_ERROR:
 

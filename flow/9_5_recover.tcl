@@ -232,7 +232,11 @@ proc slack_of {inst} {
 remove_fillers
 set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
 set_route_capacity
-foreach {layer adjustment} {Metal3 0.4 Metal4 0.0 Metal5 0.0} {
+set signal_adjustments {Metal3 0.4 Metal4 0.0 Metal5 0.0}
+if {[info exists ::env(ROUTE_ADJUSTMENTS)] && $::env(ROUTE_ADJUSTMENTS) ne ""} {
+    set signal_adjustments $::env(ROUTE_ADJUSTMENTS)
+}
+foreach {layer adjustment} $signal_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -allow_congestion -congestion_iterations 5

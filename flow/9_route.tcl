@@ -79,7 +79,13 @@ set_route_capacity
 # x = 1,634 to 1,642 um north of lane 1's table, where the dedup window's registers stand among the
 # lane logic; with Metal3 at 40% alone, four were left there on Metal4 and Metal5. The detailed
 # router refuses congested guides (DRT-0352), so the stage stops at once on any overflowing edge.
-foreach {layer adjustment} {Metal3 0.4 Metal4 0.0 Metal5 0.0} {
+# ROUTE_ADJUSTMENTS replaces these figures for a layout whose placement needs more Metal3
+# (revision 03: 0.25, eco/revision03.mk); the later stages read the same variable.
+set signal_adjustments {Metal3 0.4 Metal4 0.0 Metal5 0.0}
+if {[info exists ::env(ROUTE_ADJUSTMENTS)] && $::env(ROUTE_ADJUSTMENTS) ne ""} {
+    set signal_adjustments $::env(ROUTE_ADJUSTMENTS)
+}
+foreach {layer adjustment} $signal_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 # Later calls allow congestion, since each call resets the flag, and take only a few rounds: with
