@@ -10,10 +10,11 @@ design itself in the FCE specification.
 Releases
 --------
 
-Three releases share the outline, ports, pins and pin order, so the chip takes any of them by swapping
+Five releases share the outline, ports, pins and pin order, so the chip takes any of them by swapping
 the views. Releases 1.1 and 1.2 are one layout, which ECO 1 changes to revision 02. Release 1.3 is a
-faster grade, laid out afresh from revision 02's RTL. The figures in these notes are those of release
-1.1 unless a section says otherwise.
+faster grade, laid out afresh from revision 02's RTL. Releases 1.4 and 1.5 carry revision 03, which mends
+two faults of revisions 01 and 02 (FCE specification, Revisions), and each is laid out afresh from
+synthesis. The figures in these notes are those of release 1.1 unless a section says otherwise.
 
 ======== ======== ================ ============== ================================================
 release  revision ``ID``           ``core_clk``   made by
@@ -21,9 +22,11 @@ release  revision ``ID``           ``core_clk``   made by
 1.1      01       32'h4643_4501    120 MHz        ``make layout`` into ``build/flow``
 1.2      02       32'h4643_4502    120 MHz        ECO 1 on release 1.1 (``make eco-layout``)
 1.3      02       32'h4643_4502    133 MHz        ``make grade-layout`` into ``build/fce133``
+1.4      03       32'h4643_4503    120 MHz        ``make rev03-layout`` into ``build/rev03``
+1.5      03       32'h4643_4503    133 MHz        ``make rev03-grade-layout`` into ``build/rev03_133``
 ======== ======== ================ ============== ================================================
 
-At 133 MHz the block's own constraints change in the core period, the scan port budget (3.0 ns) and the
+At 133 MHz (releases 1.3 and 1.5) the block's own constraints change in the core period, the scan port budget (3.0 ns) and the
 crossing bounds (FCE specification, The 133 MHz grade). Every other budget below keeps its figure, so
 the chip's side of each port is the same, except that ``rec_valid`` may reach the DMA block as late as
 3.8 ns after the ``core_clk`` edge (7.5 ns less 3.7 ns).
@@ -164,7 +167,9 @@ Resets and strobes
 Both resets are active low and asserted asynchronously. Each is released inside the block through
 reset synchronizers, so the chip needs no timing between a reset edge and any clock. ``core_rst_n``
 resets the core domain and, through a synchronizer on each strobe, the four lane domains.
-``fab_rst_n`` resets the AHB slave alone. The FCE specification (Resets) gives what each reset does.
+``fab_rst_n`` resets the AHB slave alone. The FCE specification (Resets) gives what each reset does. In
+revision 03 the registers in front of the compactor tables take the core reset at the next ``core_clk``
+edge, which the two edges of the reset's release always provide.
 
 The compare array and the AHB fabric must keep these rules:
 

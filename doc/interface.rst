@@ -2,8 +2,8 @@ FCE interface
 =============
 
 This document gives what is seen at the FCE's ports and registers. Formats of keys, fail words, groups and
-records are in the FCE specification. It describes revision 02 of the block, and the section Revisions at the
-end gives what revision 01 differs in.
+records are in the FCE specification. It describes revision 03 of the block, and the section Revisions at the
+end gives what revisions 01 and 02 differ in.
 
 Ports
 -----
@@ -68,7 +68,7 @@ Registers
 ======== ============== ====== ==============================================================================
 address  name           access contents
 ======== ============== ====== ==============================================================================
-0x000    ``ID``         RO     [31:8] 24'h46_4345 ("FCE" in ASCII), [7:0] revision number (8'h02)
+0x000    ``ID``         RO     [31:8] 24'h46_4345 ("FCE" in ASCII), [7:0] revision number (8'h03)
 0x004    ``CTRL``       RW     [3:0] ``lane_enable`` (reset 4'hF). [8] ``clear``, write 1 to clear every
                                counter and the ``bank_overflow`` and ``cycle_overflow`` bits of ``ERROR``,
                                reads 0
@@ -146,10 +146,13 @@ Revisions
 ---------
 
 Revision 02 is made by ECO 1 on release 1.1's database. It adds ``STALLS`` and changes the revision number
-in ``ID``. Ports, pins, timing budgets and the rest of the register map are the same in both revisions. Release 1.3 is revision 02 at 133 MHz, laid out afresh with the same ports and pins. What is seen at
-the ports and registers is the same as in release 1.2, with the cycle counts in core cycles of 7.5 ns,
-except that ``STATUS.lane_busy`` can clear one core cycle later, since the grade registers its lane
-terms beside each lane.
+in ``ID``. Revision 03 changes the revision number again, and otherwise only how a failing start word passes
+the lane and how a core reset meets a table write (FCE specification, Revisions). Ports, pins, timing
+budgets and the rest of the register map are the same in all three revisions. Releases 1.3 and 1.5 run
+``core_clk`` at 133 MHz, laid out afresh with the same ports and pins. What is seen at the ports and
+registers is the same as at 120 MHz, with the cycle counts in core cycles of 7.5 ns, except that
+``STATUS.lane_busy`` can clear one core cycle later, since the 133 MHz layouts register its lane terms
+beside each lane.
 
 ======== ======== ================ ==================================================================
 release  revision ``ID``           register map
@@ -157,6 +160,8 @@ release  revision ``ID``           register map
 1.1      01       32'h4643_4501    as above, without ``STALLS``
 1.2      02       32'h4643_4502    as above
 1.3      02       32'h4643_4502    as above, ``core_clk`` at 133 MHz
+1.4      03       32'h4643_4503    as above
+1.5      03       32'h4643_4503    as above, ``core_clk`` at 133 MHz
 ======== ======== ================ ==================================================================
 
 In revision 01, 0x038 is an address that the map does not name. A read or a write there gets the ERROR

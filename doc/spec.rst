@@ -50,9 +50,9 @@ are in the strobe domain. The write pointer crosses to ``core_clk`` and the read
 codes through two-stage synchronizers. The core reads a word only after the synchronized write pointer shows
 it, so the storage flops are stable while they are read.
 
-The core reads one word a cycle, faster than any lane writes, so the FIFO fills only while the extractor is
-held up for a marker (one cycle for a start word with a failing channel) or while the core is in reset. A word that finds the FIFO full is
-dropped and sets the lane's sticky ``fifo_overflow`` status, which only a core reset clears. The dropped word
+The core reads one word a cycle, faster than any lane writes. The FIFO fills only while the extractor is
+held up for a marker that is still due from before the pattern started (one cycle after a full bank or a
+lane enable) or while the core is in reset. A word that finds the FIFO full is dropped and sets the lane's sticky ``fifo_overflow`` status, which only a core reset clears. The dropped word
 is not counted and sets no lost flag, so the lane's later keys are unreliable until a core reset. The FIFO
 never overflows when every pattern is at least two shift cycles long.
 
@@ -71,29 +71,36 @@ The extractor reads the lane FIFO and keeps the lane's pattern and cycle counter
 - otherwise the cycle counter increments. It saturates at 16383 and sets the sticky ``cycle_overflow``
   error, because a wrapped cycle would break the key order.
 
-The key of the word just read becomes the lane's *last key*. A due marker is written to the fail bank first,
-then the fail word if its mask is non-zero, in the next cycle. Only a start word with a non-zero mask makes
-the FIFO read wait, for that one cycle. Words with a zero mask are counted and go no further.
+The key of the word just read becomes the lane's *last key*. A start word's marker carries the word's fail
+mask, so a failing start word takes one bank write like any other word. Any other fail word is written in
+the cycle after it is read. Only a fail word that finds a marker still due from before its pattern (after a
+full bank or a lane enable) waits one cycle, while the marker is written. Words with a zero mask are counted
+and go no further.
 
 Fail bank words are 32 bits, in two kinds:
 
-============ ============================ ============================
+============ ============================ ==================================================
 bits         fail word                    pattern marker
-============ ============================ ============================
+============ ============================ ==================================================
 31           0                            1
 30           ``lost``                     ``lost``
-29:22        0                            0
-21:16        cycle[13:8]                  0
-15:8         cycle[7:0]                   pattern[15:8]
-7:0          mask[7:0]                    pattern[7:0]
-============ ============================ ============================
+29           0                            ``next``
+28:24        0                            0
+23:22        0                            pattern[15:14]
+21:16        cycle[13:8]                  pattern[13:8]
+15:8         cycle[7:0]                   pattern[7:0]
+7:0          mask[7:0]                    mask[7:0] of the start word, 0 if it has no fail
+============ ============================ ==================================================
 
-``lost`` is set on the first word stored after one or more words of the lane were dropped.
+``lost`` is set on the first word stored after one or more words of the lane were dropped. A marker with a
+non-zero mask stands for the start word's fails at cycle 0 as well. ``next`` is set on such a marker when its
+pattern follows the pattern of the lane's previous marker by one.
 
 Overflow. When the bank is full, a fail word is dropped and counted in ``LOST[n]``, and the next stored word
 carries ``lost``. A marker is never dropped: when it can't be written it stays due, holding the newest
 pattern number if another pattern starts meanwhile, and every fail word is dropped (and counted) until the
-marker is stored. Fails stored after an overflow therefore always carry their own pattern. Only the dropped
+marker is stored. A start word whose fails are dropped this way leaves a marker with a zero mask. Fails
+stored after an overflow therefore always carry their own pattern. Only the dropped
 words are missing from the output.
 
 Lane enable. While ``CTRL.lane_enable[n]`` is 0 the extractor still reads and counts the lane's words but
@@ -114,8 +121,8 @@ Compactor expander
 
 The expander reads the bank in order. A marker sets the lane's current pattern and its compaction mode, which
 is looked up in the pattern-to-mode ranges: the mode of the highest-numbered enabled range whose
-``first_pattern`` is at most the pattern (unsigned compare), else mode 0. The ranges are read at each marker,
-so a change takes effect at the next pattern.
+``first_pattern`` is at most the pattern (unsigned compare), else mode 0. The ranges are read at each marker
+(one cycle earlier for a marker with fails, see below), so a change takes effect at the next pattern.
 
 For a fail word the expander takes the failing channels one a cycle, lowest channel first, reads the
 compactor table at address {mode[2:0], channel[2:0]} and forms one candidate group per channel. A table entry
@@ -133,12 +140,19 @@ For each valid slot the cell is ``cycle - pad_offset``. A slot whose pad offset 
 points at a pad shift before the chain's first cell and is dropped. A group with no valid slot left is not
 sent, but still counts as expanded.
 
+A marker with a non-zero mask is expanded like a fail word at cycle 0 of its pattern, from the same bank
+word and in the same cycles, so a failing start word costs the expander no cycle of its own. To keep the
+range compare out of the table's address path, the expander looks up the mode of the pattern after its
+current one a cycle ahead, and a marker with ``next`` set uses it. A marker with fails but without
+``next`` (after an overflow or a lane enable), or one that comes in the cycle after the previous marker,
+sets the pattern and mode first and is expanded from the next cycle.
+
 Until its first marker the expander holds pattern 65535 and mode 0, although no fail word can come before
 a marker.
 
 A candidate group is {key[29:0], lane[1:0], channel[2:0], lost, three slots of (valid, chain[5:0],
-cell[13:0])}, 99 bits. ``lost`` is set on every group of a fail word that carries ``lost``, or that is the
-lane's first fail word after a marker that carries it. The table is single-ported and
+cell[13:0])}, 99 bits. ``lost`` is set on every group of a fail word or marker that carries ``lost``, and
+on every group of the lane's first fail word after a marker without fails that carries it. The table is single-ported and
 shared with the register bridge. A bridge access always wins and takes one core cycle, so the expander waits
 one cycle for each table access from AHB.
 
@@ -163,9 +177,10 @@ head buffer. It is formed at the expander side of the bank, each cycle:
 and it moves on through shift cycles with no fails. ``idle`` is set when the lane is disabled and holds no
 word anywhere up to the head buffer.
 
-A fail word read from the FIFO with key K: its marker (if any) is written first and the fail word a cycle
-later. During both cycles the extractor holds the word, so ``P`` stays below K until the word's last group
-has left the expander.
+A fail word read from the FIFO with key K is written in the next cycle, inside its marker for a start word,
+or one cycle later behind a marker that was still due. The extractor holds the word until then, so ``P``
+stays below K until the word's last group has left the expander. This holds for a marker with fails too,
+whose key is (pattern, 0).
 
 Ordered merge
 -------------
@@ -271,9 +286,12 @@ Resets
 event                    effect
 ======================== ======================================================================
 ``core_rst_n`` low       The core domain resets at once: counters, registers, ranges, pipelines and
-                         every buffer pointer (table and buffer contents stay). Each lane domain resets
-                         through its own synchronizer. ``rec_valid`` is low, lane words are dropped
-                         uncounted and every AHB access gets an ERROR response.
+                         every buffer pointer (table and buffer contents stay). The registers whose
+                         outputs reach a compactor table's enables or address reset at the next
+                         ``core_clk`` edge instead, so those pins change only at clock edges and a table
+                         write in that cycle lands whole or not at all. Each lane domain resets through
+                         its own synchronizer. ``rec_valid`` is low, lane words are dropped uncounted and
+                         every AHB access gets an ERROR response.
 ``core_rst_n`` rises     The core leaves reset on the second ``core_clk`` edge. A lane leaves reset on
                          the second edge of its own strobe, so each strobe must run at least four cycles
                          with valid low after ``core_rst_n`` rises (FCE integration notes). A word that
@@ -346,6 +364,27 @@ Each further failing channel of the same word adds one cycle, because the expand
 cycle and the window closes only after the word's last group. A word with three failing channels therefore
 takes about 18.4 cycles. Both bypasses are needed to keep that margin, and the latency run of the testbench
 measures the real figure.
+
+A failing start word takes the same steps, since its marker carries its fails. Its key is (pattern, 0),
+so the merge also waits until every other lane's progress has passed that key, which for a lane that is
+still in the previous pattern means until that lane's own start marker has passed its bank and expander.
+When the other strobes lag, a failing start word's first record therefore comes later, by about one
+cycle for each core period of lag beyond 8 ns. The grade's latency testbench (``tests/grade/latency_tb.sv``
+with ``+core_period=8.333``, on revision 03) gives these worst figures, in core cycles from capture:
+
+=================== ============== ============== ======================
+other strobes       one channel    three channels three channels, last
+=================== ============== ============== ======================
+mid-pattern word    15.19          17.19          19.19
+start word, in step 15.19          17.19          19.19
+start word, 9.9 ns  15.38          17.38          19.38
+start word, 15.0 ns 15.99          17.99          19.99
+start word, 22.4 ns 16.88          18.88          20.88
+=================== ============== ============== ======================
+
+A mid-pattern word's figures are the same at every lag. Revisions 01 and 02 write a failing start word as
+a marker and then a fail word, so it takes one cycle more with the strobes in step (16.19 and 18.19
+cycles, 20.19 to the last record).
 
 Throughput
 ----------
@@ -500,18 +539,42 @@ with the clock, to about 64.5 mW at the workload's activity, and IR drop stays f
 At 7.5 ns the revision 02 testbench measures a worst latency of 17.13 cycles to a word's first record and
 19.13 to its last (sign-off ``bench``, ``signoff/fce_133.toml``). The grade's own latency testbench
 (``tests/grade/latency_tb.sv``) sweeps the failing lane's capture over the core period with the other
-strobes in step, half a period and 9.9 ns behind. Its worst first record comes 15.33 cycles after capture
-for one failing channel and 17.33 for three, and the three-channel word's last record 19.33 cycles after
-capture. The lagging strobes do not move these figures, because the other lanes' progress keys reach the
-merge about three core cycles ahead of the word's groups for any lag under 22.5 ns. Each stretch of the
+strobes in step and 5.0, 9.9, 15.0 and 22.4 ns behind. On revision 03 its worst first record of a
+mid-pattern word comes 15.33 cycles after capture for one failing channel and 17.33 for three, and the
+three-channel word's last record 19.33 cycles after capture, at every lag, because the other lanes'
+progress keys reach the merge about three core cycles ahead of the word's groups for any lag under
+22.5 ns. A failing start word gives the same figures with the strobes in step, 15.65 and 17.65 (19.65)
+at 9.9 ns, 16.33 and 18.33 (20.33) at 15.0 ns and 17.31 and 19.31 (21.31) at 22.4 ns, for the reason
+given under Latency. On revision 02 a failing start word takes 16.33 and 18.33 (20.33) cycles with the
+strobes in step. Each stretch of the
 workload offers 4.0 to 6.4 distinct records per shift cycle (``grade/workload_rate.py``).
 
 Revisions
 ---------
 
-Release 1.1 carries revision 01 (``ID`` = 32'h4643_4501). Release 1.2 carries revision 02 (``ID`` =
-32'h4643_4502), which ECO 1 makes on release 1.1's database. Revision 02 adds the ``STALLS`` register at
-0x038 and the new ``ID``, and nothing else, so the ports, pins and budgets above hold for both. The
-figures under As built are those of release 1.1. The released RTL stays as it is, and the ECO applies its
-RTL change as a patch to a copy, so that make can still rebuild release 1.1's database. Release 1.3, the 133 MHz
-grade, carries revision 02 with the same ``ID`` as release 1.2 (see The 133 MHz grade).
+============ ========== ================ ============== ==================================================
+release      revision   ``ID``           ``core_clk``   layout
+============ ========== ================ ============== ==================================================
+1.1          01         32'h4643_4501    120 MHz        from synthesis (As built)
+1.2          02         32'h4643_4502    120 MHz        ECO 1 on release 1.1's database
+1.3          02         32'h4643_4502    133 MHz        from synthesis (The 133 MHz grade)
+1.4          03         32'h4643_4503    120 MHz        from synthesis, with the closure rounds after routing
+1.5          03         32'h4643_4503    133 MHz        from synthesis, with the grade's settings
+============ ========== ================ ============== ==================================================
+
+Revision 02 adds the ``STALLS`` register at 0x038 and the new ``ID``. Revision 03 changes two things in the
+lane path and the table ports, and nothing at the ports, in the register map or in the budgets:
+
+- A failing start word takes one fail bank word, a marker that carries its mask, and no expander cycle of
+  its own. In revisions 01 and 02 it took a marker and a fail word, written one after the other, and an
+  expander cycle for each, so back-to-back patterns of two to four shift cycles whose start words fail
+  overflow the lane FIFO, and the words it drops move the lane's later keys.
+- The registers whose outputs reach a compactor table's enables or address take the core reset at a clock
+  edge. In revisions 01 and 02 they reset at once, so a ``core_rst_n`` that falls just before a
+  ``core_clk`` edge can change those pins inside the macro's setup and hold window and write a table half
+  into another entry.
+
+Releases 1.1, 1.2 and 1.3 therefore carry both faults. All five releases share the outline, ports, pins and
+pin order. The figures under As built are those of release 1.1. The released RTL stays as it is, and
+revisions 02 and 03 are patches that make applies to a copy, so that make can still rebuild release 1.1's
+database.
