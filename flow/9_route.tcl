@@ -90,6 +90,8 @@ foreach {layer adjustment} $signal_adjustments {
 }
 # Later calls allow congestion, since each call resets the flag, and take only a few rounds: with
 # the default of 50, the incremental route after repair ran for over half an hour on one thread.
+# The router writes the report only when edges overflow, so an older report must not be read again
+file delete -force $reports/route_congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
 set overflow_edges 0
 if {[file exists $reports/route_congestion.rpt]} {
