@@ -40,16 +40,18 @@ $(REV03_GRADE_BUILD)/design.json: $(REV03_GRADE_BUILD)/source.inputs
 # The layouts, by the release's make rules on their own folders. The 120 MHz layout also runs the
 # closure rounds after routing, since the stitch stage can leave a synchronizer's first stage in front
 # of a lockup latch, which sign-off's crossing check rejects, and only those rounds move it. Both
-# derate Metal3 by 25% in global routing, not 40%: with 40%, the 120 MHz placement left 67 overflowing
-# edges in one column under the east end of lane 1's table and the 133 MHz one 5, and with 25% the
-# 120 MHz placement routed with none.
+# derate Metal3 less than the release's 40% in global routing. With 40%, the 120 MHz placement left
+# 67 overflowing edges in one column under the east end of lane 1's table, and it routes with none
+# at 25%. The 133 MHz placement left 5 at 40% and 4 at 25%, in one column north of lane 1's table,
+# and routes with none at 15%.
 REV03_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.25 Metal4 0.0 Metal5 0.0"
+REV03_GRADE_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.15 Metal4 0.0 Metal5 0.0"
 REV03_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(REV03_BUILD)/design.json"))["files"]))'
 REV03_MAKE = $(MAKE) BUILD=$(REV03_BUILD) DESIGN_JSON=$(REV03_BUILD)/design.json VERILOG_FILES="$$($(REV03_FILES))" \
     LAYOUT_PICTURE=runs/routed_rev03.png NUM_THREADS=$(REV03_THREADS) CLOSURE_ROUNDS=4 $(REV03_ROUTE)
 REV03_GRADE_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(REV03_GRADE_BUILD)/design.json"))["files"]))'
 REV03_GRADE_MAKE = $(MAKE) BUILD=$(REV03_GRADE_BUILD) DESIGN_JSON=$(REV03_GRADE_BUILD)/design.json \
-    VERILOG_FILES="$$($(REV03_GRADE_FILES))" LAYOUT_PICTURE=runs/routed_rev03_133.png NUM_THREADS=$(REV03_GRADE_THREADS) $(GRADE_VARS) $(REV03_ROUTE)
+    VERILOG_FILES="$$($(REV03_GRADE_FILES))" LAYOUT_PICTURE=runs/routed_rev03_133.png NUM_THREADS=$(REV03_GRADE_THREADS) $(GRADE_VARS) $(REV03_GRADE_ROUTE)
 
 rev03-layout: rev03-source
 	$(REV03_MAKE) layout
