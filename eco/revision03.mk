@@ -43,9 +43,11 @@ $(REV03_GRADE_BUILD)/design.json: $(REV03_GRADE_BUILD)/source.inputs
 # derate Metal3 less than the release's 40% in global routing. With 40%, the 120 MHz placement left
 # 67 overflowing edges in one column under the east end of lane 1's table, and it routes with none
 # at 25%. The 133 MHz placement left 5 at 40% and 4 at 25%, in one column north of lane 1's table,
-# and routes with none at 15%.
+# and routes with none at 15%. Its third repair round on the global routes left overflowing edges,
+# which detailed routing refuses (DRT-0352), and setup at -1.057 ns against -0.506 ns after the
+# second, so it takes two rounds where the grade's settings give three.
 REV03_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.25 Metal4 0.0 Metal5 0.0"
-REV03_GRADE_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.15 Metal4 0.0 Metal5 0.0"
+REV03_GRADE_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.15 Metal4 0.0 Metal5 0.0" ROUTE_ROUNDS=2
 REV03_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(REV03_BUILD)/design.json"))["files"]))'
 REV03_MAKE = $(MAKE) BUILD=$(REV03_BUILD) DESIGN_JSON=$(REV03_BUILD)/design.json VERILOG_FILES="$$($(REV03_FILES))" \
     LAYOUT_PICTURE=runs/routed_rev03.png NUM_THREADS=$(REV03_THREADS) CLOSURE_ROUNDS=4 $(REV03_ROUTE)
