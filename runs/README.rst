@@ -502,3 +502,11 @@ kept. The seventh build (the sixth build's databases up to the closure, then the
 of the core and ends with SIGNOFF PASS at ``fce_133`` with every own check and its views passing.
 A clean clone then rebuilt release 1.1, ECO 1 and the grade byte for byte and passed ``make signoff``
 for all three. ``routed_133.png`` is the seventh build's final database.
+
+``25_revision03`` is revision 03: the two faults that revisions 01 and 02 share (a failing start word
+took a second lane slot, so short patterns overflowed the lane FIFO; registers in front of the tables'
+enables and address reset between clock edges), the three versions of the expander's one-slot start
+word and their placement figures, the new bench parts and the table reset check with their runs on
+both revisions, the latency of a failing start word with lagging strobes, the global-route derates
+that revision 03's placements need, and how far the two layouts got: neither reached a final
+database, the 120 MHz one stopping in the first repair after detailed routing on congested guides.

@@ -1,0 +1,176 @@
+25_revision03
+=============
+
+Revision 03 mends two faults that revisions 01 and 02 share, as patches on revision 02's copy
+(``eco/revision03_rtl.patch``, ``eco/revision03_tb.patch``), and lays the result out afresh for both
+clock grades: release 1.4 at 120 MHz (``make rev03-layout``, ``build/rev03``, 6 threads) and release
+1.5 at 133 MHz (``make rev03-grade-layout``, ``build/rev03_133``, 7 threads).
+
+Short patterns overflow the lane FIFO
+-------------------------------------
+
+Revision 02's extractor wrote a failing start word as two bank words, the marker and then the fail
+word, through the bank's single write port, and held the FIFO read for the second. The expander then
+spent a cycle on the marker before the fail word. A pattern of L shift cycles whose words all fail
+therefore took L + 1 core cycles at the extractor, against L strobe periods of arrival. At 120 MHz
+that is more than the arrival for L up to 4 (5 x 8.333 = 41.7 ns against 40 ns), so the FIFO gained a
+word every few patterns and overflowed, and the dropped words, which are not counted, moved the lane's
+later keys.
+
+Revision 03 writes a failing start word as one marker that carries the word's mask (bank word bits
+23:8 the pattern, 7:0 the mask). The expander expands such a marker at cycle 0 from the same bank word,
+in the same cycles as a fail word. The mode of the new pattern must be known in the cycle of the first
+table read, and a range compare in front of the table's address did not fit: so the expander looks up
+the mode of the pattern after its current one a cycle ahead, and the extractor sets bit 29 (``next``)
+on a start marker whose pattern follows the lane's previous marker by one. A marker with fails but
+without ``next``, or one that comes right after another marker, takes one cycle more, which only
+happens after an overflow, a lane enable or a pattern of one shift cycle.
+
+The first two versions of the expander placed the lookup or a 16-bit pattern compare on the issue
+path. At placement with ideal clocks:
+
+================================= ==================== ======================================================
+version                           worst setup          path
+================================= ==================== ======================================================
+lookup from the accepted marker   -2.13 ns (8.333 ns)  spare_valid, issue, accept, increment, range compare,
+                                                       next_mode (9.8 ns of logic)
+compare with next_pattern         -2.05 ns (7.5 ns)    spare_valid, pattern compare, issue, accept, mode;
+                                  -1.82 ns after tree  u_bank3.stored_count through the bank's take
+                                  (8.333 ns)
+``next`` flag from the extractor  0.00 ns (8.333 ns)   none failing at 8.333 ns; -0.47 ns at 7.5 ns on
+                                  -0.47 ns (7.5 ns)    u_bridge.lost_count, through rebuffer chains
+================================= ==================== ======================================================
+
+A core reset can write another table entry
+------------------------------------------
+
+``table_pulse`` in the bridge and several expander, bank and pipe registers reset asynchronously and
+drive the table macros' ``A_MEN``, ``A_WEN``, ``A_REN`` and ``A_ADDR`` through logic, so a
+``core_rst_n`` that falls between clock edges moves those pins inside the macro's setup and hold
+window. ``checks/table_reset.tcl`` lists the start points of those pins' fan-in on a database. On
+release 1.1's floorplan database it fails with 85 registers that reset asynchronously:
+
+.. code-block:: text
+
+   count  register (N = lane)
+       1  u_bridge.table_pulse
+       4  u_bankN.read_register_valid, 4 u_bankN.spare_valid
+      32  u_expanderN.word_mask, 4 word_valid, 12 mode, 4 read_valid, 4 entry_valid, 4 group_waiting
+      12  u_expanderN.credits, 4 u_expanderN.credit_return (lane_pipe)
+
+Revision 03 resets each of them at a clock edge, so the pins change only after an edge and a write in
+the cycle of a reset lands whole or not at all. The check passes on revision 03's floorplan database
+with 192 registers, each with ``RESET_B`` tied high.
+
+Tests
+-----
+
+The bench of the copy (``eco/revision03_tb.patch``) has two new parts, each in an existing run so that
+the bench keeps its 12 runs:
+
+- ``+test=overflow`` ends with 4,000 back-to-back patterns each of 2, 3 and 4 shift cycles on lane 0,
+  every word failing on one channel, and a phase in which fail words wait behind due markers at a full
+  bank.
+- ``+test=core_reset`` begins with 30 table writes (32 at 7.5 ns), each with a core reset swept over
+  the write's core cycles, and reads every table half back.
+
+``rtl/sram_1p_64x64.sv`` in revision 03 carries a simulation-only check that the table's enable,
+write enable and address change only at a clock edge. The synthesized netlist does not change with it.
+
+Run on scratch copies with ``signoff run --only design,bench``:
+
+.. code-block:: text
+
+   revision 02 (with the wrapper's check), 8.333 ns, +test=overflow:
+     BENCH FAIL short patterns of 2 cycles: 955 of 6562 records carry keys that were never sent
+     BENCH FAIL short patterns of 2 cycles: ERROR.fifo_overflow[0] is set
+     BENCH FAIL short patterns of 2 cycles: FAILS0 is 6562, expected the 8000 fail words sent
+     (3 cycles: FAILS0 11202 of 12000; 4 cycles: 15205 of 16000; 26 errors)
+   revision 02, 7.5 ns, +test=overflow: 2-cycle patterns fail (FAILS0 7203 of 8000), 3 and 4 pass
+   revision 02, +test=core_reset:
+     %Error: sram_1p_64x64.sv:45: Assertion failed in fce_tb.dut.u_expander0.u_table: ...
+       enable, write enable or address changed 4.167 ns after a clock edge
+   revision 03, both periods: 12 of 12 runs BENCH PASS; short patterns 8000, 12000 and 16000 records,
+     ERROR 0, LOST0 0; table reset 30 trials, 4 kept the old value, 26 took the new one
+
+``signoff run signoff/fce_rev03.toml --only design,bench,coverage,mutants`` on the copy of commit
+625cebb passes all four (bench latency 17.12 and 19.16 cycles). The first mutant draw on the bench
+without the marker-wait phase left ``word_counted`` held at 0 in ``u_extractor0`` alive; the phase
+catches it.
+
+The readback alone cannot show the fault in simulation: the kit's zero-delay macro model writes with
+the pins that it sees at the edge. Only the wrapper's check sees revision 02 fail.
+
+Latency
+-------
+
+``tests/grade/run.sh`` on the copies of commit 81ad1cb's patches (core cycles from capture, worst
+strobe phase; one failing channel first record, three channels first and last record):
+
+.. code-block:: text
+
+   case, other strobes      rev 03 8.333 ns      rev 03 7.5 ns        rev 02 7.5 ns
+   mid-pattern, any lag     15.19  17.19 19.19   15.33  17.33 19.33   15.33  17.33 19.33
+   start word, in step      15.19  17.19 19.19   15.33  17.33 19.33   16.33  18.33 20.33
+   start word, 9.9 ns       15.38  17.38 19.38   15.65  17.65 19.65   16.33  18.33 20.33
+   start word, 15.0 ns      15.99  17.99 19.99   16.33  18.33 20.33   16.33  18.33 20.33
+   start word, 22.4 ns      16.88  18.88 20.88   17.31  19.31 21.31   17.31  19.31 21.31
+
+A failing start word now costs no cycle with the strobes in step. With lagging strobes it waits for the
+other lanes' start markers, which pass their banks and expanders before their progress passes
+(pattern, 0); that wait is the same in both revisions. Every first record is within the 20-cycle target.
+
+Global routing
+--------------
+
+With the release's derates (Metal3 40%, Metal4 and Metal5 none), revision 03's 120 MHz tree database
+left 67 overflowing edges, 47 of them in one gcell column at x = 1,750 um from y = 208 to 532 um, under
+the east end of lane 1's table, and the 133 MHz one 5. Global routes of the 120 MHz tree database in a
+scratch session:
+
+================ ================== =========
+Metal3 derate    overflowing edges  runtime
+================ ================== =========
+50%              47                 13 min
+40% (release)    67                 15 min
+30%              15                 12 min
+25%              0                  5 min
+20%              0                  6 min
+================ ================== =========
+
+Both layouts route with 25% (``ROUTE_ADJUSTMENTS``, read by the route stage and the four stages after
+it; unset, they read the release's figures). A rerun of the route stage in the same folder first
+stopped on the previous attempt's congestion report, which the router does not rewrite when nothing
+overflows; the stage now deletes it first.
+
+Layouts
+-------
+
+Both layouts run the release's scripts from synthesis on their own folders. Figures at the slow
+corner (setup) and fast corner (hold), from the flow's own reports:
+
+================================== ============================ ============================
+stage                              120 MHz (6 threads)          133 MHz (7 threads)
+================================== ============================ ============================
+placed utilization                 55.2%                        56.1%
+placement, ideal clocks            0.000 ns, 0 failing          -0.47 ns, 25 failing
+tree, after repair (estimated)     +0.010 ns                    -0.86 ns, 59 failing
+global route, after repair         -0.72 ns, 31 failing         -0.51 ns, 11 failing
+repair rounds on the global routes none                         -0.739, then -0.506 ns
+routed, extracted                  -1.287 ns, 246 failing;      not reached
+                                   107 slew or load misses,
+                                   4 nets with markers
+================================== ============================ ============================
+
+The 120 MHz layout then stopped in the first repair stage after detailed routing
+(``flow/9_2_eco.tcl``): after 1,069 nets were repaired and rerouted globally, the global router
+reported congestion (GRT-0115) and the detailed router refused the guides (DRT-0352). The stage's
+incremental route takes five congestion rounds and writes no congestion report, so where its overflow
+lay was not read. The 133 MHz layout's detailed routing had not ended when this record was
+written. Neither layout has a final database, so no layout check of ``fce_rev03`` or
+``fce_rev03_133`` has run; both stand in ``signoff/pending`` and are not signed off.
+
+What was not tried: derating Metal3 further for the 120 MHz layout's later stages (they read the same
+``ROUTE_ADJUSTMENTS`` as its route stage, and a change reruns the route stage), more congestion rounds
+in the incremental routes, and a floorplan that gives the channel under lane 1's table more room,
+which would move revision 03 off release 1.1's outline-frozen floorplan scripts.

@@ -20,6 +20,11 @@ and pins) reaches SIGNOFF PASS at `fce_133` on its seventh build (`runs/24_grade
 every own check and its views passing, and `make signoff` from a clean checkout rebuilds it with
 releases 1.1 and 1.2 byte for byte and passes all three; see its section below.
 
+Releases 1.1, 1.2 and 1.3 carry two faults that revision 03 mends: a failing start word costs the lane
+path a second slot, so short patterns overflow the lane FIFO, and a core reset during a table write can
+write another table entry. Revision 03's RTL and bench pass every function check at both clocks, but
+its layouts (releases 1.4 and 1.5) are not finished and not signed off; see its section below.
+
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the integration
 notes in `doc/integration.rst` and the review findings in `doc/design_review.rst`.
 
@@ -59,6 +64,10 @@ and the specification's uncertainty, hold at the fast corner.
 The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst`, RTL freeze).
 
 ## Status
+
+Revision 03 (releases 1.4 and 1.5) is **not signed off**. Its patches pass `design`, `bench`,
+`coverage` and `mutants` at 8.333 and 7.5 ns, and the new tests fail on revision 02, but neither
+layout has a final database (`signoff/pending`, `runs/25_revision03.rst`).
 
 Release 1.3, the 133 MHz grade, is **signed off**. Its seventh build (`runs/24_grade_area.rst`)
 closes `core_clk` at 7.5 ns (+0.142 ns setup, +0.059 ns hold in sign-off), gives SIGNOFF PASS at
@@ -205,12 +214,47 @@ floorplan, with each two-port macro's read registers in a row under or over its 
 | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | `signoff run signoff/fce_133.toml --record`, seventh build | met |
 
 The grade's copy passes `design`, `bench`, `coverage` and `mutants` at 7.5 ns (`make grade-ci`, run by
-the test command). The grade's changes to the shared scripts and constraints keep the release's figures as
+the test command up to commit 419a6a3). The grade's changes to the shared scripts and constraints keep the release's figures as
 their defaults: `make layout eco-layout NUM_THREADS=12` with the stage scripts of commit 733923c rebuilt
 release 1.1's tree, route and final databases and ECO 1's four databases byte for byte
 (`runs/22_grade_trials.rst`, Release rebuild), and so did the same command at commit 96066ea, from an
 empty build folder on another machine (`runs/23_grade_closure.rst`, Release rebuild), so releases 1.1
 and 1.2 stay signed off and buildable.
+
+## Revision 03: releases 1.4 (120 MHz) and 1.5 (133 MHz)
+
+Revision 03 (`ID` 4643_4503) mends two faults that revisions 01 and 02, and so releases 1.1, 1.2 and 1.3,
+carry (`doc/spec.rst`, Revisions; `runs/25_revision03.rst`):
+
+- A failing start word took two fail bank words and two expander cycles, so back-to-back patterns of
+  2 to 4 shift cycles whose start words fail overflowed the lane FIFO at 120 MHz (2-cycle patterns at
+  133 MHz), and the dropped words moved the lane's later keys. Revision 03 writes it as one marker that
+  carries its mask, and the expander expands that marker in the same cycles as a fail word.
+- Registers that reach the compactor tables' enables and address reset asynchronously, so a core reset
+  between clock edges could move those pins inside the macro's setup and hold window and write a
+  table half into another entry. Revision 03 resets each of them at a clock edge.
+
+The change is a pair of patches (`eco/revision03_rtl.patch`, `eco/revision03_tb.patch`) that make
+applies after revision 02's to a copy, so release 1.1's RTL, bench and scripts and revision 02's
+patches stay as they are. Each clock grade is laid out afresh from synthesis by the release's scripts
+(`eco/revision03.mk`): release 1.4 with the release's settings plus the closure rounds after routing,
+release 1.5 with the grade's settings (two repair rounds on the global routes), both with Metal3
+derated less in global routing (`ROUTE_ADJUSTMENTS`; unset, the route stages read the release's
+figures). `signoff/fce_rev03.toml` and `signoff/fce_rev03_133.toml` sign them off with the locked
+limits, each with a `[frozen]` table that keeps release 1.1's floorplan outline, ports, pins and pin
+order. `make signoff` builds and signs off both.
+
+Revision 03 is **not signed off**: neither layout reached a final database, and both stand in
+`signoff/pending` with the state each reached (`runs/25_revision03.rst`, Layouts). What it has:
+
+| target (specification) | revision 03 | run | state |
+|---|---|---|---|
+| no FIFO overflow for patterns of two or more shift cycles | 4,000 back-to-back patterns each of 2, 3 and 4 cycles, every word failing: ERROR 0, LOST0 0, FAILS0 equal to the words sent, every record as the model's (revision 02 fails it) | bench `+test=overflow`, both periods | met in RTL simulation |
+| a core reset leaves every other table entry as it was | table pins change only at clock edges (the wrapper's check; revision 02 fails it), 30 and 32 reset offsets over a table write, every other half unchanged | bench `+test=core_reset`; `make table-reset` (192 registers, all reset at an edge) | met in RTL simulation and structurally |
+| design, bench, coverage, mutants | all pass at 8.333 ns and at 7.5 ns | `signoff run --only design,bench,coverage,mutants` on both copies | met |
+| latency <= 20 cycles (first record) | bench 17.12 cycles at 8.333 ns, 17.13 at 7.5 ns; a failing start word 15.19 / 17.19 cycles (one, three channels) in step at 8.333 ns, up to 17.31 / 19.31 at 7.5 ns with the other strobes 22.4 ns behind | sign-off `bench`; `tests/grade/run.sh` | met in RTL simulation |
+| one record per core cycle | 1.00 in every stretch (4.0 to 6.4 distinct records per shift cycle offered at 7.5 ns) | sign-off `bench`; `grade/workload_rate.py` | met in RTL simulation |
+| layout and every layout check | 120 MHz: routed, -1.287 ns setup extracted, then stopped on congested guides in the first repair after routing; 133 MHz: detailed routing not finished | `make rev03-layout`, `make rev03-grade-layout` | open |
 
 ## Known weaknesses
 
@@ -330,27 +374,58 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   the same but for the new stage), and `make signoff` then found them up to date. Only 12 threads
   were tried.
 
+- Revision 03's table fault shows in simulation only through the table wrapper's own timing check
+  (`rtl/sram_1p_64x64.sv` in the copy): the kit's zero-delay macro model writes with the pins that it
+  sees at the edge, so the readback after each reset cannot show a half written into another entry.
+  The core reset run tries two offsets in each core cycle of a table write, after 200 ns of a quiet
+  bus; back-to-back accesses, which move the write by a cycle, are not swept. The structural check
+  (`make table-reset`) covers every register in front of the tables' enables and address. A register
+  that takes the core reset at a clock edge can still see `core_rst_n` fall inside its own setup
+  window, as any register behind an asynchronously asserted reset can.
+- The overflow run's phase with fail words waiting behind due markers reaches that state by timing
+  (5 of 6 core cycles at 8.333 ns), not by force; only coverage would show that a later change moved it.
+  A marker with fails that does not follow the previous marker by one pattern, or that comes in the
+  cycle after another marker, still takes one expander cycle more, so patterns of one shift cycle
+  whose words fail can still fill a lane's bank. A range write reaches a marker with fails one cycle
+  later than a marker without, since the mode of the next pattern is looked up a cycle ahead.
+- A failing start word's first record waits for the other lanes' start markers, so it comes later the
+  more their strobes lag: at 7.5 ns 17.31 and 19.31 cycles for one and three channels at a 22.4 ns lag,
+  and 21.31 to the three-channel word's last record (`tests/grade/run.sh`). Lags of 22.5 ns and more
+  are not measured; on the trend, the first record would reach 20 cycles at about 27 ns. Revision 02
+  gives the same figures at that lag.
+- The route stages read `ROUTE_ADJUSTMENTS`, which revision 03 sets; unset, they read the literal
+  figures they had, but release 1.1's layout was not rebuilt with these scripts in this session, so
+  that its databases come out byte for byte as recorded rests on the code path, not on a run. The
+  route stage also deletes an older congestion report first. Revision 03's layouts were made at 6
+  (120 MHz) and 7 (133 MHz) threads only.
+- The coverage run of revision 03's copy leaves one branch of `ahb_slave.sv` unreached: the ERROR answer
+  when the core is found in reset while a request is being loaded, which needs a core reset 20 to 40 ns
+  before an address phase.
+
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` installs what it needs and calls it). It runs the reference
-model's tests, then `signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement and scan stitching with its checks (unconstrained endpoints, constraints that
-match nothing, illegal macros, unconnected supplies, the floorplan and scan targets, and the floorplan
-check's own bad input), `signoff run --early` on the stitched database, the four-state reset check on
-the synthesized netlist with its bad input, and the unit benches (`make unit`, about a minute). It also runs `signoff run signoff/fce_eco1.toml --only
-design,bench,coverage,mutants` on revision 02's patched copy and the saturation bench of `STALLS`
-(`eco/saturation.sh`), which presets the count inside the writer and so cannot run among sign-off's
-benches. For the 133 MHz grade it runs `signoff run signoff/fce_133.toml --only
-design,bench,coverage,mutants` on the grade's copy at 7.5 ns, the workload rate script on that run's log
-and on its bad input, the latency bench with its bad input (one more register stage on the lanes' path),
-and the grade's flow through global placement with its floorplan and scan checks and `signoff run
---early` (`make grade-ci`). On a clean clone of commit 66e3ed1, with an empty HOME at 12 threads, it
-passed in 26 min 2 s beside two 12-thread layout builds. On a clean clone of commit 668efb8, at the default of 12 threads with an
-empty HOME, it passed in 20 min 30 s (beside a 3-thread tree-stage probe), about the 20 minutes it aims
-at; on commit 2f9101a, on an earlier machine, it took 23 min 22 s: the grade's part adds about 14 minutes,
-most of it the grade's mutants and its flow through global placement (33 min with `NUM_THREADS=3` on
-commit 733923c, beside a 12-thread layout run). Before the grade was added it took 8 min 57 s at the default of 12 threads, with an empty HOME, on a clean clone of commit
-ffe5cf9 (16 min 51 s with `NUM_THREADS=3` on commit 93b3c6f, beside a 12-thread layout run).
+model's tests, then `signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants` on release
+1.1's RTL, `signoff run signoff/fce_rev03.toml --only design,bench,coverage,mutants` on revision 03's
+patched copy and the saturation bench of `STALLS` on it (`eco/saturation.sh`, which presets the count
+inside the writer and so cannot run among sign-off's benches), the flow through global placement and
+scan stitching with its checks (unconstrained endpoints, constraints that match nothing, illegal
+macros, unconnected supplies, the floorplan and scan targets, and the floorplan check's own bad
+input), `signoff run --early` on the stitched database, the four-state reset check on the synthesized
+netlist with its bad input, the table reset check's bad input (release 1.1's floorplan database), and
+the unit benches (`make unit`, about a minute). For revision 03 at 133 MHz it then runs `signoff run
+signoff/fce_rev03_133.toml --only design,bench,coverage,mutants` on the 133 MHz copy, the workload rate
+script on that run's log and on its bad input, the latency bench on both revision 03 copies (7.5 and
+8.333 ns) with its bad input at 7.5 ns (one more register stage on the lanes' path), and the 133 MHz
+flow through global placement with its floorplan and scan checks, `signoff run --early` and the table
+reset check on the stitched database (`make rev03-ci`). ECO 1 (release 1.2) and revision 02's 133 MHz
+grade (release 1.3) are no longer part of it; their scripts and patches stay in `eco/` and `grade/`,
+and `make ci` and `make signoff` at commit 419a6a3 run them (`make signoff-releases` still does).
+On a clean clone of commit 304413b with an empty HOME and `NUM_THREADS=2` it passed in 52 min 49 s,
+beside two layout builds of 6 and 7 threads; it was not timed at the default of 12 threads on an idle
+machine. At commit 66e3ed1, with ECO 1's and revision 02's grade's checks in place of revision 03's, it
+took 26 min 2 s at 12 threads beside two 12-thread builds, and 20 min 30 s at commit 668efb8 beside a
+3-thread probe.
 
 | target | what it does |
 |---|---|
@@ -365,9 +440,16 @@ ffe5cf9 (16 min 51 s with `NUM_THREADS=3` on commit 93b3c6f, beside a 12-thread 
 | `make eco-layout` | synthesis of the patched copy and ECO 1 on `build/flow/final.odb`, to `build/eco1/flow/final.gds` |
 | `make grade-layout` | the 133 MHz grade from synthesis to GDS in `build/fce133` (`make grade-place` stops after placement) |
 | `make grade-checks`, `make grade-views` | the own checks and the views of the grade's final database |
-| `make grade-ci` | the grade's part of the test command |
+| `make grade-ci` | revision 02's 133 MHz part of the test command at commit 419a6a3 |
+| `make rev03-source`, `make rev03-grade-source` | revision 03's copies of `rtl/` and `tb/` (`build/rev03/src`, `build/rev03_133/src`), with revision 02's and 03's patches (and the grade's timing patch at 133 MHz) |
+| `make rev03-layout`, `make rev03-grade-layout` | revision 03 from synthesis to GDS at 120 MHz in `build/rev03` (6 threads) and at 133 MHz in `build/rev03_133` (7 threads) |
+| `make rev03-checks`, `make rev03-grade-checks` | the own checks and the table reset check of each final database |
+| `make rev03-views`, `make rev03-grade-views`, `make rev03-pointer-paths` | the views of each, and the 133 MHz layout's Gray pointer paths |
+| `make table-reset`, `make test-table-reset` | the start points of the tables' enable and address cones must all reset at a clock edge (`checks/table_reset.tcl`); the bad input is release 1.1's floorplan database |
+| `make rev03-ci` | revision 03's 133 MHz part of the test command |
 | `make pointer-paths` | the longest Gray pointer bit path of a database against its bound: the grade's final database at 3.5 ns by default; `POINTER_ODB=build/flow/final.odb POINTER_VARS=` for release 1.1 at 8.0 ns (`POINTER_OUT` names the report) |
-| `make signoff` | release 1.1's layout, ECO 1 and the 133 MHz grade from a clean checkout, then for each the whole `signoff run`, the own checks and the views |
+| `make signoff` | revision 03's two layouts (releases 1.4 and 1.5) from a clean checkout, then for each the whole `signoff run --record`, the own checks, the table reset check and the views |
+| `make signoff-releases` | release 1.1's layout, ECO 1 and revision 02's 133 MHz grade, then for each the whole `signoff run`, the own checks and the views (the `make signoff` of commit 419a6a3) |
 
 Each stage restarts when the content of its inputs changes. `NUM_THREADS` (default 12, the count of the
 builds of `runs/17_tree_balance.rst` and `runs/18_clock_guides.rst`) pins the thread count, and `BUILD` moves the build folder. `signoff run signoff/fce.toml -D build=FOLDER` judges another
