@@ -157,8 +157,8 @@ placement, ideal clocks            0.000 ns, 0 failing          -0.47 ns, 25 fai
 tree, after repair (estimated)     +0.010 ns                    -0.86 ns, 59 failing
 global route, after repair         -0.72 ns, 31 failing         -0.51 ns, 11 failing
 repair rounds on the global routes none                         -0.739, then -0.506 ns
-routed, extracted                  -1.287 ns, 246 failing;      not reached
-                                   107 slew or load misses,
+routed, extracted                  -1.287 ns, 246 failing;      -1.480 ns; 51 slew or load
+                                   107 slew or load misses,     misses, 21 nets with markers
                                    4 nets with markers
 ================================== ============================ ============================
 
@@ -166,8 +166,8 @@ The 120 MHz layout then stopped in the first repair stage after detailed routing
 (``flow/9_2_eco.tcl``): after 1,069 nets were repaired and rerouted globally, the global router
 reported congestion (GRT-0115) and the detailed router refused the guides (DRT-0352). The stage's
 incremental route takes five congestion rounds and writes no congestion report, so where its overflow
-lay was not read. The 133 MHz layout's detailed routing had not ended when this record was
-written. Neither layout has a final database, so no layout check of ``fce_rev03`` or
+lay was not read. The 133 MHz layout routed in detail (28 violations left in the last router pass, 21 nets
+with markers) and its repair stages after routing had not ended when this record was written. Neither layout has a final database, so no layout check of ``fce_rev03`` or
 ``fce_rev03_133`` has run; both stand in ``signoff/pending`` and are not signed off.
 
 What was not tried: derating Metal3 further for the 120 MHz layout's later stages (they read the same

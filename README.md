@@ -254,7 +254,7 @@ Revision 03 is **not signed off**: neither layout reached a final database, and 
 | design, bench, coverage, mutants | all pass at 8.333 ns and at 7.5 ns | `signoff run --only design,bench,coverage,mutants` on both copies | met |
 | latency <= 20 cycles (first record) | bench 17.12 cycles at 8.333 ns, 17.13 at 7.5 ns; a failing start word 15.19 / 17.19 cycles (one, three channels) in step at 8.333 ns, up to 17.31 / 19.31 at 7.5 ns with the other strobes 22.4 ns behind | sign-off `bench`; `tests/grade/run.sh` | met in RTL simulation |
 | one record per core cycle | 1.00 in every stretch (4.0 to 6.4 distinct records per shift cycle offered at 7.5 ns) | sign-off `bench`; `grade/workload_rate.py` | met in RTL simulation |
-| layout and every layout check | 120 MHz: routed, -1.287 ns setup extracted, then stopped on congested guides in the first repair after routing; 133 MHz: detailed routing not finished | `make rev03-layout`, `make rev03-grade-layout` | open |
+| layout and every layout check | 120 MHz: routed, -1.287 ns setup extracted, then stopped on congested guides in the first repair after routing; 133 MHz: routed, -1.480 ns extracted, repairs after routing not finished | `make rev03-layout`, `make rev03-grade-layout` | open |
 
 ## Known weaknesses
 
