@@ -29,6 +29,9 @@ ROUTE_SETTINGS = $(strip $(ROUTE_ROUNDS) $(ECO_OWN_DIODES) $(ROUTE_ADJUSTMENTS))
 ROUTE_STAMP = $(if $(ROUTE_SETTINGS), route $(ROUTE_SETTINGS))
 CLOSURE_STAMP = $(if $(CLOSURE_ROUNDS), closure $(CLOSURE_ROUNDS))
 export ROUTE_ROUNDS ECO_OWN_DIODES CLOSURE_ROUNDS ROUTE_ADJUSTMENTS
+# Own antenna diodes in both repair rounds after routing, which only those two stages read
+DIODE_STAMP = $(if $(OWN_DIODES), diodes $(OWN_DIODES))
+export OWN_DIODES
 
 .DELETE_ON_ERROR:
 

@@ -45,8 +45,10 @@ $(REV03_GRADE_BUILD)/design.json: $(REV03_GRADE_BUILD)/source.inputs
 # at 25%. The 133 MHz placement left 5 at 40% and 4 at 25%, in one column north of lane 1's table,
 # and routes with none at 15%. Its third repair round on the global routes left overflowing edges,
 # which detailed routing refuses (DRT-0352), and setup at -1.057 ns against -0.506 ns after the
-# second, so it takes two rounds where the grade's settings give three.
-REV03_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.25 Metal4 0.0 Metal5 0.0"
+# second, so it takes two rounds where the grade's settings give three. The 120 MHz layout puts its
+# own antenna diodes in both repair rounds after routing (OWN_DIODES): its first repair round, with
+# the repair command's diodes, stopped on DRT-0352 (congested guides) as the grade's had.
+REV03_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.25 Metal4 0.0 Metal5 0.0" OWN_DIODES=1
 REV03_GRADE_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.15 Metal4 0.0 Metal5 0.0" ROUTE_ROUNDS=2
 REV03_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(REV03_BUILD)/design.json"))["files"]))'
 REV03_MAKE = $(MAKE) BUILD=$(REV03_BUILD) DESIGN_JSON=$(REV03_BUILD)/design.json VERILOG_FILES="$$($(REV03_FILES))" \

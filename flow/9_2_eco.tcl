@@ -331,8 +331,10 @@ proc legalize_new {before} {
 
 # The 133 MHz grade (ECO_OWN_DIODES) takes the second kind of round from the start: on its second
 # and fourth builds the repair command's own reroute left congested guides, and detailed routing
-# then stopped (DRT-0352).
-set eco_own_diodes [expr {[info exists ::env(ECO_OWN_DIODES)] && $::env(ECO_OWN_DIODES) ne ""}]
+# then stopped (DRT-0352). OWN_DIODES does the same here and in the second repair round; revision
+# 03's 120 MHz layout stopped so after its first repair (5 nets over the rule).
+set eco_own_diodes [expr {([info exists ::env(ECO_OWN_DIODES)] && $::env(ECO_OWN_DIODES) ne "")
+    || ([info exists ::env(OWN_DIODES)] && $::env(OWN_DIODES) ne "")}]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
 check_antennas -report_file $reports/eco_antenna_first.rpt

@@ -159,9 +159,67 @@ detailed_route \
     -droute_end_iter 14 \
     -verbose 1
 
-# Antennas on the rerouted nets: one round of the repair command, with its diodes legalized
+# Antennas on the rerouted nets: one round of the repair command, with its diodes legalized.
+# With OWN_DIODES, a diode beside each gate input of a net over the rule and the net routed again
+# instead, since the repair command's own reroute can leave congested guides, which detailed
+# routing refuses (DRT-0352).
 check_antennas -report_file $reports/electrical_antenna_first.rpt
-if {[ant::antenna_violation_count] > 0} {
+set own_diodes [expr {[info exists ::env(OWN_DIODES)] && $::env(OWN_DIODES) ne ""}]
+if {[ant::antenna_violation_count] > 0 && $own_diodes} {
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [exec cat $reports/electrical_antenna_first.rpt]] {
+        set net [$block findNet [string map {\\ ""} $name]]
+        if {$net eq "NULL"} {
+            utl::error FLW 137 "antenna report names net $name, which is not in the database"
+        }
+        lappend nets $net
+    }
+    set nets [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $nets]
+    if {[llength $nets] != [ant::antenna_violation_count]} {
+        utl::error FLW 139 "antenna report names [llength $nets] nets, the checker counts [ant::antenna_violation_count]"
+    }
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend before $inst
+        }
+    }
+    global_route -start_incremental -allow_congestion -congestion_iterations 5
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set diode [odb::dbInst_create $block $diode_master electrical_diode_$count]
+            incr count
+            lassign [$inst getLocation] x y
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_placement
+    foreach inst $before {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -allow_congestion -congestion_iterations 5
+    utl::info FLW 138 "$count diodes beside the gate inputs of [llength $nets] nets over the antenna rule"
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route \
+        -output_drc $reports/electrical_drc.rpt \
+        -droute_end_iter 14 \
+        -verbose 1
+} elseif {[ant::antenna_violation_count] > 0} {
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {

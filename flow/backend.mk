@@ -22,9 +22,9 @@ $(BUILD)/9.inputs: $(BUILD)/8_cts.odb FORCE
 $(BUILD)/9_1.inputs: $(BUILD)/9_route.odb FORCE
 	$(call stamp,flow/9_1_extract.tcl $(COMMON) $(SDC) $(BUILD)/9_route.odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/9_2.inputs: $(BUILD)/9_1_named.odb FORCE
-	$(call stamp,flow/9_2_eco.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_1_named.odb,$(SDC)$(GRADE_STAMP)$(ROUTE_STAMP))
+	$(call stamp,flow/9_2_eco.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_1_named.odb,$(SDC)$(GRADE_STAMP)$(ROUTE_STAMP)$(DIODE_STAMP))
 $(BUILD)/9_3.inputs: $(BUILD)/9_eco.odb FORCE
-	$(call stamp,flow/9_3_electrical.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_eco.odb $(BUILD)/eco_after_slow.spef $(BUILD)/eco_after_fast.spef,$(SDC)$(GRADE_STAMP))
+	$(call stamp,flow/9_3_electrical.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_eco.odb $(BUILD)/eco_after_slow.spef $(BUILD)/eco_after_fast.spef,$(SDC)$(GRADE_STAMP)$(DIODE_STAMP))
 # The grade's closure rounds on the extracted wires (CLOSURE_ROUNDS) and its area recovery
 # (AREA_RECOVERY); the releases finish from the second repair round
 FINISH_FROM = $(if $(AREA_RECOVERY),9_5_recover,$(if $(CLOSURE_ROUNDS),9_4_eco,9_3_eco))
