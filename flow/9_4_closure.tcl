@@ -197,30 +197,47 @@ proc first_stage_latches {} {
     return $found
 }
 
+# Where the flops before the first stage in its chain are first stages too (revision 03's 133 MHz
+# layout: first_stage[1] before first_stage[0] of lane 2's write pointer synchronizer), the whole run
+# of first stages trades places with the flop before it.
 proc reorder_first_stage {first latch} {
-    set first_scan [[$first findITerm SCD] getNet]
-    set driver [$first_scan getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
-        utl::error FLW 297 "the scan input of [$first getName] is not driven by a flop"
-    }
-    set previous [$driver getInst]
-    if {[$previous findITerm SCD] eq "NULL" || [string match *first_stage* [$previous getName]]} {
-        utl::error FLW 298 "[$previous getName], before [$first getName] in its chain, is no scan flop to trade places with"
+    set head $first
+    while 1 {
+        set head_scan [[$head findITerm SCD] getNet]
+        set driver [$head_scan getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
+            utl::error FLW 297 "the scan input of [$head getName] is not driven by a flop"
+        }
+        set previous [$driver getInst]
+        if {[$previous findITerm SCD] eq "NULL"} {
+            utl::error FLW 298 "[$previous getName], before [$head getName] in its chain, is no scan flop to trade places with"
+        }
+        if {![string match *first_stage* [$previous getName]]} {
+            break
+        }
+        if {$previous eq $first} {
+            utl::error FLW 315 "the chain of [$first getName] holds only first stages"
+        }
+        set head $previous
     }
     set previous_scan [[$previous findITerm SCD] getNet]
     set first_q [[$first findITerm Q] getNet]
     set previous_clock [[$previous findITerm CLK] getNet]
     set latch_clock [[$latch findITerm GATE_N] getNet]
-    [$first findITerm SCD] disconnect
-    [$first findITerm SCD] connect $previous_scan
+    [$head findITerm SCD] disconnect
+    [$head findITerm SCD] connect $previous_scan
     [$previous findITerm SCD] disconnect
     [$previous findITerm SCD] connect $first_q
     [$latch findITerm D] disconnect
-    [$latch findITerm D] connect $first_scan
+    [$latch findITerm D] connect $head_scan
     [$latch findITerm GATE_N] disconnect
     [$latch findITerm GATE_N] connect $previous_clock
-    utl::info FLW 299 "[$first getName] now comes before [$previous getName] in its chain, which feeds [$latch getName]"
-    return [list $previous_scan $first_q $first_scan $previous_clock $latch_clock]
+    if {$head eq $first} {
+        utl::info FLW 299 "[$first getName] now comes before [$previous getName] in its chain, which feeds [$latch getName]"
+    } else {
+        utl::info FLW 316 "the first stages from [$head getName] to [$first getName] now come before [$previous getName] in their chain, which feeds [$latch getName]"
+    }
+    return [list $previous_scan $first_q $head_scan $previous_clock $latch_clock]
 }
 
 read_spef -corner slow $build/electrical_after_slow.spef
