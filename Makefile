@@ -32,6 +32,9 @@ export ROUTE_ROUNDS ECO_OWN_DIODES CLOSURE_ROUNDS ROUTE_ADJUSTMENTS
 # Own antenna diodes in both repair rounds after routing, which only those two stages read
 DIODE_STAMP = $(if $(OWN_DIODES), diodes $(OWN_DIODES))
 export OWN_DIODES
+# The area recovery stage's slack bound, where a layout sets one
+RECOVER_STAMP = $(if $(RECOVER_SLACK), recover $(RECOVER_SLACK))
+export RECOVER_SLACK
 
 .DELETE_ON_ERROR:
 
