@@ -49,12 +49,13 @@ $(REV03_GRADE_BUILD)/design.json: $(REV03_GRADE_BUILD)/source.inputs
 # own antenna diodes in both repair rounds after routing (OWN_DIODES): its first repair round, with
 # the repair command's diodes, stopped on DRT-0352 (congested guides) as the grade's had. It also runs
 # the grade's area recovery stage: its closed database filled 61.6% of the core, over the 60% band,
-# and 5,204 cells resized with 0.5 ns of slack kept would leave 60.3%, so it keeps 0.2 ns.
+# and the cells resized with 0.5 ns of slack kept would leave 60.3% (5,204 cells), with 0.2 ns 60.1%
+# (6,103 cells; the stage's estimates before routing), so it keeps 0.1 ns.
 REV03_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.25 Metal4 0.0 Metal5 0.0" OWN_DIODES=1
 REV03_GRADE_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.15 Metal4 0.0 Metal5 0.0" ROUTE_ROUNDS=2
 REV03_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(REV03_BUILD)/design.json"))["files"]))'
 REV03_MAKE = $(MAKE) BUILD=$(REV03_BUILD) DESIGN_JSON=$(REV03_BUILD)/design.json VERILOG_FILES="$$($(REV03_FILES))" \
-    LAYOUT_PICTURE=runs/routed_rev03.png NUM_THREADS=$(REV03_THREADS) CLOSURE_ROUNDS=4 AREA_RECOVERY=1 RECOVER_SLACK=0.2 $(REV03_ROUTE)
+    LAYOUT_PICTURE=runs/routed_rev03.png NUM_THREADS=$(REV03_THREADS) CLOSURE_ROUNDS=4 AREA_RECOVERY=1 RECOVER_SLACK=0.1 $(REV03_ROUTE)
 REV03_GRADE_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(REV03_GRADE_BUILD)/design.json"))["files"]))'
 REV03_GRADE_MAKE = $(MAKE) BUILD=$(REV03_GRADE_BUILD) DESIGN_JSON=$(REV03_GRADE_BUILD)/design.json \
     VERILOG_FILES="$$($(REV03_GRADE_FILES))" LAYOUT_PICTURE=runs/routed_rev03_133.png NUM_THREADS=$(REV03_GRADE_THREADS) $(GRADE_VARS) $(REV03_GRADE_ROUTE)

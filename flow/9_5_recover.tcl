@@ -28,8 +28,8 @@ set units [$block getDbUnitsPerMicron]
 read_spef -corner slow $build/closure_slow.spef
 read_spef -corner fast $build/closure_fast.spef
 
-# RECOVER_SLACK replaces the 0.5 ns where a layout sets it (revision 03 at 120 MHz: 0.2 ns, since at
-# 0.5 ns its cells and macros still filled 60.3% of the core)
+# RECOVER_SLACK replaces the 0.5 ns where a layout sets it (revision 03 at 120 MHz: 0.1 ns, since at
+# 0.5 ns its cells and macros still filled 60.3% of the core, and at 0.2 ns 60.1%)
 set recover_slack 0.5
 if {[info exists ::env(RECOVER_SLACK)] && $::env(RECOVER_SLACK) ne ""} {
     set recover_slack $::env(RECOVER_SLACK)

@@ -162,15 +162,64 @@ routed, extracted                  -1.287 ns, 246 failing;      -1.480 ns; 51 sl
                                    4 nets with markers
 ================================== ============================ ============================
 
-The 120 MHz layout then stopped in the first repair stage after detailed routing
-(``flow/9_2_eco.tcl``): after 1,069 nets were repaired and rerouted globally, the global router
-reported congestion (GRT-0115) and the detailed router refused the guides (DRT-0352). The stage's
-incremental route takes five congestion rounds and writes no congestion report, so where its overflow
-lay was not read. The 133 MHz layout routed in detail (28 violations left in the last router pass, 21 nets
-with markers) and its repair stages after routing had not ended when this record was written. Neither layout has a final database, so no layout check of ``fce_rev03`` or
-``fce_rev03_133`` has run; both stand in ``signoff/pending`` and are not signed off.
+Repair after routing
+--------------------
 
-What was not tried: derating Metal3 further for the 120 MHz layout's later stages (they read the same
-``ROUTE_ADJUSTMENTS`` as its route stage, and a change reruns the route stage), more congestion rounds
-in the incremental routes, and a floorplan that gives the channel under lane 1's table more room,
-which would move revision 03 off release 1.1's outline-frozen floorplan scripts.
+The first attempt of the 120 MHz layout stopped in the first repair stage after detailed routing
+(``flow/9_2_eco.tcl``). Its log shows where: the repair (setup from -1.276 ns to +0.027 ns on the
+estimate, 364 cells resized) and the detailed route of its 1,069 rerouted nets ended with 0 violations
+although the incremental global route reported congestion (GRT-0115); then 5 nets broke the antenna
+rule, the repair command's own round (``repair_antennas``) rerouted them, and the next detailed route
+refused its guides (DRT-0352). The incremental routes that the stages run themselves pass
+``-allow_congestion``, and the detailed router took their guides; it refused guides only after the
+repair command's own reroute, which the stage cannot give that option. The grade's stages already put their own diodes for this reason
+(``ECO_OWN_DIODES``). ``OWN_DIODES`` now does so in both repair stages after routing, and the 120 MHz
+layout sets it; the route stage does not read it, so its stamp and database stand.
+
+The 133 MHz closure stage then stopped on its first round (FLW-0298): in lane 2's write pointer
+synchronizer, the first stage that fed a lockup latch had other first stages of the same synchronizer
+before it in its chain, and the stage traded places only with a plain scan flop. It now moves the
+whole run of first stages in front of the flop before them (FLW-0316: ``first_stage[3]`` to
+``first_stage[1]`` before ``data_out[0]``). A run of one first stage takes the same steps as before.
+
+A closure run of the 120 MHz layout was lost because ``flow/9_4_closure.tcl`` was edited while that run
+was reading it: OpenROAD reads a script as it goes, and the run stopped after its last round on a
+broken command (``invalid command name "ead_spef"``). The stage was run again, and gave the same
+figures.
+
+==================================== ============================ ============================
+stage (extracted, slow/fast corner)  120 MHz (6 threads)          133 MHz (7 threads)
+==================================== ============================ ============================
+first repair (``9_2_eco``)           -0.270 ns, hold +0.028 ns,   -0.499 ns, hold +0.012 ns,
+                                     24 slew or load misses;      9 slew or load misses;
+                                     16 diodes on 5 nets          4 nets over the antenna rule
+second repair (``9_3_electrical``)   -0.298 ns, 1 miss;           -0.511 ns, 0 misses
+                                     4 diodes on 1 net
+closure round 1                      -0.191 ns                    -0.408 ns
+closure round 2                      +0.092 ns, hold +0.038 ns,   -0.285 ns
+                                     0 misses, 0 markers: closed
+closure round 3                                                   -0.192 ns
+closure round 4                                                   -0.194 ns, 58 routing markers
+==================================== ============================ ============================
+
+The 120 MHz closed database filled 61.6% of the core, over the project's 60% band (``make
+rev03-checks``: UTILIZATION FAIL, the other five checks and the table reset check passing).
+``signoff run signoff/fce_rev03.toml --record`` on it gave SIGNOFF PASS fce_rev03 (30 passed; setup
++0.190 ns, hold +0.052 ns, 61.84 mW). The layout therefore also runs the grade's area recovery stage
+(``AREA_RECOVERY``), from which it finishes.
+
+REV03_120_FINAL
+
+The 133 MHz layout does not close. In its last two closure rounds the setup repair ends where it began
+(-0.192 ns on the estimate, RSZ-0062) at ``u_expander3.mode[2]``, ``mode[0]`` and ``mode[1]``, each
+reached from ``u_bank3.spare_valid`` through 2.7 ns of buffers and wire and then ten gates of the
+expander's next-mode selection, and at ``u_window.update_any[0]`` from ``u_merge.out_read`` (-0.29 ns
+after the second round; a nor4_2 at 1.08 ns on 0.06 pF). Its last detailed route left 58 Metal4 shorts
+in a strip from y = 518.6 to 582.9 um at x = 3,564 to 3,570 um, the east edge of lane 3's table. A
+scratch run of the repair command with pin swaps, gate cloning and buffer removal allowed on the fourth
+round's database was stopped after 15 minutes with no pass past its first (-0.194 ns). The stage was
+stopped before area recovery, so the grade has no final database and stands in ``signoff/pending``.
+
+What was not tried for the 133 MHz layout: more room between lane 3's bank and its expander, the
+expander's next-mode selection at placement with a tighter bound, and routing the strip at lane 3's
+table edge again with the table's Metal4 pins blocked wider.
