@@ -59,3 +59,23 @@ fce_eco1,setup_slack_ns,0.124982
 fce_eco1,synth_cells,50865
 fce_eco1,timed_endpoints,37250
 fce_eco1,wire_length_um,5.80694e+06
+fce_rev03,bench_latency_cycles,17.12
+fce_rev03,bench_latency_last_record_cycles,19.16
+fce_rev03,bench_records_per_cycle,1
+fce_rev03,bench_records_per_cycle_alternating,1
+fce_rev03,bench_records_per_cycle_backlog,1
+fce_rev03,bench_records_per_cycle_mixed,1
+fce_rev03,bench_split_records_per_cycle,1
+fce_rev03,cell_area_um2,1.20298e+06
+fce_rev03,core_area_um2,3.74748e+06
+fce_rev03,die_area_um2,3.74748e+06
+fce_rev03,excepted_endpoints,1459
+fce_rev03,exceptions,18
+fce_rev03,hold_slack_ns,0.051547
+fce_rev03,max_delays_ns,8
+fce_rev03,period_ns,8.333
+fce_rev03,power_mw,61.8402
+fce_rev03,setup_slack_ns,0.190263
+fce_rev03,synth_cells,53945
+fce_rev03,timed_endpoints,37652
+fce_rev03,wire_length_um,6.54442e+06
