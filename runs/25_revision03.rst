@@ -208,7 +208,30 @@ rev03-checks``: UTILIZATION FAIL, the other five checks and the table reset chec
 +0.190 ns, hold +0.052 ns, 61.84 mW). The layout therefore also runs the grade's area recovery stage
 (``AREA_RECOVERY``), from which it finishes.
 
-REV03_120_FINAL
+================================== ===============================================================
+area recovery, slack kept          result
+================================== ===============================================================
+0.5 ns                             5,204 cells resized, 1,202,982 -> 1,154,626 um2 (60.3% of the
+                                   core with the macros, the stage's estimate before routing);
+                                   stopped there
+0.2 ns                             6,103 cells, -> 1,145,445 um2 (60.1%); stopped there
+0.1 ns                             6,385 cells, -> 1,142,430 um2 (60.0%), 10,064 nets routed again,
+                                   then 336 and 12 diodes on nets over the antenna rule (the
+                                   smaller drivers protect their gates less); extracted: setup
+                                   -0.360 ns, 2 slew or load misses, 2 nets over the antenna rule,
+                                   28 routing markers, 1,144,324 um2, so the stage kept the closed
+                                   database (FLW-0312)
+================================== ===============================================================
+
+``make rev03-layout`` now runs the 0.1 ns version, and its final database is the closed one: the
+finish stage from the recovery stage's output gave ``final.odb`` equal byte for byte to the first
+finish from the closure's database (md5 27227afe...), so the sign-off above stands for it. The
+views (``make rev03-views``) were run on it: REV03_VIEWS. Release 1.4 is therefore not signed off: every
+sign-off check passes, and the utilization band of the project's own checks does not.
+
+Not tried for the 120 MHz area: a recovery bound between 0.1 and 0.5 ns with more rounds of marker and
+antenna routing, a slew bound of a tenth of 8.333 ns in place of 0.75 ns, and fewer repair buffers
+before routing (buffers, the clock tree's included, are 316,000 um2 of the 1,202,982 um2 of cells).
 
 The 133 MHz layout does not close. In its last two closure rounds the setup repair ends where it began
 (-0.192 ns on the estimate, RSZ-0062) at ``u_expander3.mode[2]``, ``mode[0]`` and ``mode[1]``, each

@@ -416,6 +416,28 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - every database byte for byte as recorded
      - 59.7% / 59.8% / 59.6%
      - ``make signoff`` 65 min on the built layouts (12 threads)
+   * - 25_revision03, 120 MHz
+     - 8,294
+     - revision 03 from synthesis, closure rounds, finished; SIGNOFF PASS; own utilization check fails
+     - +0.190 (sign-off); +0.092 (flow extraction)
+     - 0
+     - +0.052 (sign-off)
+     - 0 (Metal3 derated 25%)
+     - 0
+     - 67,815 finished, no fill
+     - 61.6% (finished)
+     - about 3 h from the route stage with a rerun closure stage (6 threads, shared)
+   * - 25_revision03, 133 MHz
+     - not counted
+     - revision 03 from synthesis, four closure rounds; not finished
+     - -0.194 (flow extraction)
+     - -0.422 (flow extraction)
+     - +0.031 (flow extraction)
+     - 0 (Metal3 derated 15%)
+     - 58 (Metal4 shorts)
+     - not counted
+     - not counted
+     - about 2 h 20 min from the route stage (7 threads, shared)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -508,5 +530,9 @@ took a second lane slot, so short patterns overflowed the lane FIFO; registers i
 enables and address reset between clock edges), the three versions of the expander's one-slot start
 word and their placement figures, the new bench parts and the table reset check with their runs on
 both revisions, the latency of a failing start word with lagging strobes, the global-route derates
-that revision 03's placements need, and how far the two layouts got: neither reached a final
-database, the 120 MHz one stopping in the first repair after detailed routing on congested guides.
+that revision 03's placements need, and how far the two layouts got: the repair stages after routing
+with their own antenna diodes (the repair command's reroute had left guides that detailed routing
+refused), a closure stage that moves a run of synchronizer first stages away from a lockup latch, the
+120 MHz layout closed and signed off but over the project's utilization band, with three area
+recovery bounds, and the 133 MHz layout left at -0.194 ns after four closure rounds.
+``routed_rev03.png`` is the 120 MHz final database.

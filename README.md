@@ -22,8 +22,10 @@ releases 1.1 and 1.2 byte for byte and passes all three; see its section below.
 
 Releases 1.1, 1.2 and 1.3 carry two faults that revision 03 mends: a failing start word costs the lane
 path a second slot, so short patterns overflow the lane FIFO, and a core reset during a table write can
-write another table entry. Revision 03's RTL and bench pass every function check at both clocks, but
-its layouts (releases 1.4 and 1.5) are not finished and not signed off; see its section below.
+write another table entry. Revision 03's RTL and bench pass every function check at both clocks. Its
+120 MHz layout (release 1.4) reaches SIGNOFF PASS but fails the project's own utilization band (61.6%
+against 60%), and its 133 MHz layout (release 1.5) does not close; neither is signed off. See its
+section below.
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the integration
 notes in `doc/integration.rst` and the review findings in `doc/design_review.rst`.
@@ -65,9 +67,14 @@ The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst
 
 ## Status
 
-Revision 03 (releases 1.4 and 1.5) is **not signed off**. Its patches pass `design`, `bench`,
-`coverage` and `mutants` at 8.333 and 7.5 ns, and the new tests fail on revision 02, but neither
-layout has a final database (`signoff/pending`, `runs/25_revision03.rst`).
+Revision 03 (releases 1.4 and 1.5) is **not signed off**. At 120 MHz (release 1.4) the final database
+gives SIGNOFF PASS at `fce_rev03` (30 checks passed; setup +0.190 ns, hold +0.052 ns in sign-off) and
+passes five of the six own checks and the table reset check, but its cells and macros fill 61.6% of
+the core against the project's 60% band, and the area recovery stage did not bring it under (its
+resizing with 0.1 ns of slack kept missed setup after routing, so the stage kept the closed database).
+At 133 MHz (release 1.5) four closure rounds leave -0.194 ns of setup and 58 routing markers, and there
+is no final database (`signoff/pending`). Both copies pass `design`, `bench`, `coverage` and `mutants`,
+and the new tests fail on revision 02 (`runs/25_revision03.rst`).
 
 Release 1.3, the 133 MHz grade, is **signed off**. Its seventh build (`runs/24_grade_area.rst`)
 closes `core_clk` at 7.5 ns (+0.142 ns setup, +0.059 ns hold in sign-off), gives SIGNOFF PASS at
@@ -244,8 +251,9 @@ figures). `signoff/fce_rev03.toml` and `signoff/fce_rev03_133.toml` sign them of
 limits, each with a `[frozen]` table that keeps release 1.1's floorplan outline, ports, pins and pin
 order. `make signoff` builds and signs off both.
 
-Revision 03 is **not signed off**: neither layout reached a final database, and both stand in
-`signoff/pending` with the state each reached (`runs/25_revision03.rst`, Layouts). What it has:
+Revision 03 is **not signed off**: release 1.4 misses the own utilization band, and release 1.5 has
+no final database and stands in `signoff/pending` (`runs/25_revision03.rst`, Repair after routing).
+What it has:
 
 | target (specification) | revision 03 | run | state |
 |---|---|---|---|
@@ -254,7 +262,9 @@ Revision 03 is **not signed off**: neither layout reached a final database, and 
 | design, bench, coverage, mutants | all pass at 8.333 ns and at 7.5 ns | `signoff run --only design,bench,coverage,mutants` on both copies | met |
 | latency <= 20 cycles (first record) | bench 17.12 cycles at 8.333 ns, 17.13 at 7.5 ns; a failing start word 15.19 / 17.19 cycles (one, three channels) in step at 8.333 ns, up to 17.31 / 19.31 at 7.5 ns with the other strobes 22.4 ns behind | sign-off `bench`; `tests/grade/run.sh` | met in RTL simulation |
 | one record per core cycle | 1.00 in every stretch (4.0 to 6.4 distinct records per shift cycle offered at 7.5 ns) | sign-off `bench`; `grade/workload_rate.py` | met in RTL simulation |
-| layout and every layout check | 120 MHz: routed, -1.287 ns setup extracted, then stopped on congested guides in the first repair after routing; 133 MHz: routed, -1.480 ns extracted, repairs after routing not finished | `make rev03-layout`, `make rev03-grade-layout` | open |
+| SIGNOFF PASS at 120 MHz | SIGNOFF PASS fce_rev03, 30 checks passed; setup +0.190 ns, hold +0.052 ns, 61.84 mW | `make rev03-layout`; `signoff run signoff/fce_rev03.toml --record` | met |
+| own checks at 120 MHz | scan shift, xprop, lane window, clock report, antenna and table reset (192 registers) pass; utilization 61.6% against the 60% band | `make rev03-checks` | open (utilization) |
+| SIGNOFF PASS at 133 MHz | -0.194 ns setup after four closure rounds (extracted, slow corner), 58 Metal4 shorts at lane 3's table edge; no final database | `make rev03-grade-layout` | open |
 
 ## Known weaknesses
 
@@ -393,11 +403,17 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   and 21.31 to the three-channel word's last record (`tests/grade/run.sh`). Lags of 22.5 ns and more
   are not measured; on the trend, the first record would reach 20 cycles at about 27 ns. Revision 02
   gives the same figures at that lag.
-- The route stages read `ROUTE_ADJUSTMENTS`, which revision 03 sets; unset, they read the literal
-  figures they had, but release 1.1's layout was not rebuilt with these scripts in this session, so
-  that its databases come out byte for byte as recorded rests on the code path, not on a run. The
-  route stage also deletes an older congestion report first. Revision 03's layouts were made at 6
-  (120 MHz) and 7 (133 MHz) threads only.
+- The route stages read `ROUTE_ADJUSTMENTS`, the two repair stages after routing `OWN_DIODES` and the
+  area recovery stage `RECOVER_SLACK`, which revision 03 sets; unset, they run as before. The closure
+  stage now moves a run of several synchronizer first stages in front of a lockup latch, and a run of
+  one as before. Releases 1.1 to 1.3 were not rebuilt with these scripts, so that their databases come
+  out byte for byte as recorded rests on the code path, not on a run. The route stage also deletes an
+  older congestion report first. Revision 03's layouts were made at 6 (120 MHz) and 7 (133 MHz)
+  threads only.
+- Release 1.4's area recovery (`RECOVER_SLACK=0.1`) runs for about 40 minutes and then keeps the closed
+  database, since its result missed setup (-0.360 ns) and left 28 routing markers; with 0.5 and 0.2 ns
+  its own estimates before routing were 60.3% and 60.1% of the core. The layout still names it, so
+  that `make rev03-layout` repeats the run on record.
 - The coverage run of revision 03's copy leaves one branch of `ahb_slave.sv` unreached: the ERROR answer
   when the core is found in reset while a request is being loaded, which needs a core reset 20 to 40 ns
   before an address phase.
@@ -421,7 +437,8 @@ flow through global placement with its floorplan and scan checks, `signoff run -
 reset check on the stitched database (`make rev03-ci`). ECO 1 (release 1.2) and revision 02's 133 MHz
 grade (release 1.3) are no longer part of it; their scripts and patches stay in `eco/` and `grade/`,
 and `make ci` and `make signoff` at commit 419a6a3 run them (`make signoff-releases` still does).
-On a clean clone of commit 304413b with an empty HOME and `NUM_THREADS=2` it passed in 52 min 49 s,
+On a clean clone of commit 33df7f5 with an empty HOME and `NUM_THREADS=6`, beside a 6-thread layout
+stage, it passed in 28 min 42 s. On a clean clone of commit 304413b with `NUM_THREADS=2` it passed in 52 min 49 s,
 beside two layout builds of 6 and 7 threads; it was not timed at the default of 12 threads on an idle
 machine. At commit 66e3ed1, with ECO 1's and revision 02's grade's checks in place of revision 03's, it
 took 26 min 2 s at 12 threads beside two 12-thread builds, and 20 min 30 s at commit 668efb8 beside a
