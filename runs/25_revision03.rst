@@ -226,7 +226,7 @@ area recovery, slack kept          result
 ``make rev03-layout`` now runs the 0.1 ns version, and its final database is the closed one: the
 finish stage from the recovery stage's output gave ``final.odb`` equal byte for byte to the first
 finish from the closure's database (md5 27227afe...), so the sign-off above stands for it. The
-views (``make rev03-views``) were run on it: REV03_VIEWS. Release 1.4 is therefore not signed off: every
+views (``make rev03-views``) were run on it: VIEWS PASS, 14 views, 9 read-backs. Release 1.4 is therefore not signed off: every
 sign-off check passes, and the utilization band of the project's own checks does not.
 
 Not tried for the 120 MHz area: a recovery bound between 0.1 and 0.5 ns with more rounds of marker and

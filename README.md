@@ -69,7 +69,7 @@ The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst
 
 Revision 03 (releases 1.4 and 1.5) is **not signed off**. At 120 MHz (release 1.4) the final database
 gives SIGNOFF PASS at `fce_rev03` (30 checks passed; setup +0.190 ns, hold +0.052 ns in sign-off) and
-passes five of the six own checks and the table reset check, but its cells and macros fill 61.6% of
+passes five of the six own checks, the table reset check and its views (VIEWS PASS, 14 views), but its cells and macros fill 61.6% of
 the core against the project's 60% band, and the area recovery stage did not bring it under (its
 resizing with 0.1 ns of slack kept missed setup after routing, so the stage kept the closed database).
 At 133 MHz (release 1.5) four closure rounds leave -0.194 ns of setup and 58 routing markers, and there
