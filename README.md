@@ -244,8 +244,9 @@ carry (`doc/spec.rst`, Revisions; `runs/25_revision03.rst`):
 The change is a pair of patches (`eco/revision03_rtl.patch`, `eco/revision03_tb.patch`) that make
 applies after revision 02's to a copy, so release 1.1's RTL, bench and scripts and revision 02's
 patches stay as they are. Each clock grade is laid out afresh from synthesis by the release's scripts
-(`eco/revision03.mk`): release 1.4 with the release's settings plus the closure rounds after routing,
-release 1.5 with the grade's settings (two repair rounds on the global routes), both with Metal3
+(`eco/revision03.mk`): release 1.4 with the release's settings plus own antenna diodes in the repair
+stages after routing, the closure rounds and the area recovery stage, release 1.5 with the grade's
+settings (two repair rounds on the global routes), both with Metal3
 derated less in global routing (`ROUTE_ADJUSTMENTS`; unset, the route stages read the release's
 figures). `signoff/fce_rev03.toml` and `signoff/fce_rev03_133.toml` sign them off with the locked
 limits, each with a `[frozen]` table that keeps release 1.1's floorplan outline, ports, pins and pin
