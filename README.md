@@ -438,8 +438,9 @@ flow through global placement with its floorplan and scan checks, `signoff run -
 reset check on the stitched database (`make rev03-ci`). ECO 1 (release 1.2) and revision 02's 133 MHz
 grade (release 1.3) are no longer part of it; their scripts and patches stay in `eco/` and `grade/`,
 and `make ci` and `make signoff` at commit 419a6a3 run them (`make signoff-releases` still does).
-On a clean clone of commit 33df7f5 with an empty HOME and `NUM_THREADS=6`, beside a 6-thread layout
-stage, it passed in 28 min 42 s. On a clean clone of commit 304413b with `NUM_THREADS=2` it passed in 52 min 49 s,
+On a clean clone of commit 6df6b8c with an empty HOME and `NUM_THREADS=8`, beside the views of a
+layout, it passed in 31 min 18 s, and at commit 33df7f5 with `NUM_THREADS=6`, beside a 6-thread layout
+stage, in 28 min 42 s. On a clean clone of commit 304413b with `NUM_THREADS=2` it passed in 52 min 49 s,
 beside two layout builds of 6 and 7 threads; it was not timed at the default of 12 threads on an idle
 machine. At commit 66e3ed1, with ECO 1's and revision 02's grade's checks in place of revision 03's, it
 took 26 min 2 s at 12 threads beside two 12-thread builds, and 20 min 30 s at commit 668efb8 beside a
