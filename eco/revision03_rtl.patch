@@ -241,26 +241,32 @@ diff -ruN a/rtl/fail_bank.sv b/rtl/fail_bank.sv
 diff -ruN a/rtl/fail_extractor.sv b/rtl/fail_extractor.sv
 --- a/rtl/fail_extractor.sv
 +++ b/rtl/fail_extractor.sv
-@@ -1,7 +1,8 @@
+@@ -1,8 +1,10 @@
  // Shift cycle and pattern counting for one lane, and the writes into its fail bank.
  // Each FIFO word is counted in the cycle after it is read. A word with start set makes a pattern
 -// marker due, which is written before the word's fail bits, so a failing start word holds the
 -// FIFO read for one extra cycle. When the bank is full, fail words are dropped and counted while
+-// a due marker waits and always carries the newest pattern.
 +// marker due, and the marker carries the start word's fail bits, so every word takes one bank
-+// write. Only a fail word behind a marker that was already due (after a full bank or a lane
-+// enable) waits one cycle for it. When the bank is full, fail words are dropped and counted while
- // a due marker waits and always carries the newest pattern.
++// write. When the bank is full, fail words are dropped and counted while a due marker waits and
++// always carries the newest pattern. A fail word that meets such a marker in the cycle in which
++// the marker is stored is dropped and counted too, so that the FIFO is read every cycle. Only a
++// fail word behind the marker of a lane enable waits one cycle for it.
  module fail_extractor (
      input  logic        clock,
-@@ -29,6 +30,7 @@
+     input  logic        reset_n,
+@@ -27,8 +29,10 @@
+     logic [15:0] pattern;
+     logic [13:0] cycle;
      logic        marker_due;
++    logic        due_full;
      logic        lost_pending;
      logic        started;
 +    logic [15:0] marker_pattern;
  
      logic        counting;
      logic        cycle_saturated;
-@@ -36,6 +38,8 @@
+@@ -36,8 +40,11 @@
      logic [13:0] key_cycle;
      logic        has_fail;
      logic        marker_needed;
@@ -268,33 +274,39 @@ diff -ruN a/rtl/fail_extractor.sv b/rtl/fail_extractor.sv
 +    logic        marker_step;
      logic        write_marker;
      logic        write_fail;
++    logic        fail_behind;
      logic        word_waits;
-@@ -60,21 +64,28 @@
+     logic        word_done;
+ 
+@@ -60,21 +67,30 @@
  
      assign cycle_overflow = counting & ~word_start & cycle_saturated;
  
 -    // Marker first, fail word in the next cycle
 +    // Bank writes
-+    // A failing start word rides in its own marker. Any other fail word waits one cycle behind a
-+    // marker that is still due.
++    // A failing start word rides in its own marker. Any other fail word that meets a due marker
++    // is dropped behind a marker that a full bank held back, and waits one cycle behind the marker
++    // of a lane enable.
      assign has_fail = word_valid & lane_enable & (started | word_start) & (word_mask != 8'd0);
      assign marker_needed = lane_enable & (marker_due | (counting & word_start));
 +    assign start_fail = counting & word_start & has_fail;
      assign write_marker = marker_needed & ~bank_full;
      assign write_fail = has_fail & ~marker_needed & ~bank_full;
 -    assign word_waits = write_marker & has_fail;
-+    assign word_waits = write_marker & has_fail & ~start_fail;
++    assign fail_behind = write_marker & has_fail & ~start_fail;
++    assign word_waits = fail_behind & ~due_full;
      assign word_done = word_valid & ~word_waits;
  
      assign bank_write = write_marker | write_fail;
 -    assign fail_stored = write_fail;
+-    assign fail_lost = has_fail & bank_full;
 +    assign fail_stored = write_fail | (write_marker & start_fail);
-     assign fail_lost = has_fail & bank_full;
- 
++    assign fail_lost = (has_fail & bank_full) | (fail_behind & due_full);
++
 +    // A start word's marker for the pattern right after the previous marker is flagged, so that the
 +    // expander can expand it with the mode it has looked up ahead
 +    assign marker_step = start_fail & (pattern == marker_pattern);
-+
+ 
      always_comb begin
          if (write_marker) begin
 -            bank_word = {1'b1, lost_pending, 14'd0, key_pattern};
@@ -302,8 +314,11 @@ diff -ruN a/rtl/fail_extractor.sv b/rtl/fail_extractor.sv
          end else begin
              bank_word = {1'b0, lost_pending, 8'd0, key_cycle, word_mask};
          end
-@@ -118,7 +129,11 @@
+@@ -116,13 +132,19 @@
+     always_ff @(posedge clock or negedge reset_n) begin
+         if (!reset_n) begin
              marker_due <= 1'b0;
++            due_full <= 1'b0;
              lost_pending <= 1'b0;
              started <= 1'b0;
 +            marker_pattern <= 16'hFFFF;
@@ -314,6 +329,11 @@ diff -ruN a/rtl/fail_extractor.sv b/rtl/fail_extractor.sv
              if (counting & word_start) begin
                  started <= 1'b1;
              end
+             marker_due <= ~lane_enable | (marker_needed & bank_full);
++            due_full <= lane_enable & marker_needed & bank_full;
+             if (fail_lost) begin
+                 lost_pending <= 1'b1;
+             end else if (bank_write) begin
 diff -ruN a/rtl/lane_pipe.sv b/rtl/lane_pipe.sv
 --- a/rtl/lane_pipe.sv
 +++ b/rtl/lane_pipe.sv
