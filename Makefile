@@ -35,6 +35,9 @@ export OWN_DIODES
 # The area recovery stage's slack bound, where a layout sets one
 RECOVER_STAMP = $(if $(RECOVER_SLACK), recover $(RECOVER_SLACK))
 export RECOVER_SLACK
+# The tree stage's longest unbuffered wire, where a layout sets one
+WIRE_STAMP = $(if $(MAX_WIRE_LENGTH), wire $(MAX_WIRE_LENGTH))
+export MAX_WIRE_LENGTH
 
 .DELETE_ON_ERROR:
 

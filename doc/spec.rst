@@ -50,9 +50,8 @@ are in the strobe domain. The write pointer crosses to ``core_clk`` and the read
 codes through two-stage synchronizers. The core reads a word only after the synchronized write pointer shows
 it, so the storage flops are stable while they are read.
 
-The core reads one word a cycle, faster than any lane writes. The FIFO fills only while the extractor is
-held up for a marker that is still due from before the pattern started (one cycle after a full bank or a
-lane enable) or while the core is in reset. A word that finds the FIFO full is dropped and sets the lane's sticky ``fifo_overflow`` status, which only a core reset clears. The dropped word
+The core reads one word a cycle, faster than any lane writes. The FIFO fills only while the core is in
+reset, or for one cycle after a lane enable, while the extractor writes the enable's marker. A word that finds the FIFO full is dropped and sets the lane's sticky ``fifo_overflow`` status, which only a core reset clears. The dropped word
 is not counted and sets no lost flag, so the lane's later keys are unreliable until a core reset. The FIFO
 never overflows when every pattern is at least two shift cycles long.
 
@@ -73,9 +72,9 @@ The extractor reads the lane FIFO and keeps the lane's pattern and cycle counter
 
 The key of the word just read becomes the lane's *last key*. A start word's marker carries the word's fail
 mask, so a failing start word takes one bank write like any other word. Any other fail word is written in
-the cycle after it is read. Only a fail word that finds a marker still due from before its pattern (after a
-full bank or a lane enable) waits one cycle, while the marker is written. Words with a zero mask are counted
-and go no further.
+the cycle after it is read. A fail word that finds the marker of a lane enable still due waits one cycle,
+while the marker is written, and one that finds a marker held back by a full bank is dropped (see
+Overflow). Words with a zero mask are counted and go no further.
 
 Fail bank words are 32 bits, in two kinds:
 
@@ -99,7 +98,8 @@ pattern follows the pattern of the lane's previous marker by one.
 Overflow. When the bank is full, a fail word is dropped and counted in ``LOST[n]``, and the next stored word
 carries ``lost``. A marker is never dropped: when it can't be written it stays due, holding the newest
 pattern number if another pattern starts meanwhile, and every fail word is dropped (and counted) until the
-marker is stored. A start word whose fails are dropped this way leaves a marker with a zero mask. Fails
+marker is stored. This includes the fail word in hand in the cycle in which the marker takes the free bank
+word, so the extractor reads one FIFO word a cycle also while the bank is full. A start word whose fails are dropped this way leaves a marker with a zero mask. Fails
 stored after an overflow therefore always carry their own pattern. Only the dropped
 words are missing from the output.
 
@@ -178,7 +178,7 @@ and it moves on through shift cycles with no fails. ``idle`` is set when the lan
 word anywhere up to the head buffer.
 
 A fail word read from the FIFO with key K is written in the next cycle, inside its marker for a start word,
-or one cycle later behind a marker that was still due. The extractor holds the word until then, so ``P``
+or one cycle later behind a lane enable's marker. The extractor holds the word until then, so ``P``
 stays below K until the word's last group has left the expander. This holds for a marker with fails too,
 whose key is (pattern, 0).
 
@@ -562,13 +562,16 @@ release      revision   ``ID``           ``core_clk``   layout
 1.5          03         32'h4643_4503    133 MHz        from synthesis, with the grade's settings
 ============ ========== ================ ============== ==================================================
 
-Revision 02 adds the ``STALLS`` register at 0x038 and the new ``ID``. Revision 03 changes two things in the
+Revision 02 adds the ``STALLS`` register at 0x038 and the new ``ID``. Revision 03 changes three things in the
 lane path and the table ports, and nothing at the ports, in the register map or in the budgets:
 
 - A failing start word takes one fail bank word, a marker that carries its mask, and no expander cycle of
   its own. In revisions 01 and 02 it took a marker and a fail word, written one after the other, and an
   expander cycle for each, so back-to-back patterns of two to four shift cycles whose start words fail
   overflow the lane FIFO, and the words it drops move the lane's later keys.
+- A fail word that meets a marker held back by a full bank is dropped and counted in the cycle in which
+  the marker is stored. In revisions 01 and 02 it held the FIFO read for that cycle, so a lane whose bank
+  is full overflows its FIFO with patterns of two or more shift cycles.
 - The registers whose outputs reach a compactor table's enables or address take the core reset at a clock
   edge. In revisions 01 and 02 they reset at once, so a ``core_rst_n`` that falls just before a
   ``core_clk`` edge can change those pins inside the macro's setup and hold window and write a table half

@@ -6,13 +6,22 @@ estimate_parasitics -placement
 # Core clock trunk
 source flow/clock_trunk.tcl
 
+# Long wires
+# A layout can set MAX_WIRE_LENGTH in place of 400 um. The kit's signal wire (2.07 ohm and
+# 0.173 fF per um) adds about 0.38 r c L^2 of delay, 22 ps at 400 um and 136 ps at 1,000 um, and
+# timing repair later buffers the nets where that matters.
+set max_wire_length 400
+if {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne ""} {
+    set max_wire_length $::env(MAX_WIRE_LENGTH)
+}
+
 # Scan enable and test mode fanout
 # repair_design leaves nets under case analysis alone, so scan_en still drives every scan flop
 # straight from its port. Lift the case analysis while these nets are buffered; the SDC is read
 # again after the tree and sets it back. This runs after the trunk, whose gate copies lengthen
 # the enable and test enable nets.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_wire_length 400
+repair_design -max_wire_length $max_wire_length
 estimate_parasitics -placement
 
 # Leaf trees

@@ -16,7 +16,7 @@ LAYOUT_PICTURE ?= runs/routed.png
 layout: $(BUILD)/final.gds $(LAYOUT_PICTURE)
 
 $(BUILD)/8.inputs: $(BUILD)/7_place.odb FORCE
-	$(call stamp,flow/8_cts.tcl flow/clock_trunk.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/7_place.odb,$(SDC)$(GRADE_STAMP))
+	$(call stamp,flow/8_cts.tcl flow/clock_trunk.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/7_place.odb,$(SDC)$(GRADE_STAMP)$(WIRE_STAMP))
 $(BUILD)/9.inputs: $(BUILD)/8_cts.odb FORCE
 	$(call stamp,flow/9_route.tcl flow/route_rounds.tcl flow/clock_guides.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/8_cts.odb,$(SDC)$(GRADE_STAMP)$(ROUTE_STAMP))
 $(BUILD)/9_1.inputs: $(BUILD)/9_route.odb FORCE
