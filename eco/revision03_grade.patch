@@ -11,7 +11,7 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
  
      logic [3:0]  credits_available;
      logic [2:0]  items;
-@@ -123,12 +124,25 @@
+@@ -123,12 +124,27 @@
      assign bank_fails = (bank_mask != 8'd0);
      assign bank_step = bank_word[29];
  
@@ -19,7 +19,9 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
 +    // At 133 MHz the range compares did not fit when they read the bridge's registers: the placer
 +    // drew each lane's compare logic to the bridge, 2.4 mm from the lane's pattern. A copy of the
 +    // ranges in every expander lets that logic sit beside the lane, and a range write reaches the
-+    // compares one core cycle later.
++    // compares one core cycle later. The keep attribute stops synthesis from merging the four lanes'
++    // identical copies into one.
++    (* keep *)
 +    always_ff @(posedge clock or negedge reset_n) begin
 +        if (!reset_n) begin
 +            ranges_copy <= '0;
@@ -39,7 +41,7 @@ diff -ruN a/rtl/compactor_expander.sv b/rtl/compactor_expander.sv
              end
          end
      end
-@@ -142,8 +156,8 @@
+@@ -142,8 +158,8 @@
      always_comb begin
          next_lookup_mode = 3'd0;
          for (int index = 0; index < 8; index++) begin
