@@ -35,42 +35,73 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
      endtask
  
      task automatic overflow_lane(input int dense);
-@@ -1127,6 +1132,135 @@
+@@ -1127,6 +1132,190 @@
          check_counters($sformatf("%s after clear", name), 32'd0);
      endtask
  
 +    // Back-to-back patterns of two to four shift cycles on lane 0, with every word failing, start words
-+    // included. The FIFO must not overflow and no word may be lost.
++    // included. The FIFO must never overflow. With one failing channel and rec_ready high the bank keeps
++    // up and no word may be lost. More failing channels, or a port that takes fewer records than the lane
++    // sends, fill the bank, and then only the words that the bank drops may be missing.
 +    task automatic overflow_short_patterns();
-+        // One valid slot at pad 0 in every entry of lane 0, so that every fail word gives one record
++        // One valid slot at pad 0 in every entry of lane 0, so that every failing channel gives one record
 +        for (int mode = 0; mode < 8; mode++)
 +            for (int channel = 0; channel < 8; channel++)
 +                put_slots(0, mode, channel, 1, 6'(mode * 8 + channel), 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
-+        ready_mode = 0;
 +
 +        for (int length = 2; length <= 4; length++)
-+            short_pattern_run(length, 4000);
++            short_pattern_run(length, 4000, 1, "1");
++
++        // Full bank. These are the cases in which the FIFO overflowed while fail words waited behind markers
++        // that the full bank had held back.
++        short_pattern_run(2, 1500, 3, "1");
++        short_pattern_run(3, 1500, 2, "1");
++        short_pattern_run(3, 1500, 4, "1");
++        short_pattern_run(2, 1500, 1, "10100");
++        short_pattern_run(2, 1500, 1, "100");
++        short_pattern_run(3, 1500, 1, "10");
 +    endtask
 +
-+    task automatic short_pattern_run(input int length, input int patterns);
++    // rec_ready repeats ready_pattern, one character a core cycle, while the lane sends, and stays high
++    // for the drain
++    task automatic short_pattern_run(input int length, input int patterns, input int channels, input string ready_pattern);
 +        bit sent [logic [29:0]];
++        bit present [logic [29:0]];
++        bit full;
 +        int words;
++        int dropped;
 +        int foreign;
 +        string name;
++        logic [7:0] low_mask;
 +        logic [31:0] error;
 +        logic [31:0] lost;
 +        logic [31:0] fails;
++        full = channels > 1 || low_cycles(ready_pattern) != 0;
 +        name = $sformatf("short patterns of %0d cycles", length);
++        if (full && channels == 1)
++            name = {name, ", 1 failing channel"};
++        else if (full)
++            name = $sformatf("%s, %0d failing channels", name, channels);
++        if (full && low_cycles(ready_pattern) == 0)
++            name = {name, ", rec_ready high"};
++        else if (full)
++            name = $sformatf("%s, rec_ready %0d of %0d", name, ready_pattern.len() - low_cycles(ready_pattern), ready_pattern.len());
 +
-+        // A core reset clears the sticky FIFO overflow of the previous length
++        // A core reset clears the sticky FIFO overflow of the previous run
 +        core_reset_pulse(100.0);
 +        set_enables(4'b0001);
++        ready_mode = 0;
++        if (low_cycles(ready_pattern) != 0) begin
++            ready_script.delete();
++            queue_ready(ready_pattern, int'(patterns * length * 10.0 / core_period_ns / ready_pattern.len()) + 100);
++            ready_mode = 3;
++        end
 +
 +        words = 0;
-+        foreign = 0;
++        low_mask = low_channels(channels);
 +        for (int pattern = 0; pattern < patterns; pattern++) begin
 +            for (int cycle = 0; cycle < length; cycle++) begin
-+                stim.push_word(0, cycle == 0, 8'(1 << (words % 8)));
++                stim.push_word(0, cycle == 0, 8'({low_mask, low_mask} >> (8 - words % 8)));
 +                words++;
 +            end
 +        end
@@ -78,35 +109,59 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
 +
 +        // Records fall short after a FIFO overflow, so wait for the stream to stop rather than for a count
 +        wait_lanes_quiet();
++        ready_script.delete();
++        ready_mode = 0;
 +        wait_stream_idle(1000);
++
++        // Every word has a key of its own, so a word is taken as dropped at the bank when its key never
++        // reached the port. A word that is only partly there shows as a mismatch.
++        foreach (sb.received[index])
++            present[record_key(sb.received[index])] = 1'b1;
 +        sb.compute();
 +        foreach (sb.expected[index])
 +            sent[record_key(sb.expected[index])] = 1'b1;
++        dropped = 0;
++        foreach (sb.lane_groups[0][index]) begin
++            if (present.exists(sb.lane_groups[0][index].key) || sb.dropped.exists({32'd0, sb.lane_groups[0][index].word}))
++                continue;
++            sb.dropped[{32'd0, sb.lane_groups[0][index].word}] = 1'b1;
++            dropped++;
++        end
++        if (!full && dropped != 0)
++            fail($sformatf("%s: %0d fail words missing where the bank keeps up", name, dropped));
++        if (full && dropped == 0)
++            fail($sformatf("stimulus: %s dropped no fail word, so the bank never filled", name));
++
++        // Records of the stored words, each with its own key and lost after every drop
++        sb.compute();
++        foreign = 0;
 +        foreach (sb.received[index])
 +            if (!sent.exists(record_key(sb.received[index])))
 +                foreign++;
 +        if (foreign != 0)
 +            fail($sformatf("%s: %0d of %0d records carry keys that were never sent", name, foreign, sb.received.size()));
 +        sb.compare_records(name, 0);
-+        if (sb.expected.size() != words)
-+            fail($sformatf("stimulus: %s gave %0d expected records for %0d fail words", name, sb.expected.size(), words));
++        if (sb.expected.size() != (words - dropped) * channels)
++            fail($sformatf("stimulus: %s gave %0d expected records for %0d stored fail words", name, sb.expected.size(),
++                           words - dropped));
 +
-+        // No word may be lost on the way, at the FIFO or at the bank
++        // Every fail word is stored or counted as lost at the bank, and none is lost at the FIFO
 +        read_reg(ADDR_ERROR, error);
 +        read_reg(ADDR_LOST, lost);
 +        read_reg(ADDR_FAILS, fails);
-+        $display("phase %s: %0d fail words, %0d records expected, %0d received, ERROR %08h, FAILS0 %0d, LOST0 %0d", name,
-+                 words, sb.expected.size(), sb.received.size(), error, fails, lost);
++        $display("phase %s: %0d fail words, %0d dropped at the bank, %0d records expected, %0d received, ERROR %08h, FAILS0 %0d, LOST0 %0d",
++                 name, words, dropped, sb.expected.size(), sb.received.size(), error, fails, lost);
 +        if (error[4])
 +            fail($sformatf("%s: ERROR.fifo_overflow[0] is set", name));
-+        if (error[0])
-+            fail($sformatf("%s: ERROR.bank_overflow[0] is set", name));
++        if (error[0] != (dropped != 0))
++            fail($sformatf("%s: ERROR.bank_overflow[0] is %0d with %0d fail words dropped", name, error[0], dropped));
 +        if ((error & ~32'h0000_0011) != 32'd0)
-+            fail($sformatf("%s: ERROR reads %08h, expected 0", name, error));
-+        if (lost != 32'd0)
-+            fail($sformatf("%s: LOST0 is %0d, expected 0", name, lost));
-+        if (fails != 32'(words))
-+            fail($sformatf("%s: FAILS0 is %0d, expected the %0d fail words sent", name, fails, words));
++            fail($sformatf("%s: ERROR reads %08h, expected %08h", name, error, dropped != 0 ? 32'h1 : 32'h0));
++        if (fails + lost != 32'(words))
++            fail($sformatf("%s: FAILS0 + LOST0 is %0d (%0d + %0d), expected the %0d fail words sent", name, fails + lost, fails,
++                           lost, words));
++        if (lost != 32'(dropped))
++            fail($sformatf("%s: LOST0 is %0d, expected the %0d fail words missing at the port", name, lost, dropped));
 +        check_reg(ADDR_RECORDS, 32'(sb.received.size()), $sformatf("%s RECORDS", name));
 +        check_reg(ADDR_STATUS, 32'h0000_000F, $sformatf("%s STATUS after the drain", name));
 +        sb.next_phase();
@@ -114,8 +169,8 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
 +    endtask
 +
 +    // Short failing patterns on lane 0 against a full fail bank, with the tables of the short patterns.
-+    // A start that finds the bank full leaves its marker due, and the fail word in hand when the marker
-+    // is stored waits a cycle behind it.
++    // A start that finds the bank full leaves its marker due. A fail word in hand when that marker is
++    // stored is dropped and counted like the other fail words of a full bank.
 +    task automatic overflow_marker_waits();
 +        bit present [logic [29:0]];
 +        int events;
@@ -171,7 +226,73 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
      // ------------------------------------------------------------------
      // skew: lanes far apart in time, equal keys, disable, stopped strobes
      // ------------------------------------------------------------------
-@@ -1734,23 +1868,30 @@
+@@ -1278,9 +1467,65 @@
+         lane_release[1] = 1'b1;
+         finish_phase("skew strobe stopped after four idle cycles", 1'b1);
+         skew_closed_key();
++        skew_enable_in_traffic();
+         check_counters("skew", 32'd0);
+     endtask
+ 
++    // Lane 0 alone, enabled while every one of its words fails. The marker of the enable is written at
++    // once, and a fail word in hand in that cycle waits one cycle behind it with its own key. The bench
++    // cannot see the core cycle that takes the enable, so the words captured while the write crosses count
++    // as enabled from the first whose key reaches the port. Each trial starts the lane at another phase
++    // against the core and fab clocks.
++    task automatic skew_enable_in_traffic();
++        bit present [logic [29:0]];
++        int first;
++        int last;
++        int enabled_from;
++        int events;
++        string name;
++        for (int channel = 0; channel < 8; channel++)
++            put_slots(0, 0, channel, 1, 6'(40 + channel), 14'd0, 6'd0, 14'd0, 6'd0, 14'd0);
++        ready_mode = 0;
++
++        for (int trial = 0; trial < 6; trial++) begin
++            name = $sformatf("skew lane 0 enabled in traffic, trial %0d", trial);
++            set_enables(4'b0000);
++            events = lane_events[0];
++            stim.push_pause(0, 1_000 + 3_100 * trial);
++            for (int cycle = 0; cycle < 40; cycle++) begin
++                if (cycle == 12)
++                    stim.push_event(0);
++                stim.push_word(0, cycle == 0, 8'(1 << ((cycle + trial) % 8)));
++            end
++            stim.push_idle(0, 8);
++
++            wait_lane_event(0, events + 1);
++            first = sb.log[0].size();
++            write_reg(ADDR_CTRL, 32'h0000_0001);
++            last = sb.log[0].size();
++            wait_lanes_quiet();
++            wait_stream_idle(200);
++            if (last == first)
++                fail($sformatf("stimulus: %s: no lane word was captured while the enable crossed", name));
++
++            // The first word of the crossing whose key reached the port
++            for (int index = first; index < last; index++)
++                sb.log[0][index].enabled = 1'b1;
++            foreach (sb.received[index])
++                present[record_key(sb.received[index])] = 1'b1;
++            sb.compute();
++            enabled_from = last;
++            foreach (sb.lane_groups[0][index])
++                if (sb.lane_groups[0][index].word >= first && sb.lane_groups[0][index].word < enabled_from
++                    && present.exists(sb.lane_groups[0][index].key))
++                    enabled_from = sb.lane_groups[0][index].word;
++            for (int index = first; index < enabled_from; index++)
++                sb.log[0][index].enabled = 1'b0;
++            present.delete();
++            finish_phase(name, 1'b1);
++        end
++    endtask
++
+     // Window closes while one lane is behind the others. Mode 1 maps channels 0 to 2, 6 and 7 of every lane to
+     // one cell, and the others to none.
+     task automatic skew_closed_key();
+@@ -1734,23 +1979,30 @@
          bit error;
          bit range_taken;
          logic [31:0] old_entry;
@@ -205,7 +326,7 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
          write_reg(ADDR_ERROR, 32'h0000_0FFF);
          read_reg(ADDR_ERROR, data);
          if (data[7:4] != 4'b1000)
-@@ -1906,6 +2047,146 @@
+@@ -1906,6 +2158,146 @@
          core_reset_first_access();
      endtask
  
@@ -352,14 +473,14 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
      // The first access after a core reset, started 0 to 7 fab_clk cycles after the release. Until the slave
      // sees the core out of reset an access gets ERROR and has no effect, and from then on every access is
      // accepted with its data. The strobes keep running, so every lane has left reset (second strobe edge)
-@@ -2599,7 +2880,12 @@
+@@ -2599,7 +2991,12 @@
              core_period_ns = 8.333;
          core_period_ps = longint'(core_period_ns * 1000.0);
          stim = new(32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ test_name.len());
 -        watchdog_ns = test_name == "cases" ? 2_500_000.0 : 1_000_000.0;
 +        case (test_name)
 +            "cases":      watchdog_ns = 2_500_000.0;
-+            "overflow":   watchdog_ns = 1_500_000.0;
++            "overflow":   watchdog_ns = 2_000_000.0;
 +            "core_reset": watchdog_ns = 5_000_000.0;
 +            default:      watchdog_ns = 1_000_000.0;
 +        endcase
