@@ -531,10 +531,7 @@ Latency grows only in the two steps from strobe to core, where one strobe period
 above from a lone word's capture to its first record for the worst strobe phase. One register stage on a
 word's path would leave 0.3 cycles, so none is added there, and long paths on the word path are closed by
 placement, logic and the clock schedule. Status, counter and answer paths may take extra stages, since no
-latency counts on them. In release 1.5 each expander also keeps a registered copy of the ranges, so that
-its range compares are placed beside the lane rather than beside the bridge, 2.4 mm away for lane 3. A
-range write then reaches the compares one core cycle later than in release 1.4, so a marker that the
-expander reads in the cycle right after the write still takes the old range. A word's own records leave one a cycle, so the last record of a word with three
+latency counts on them. A word's own records leave one a cycle, so the last record of a word with three
 failing channels comes two cycles after its first. Throughput needs at least 1.33 distinct records per
 shift cycle from the four lanes while a rate is measured, with the fail banks below 512 words. Power scales
 with the clock, to about 64.5 mW at the workload's activity, and IR drop stays far under 3%.

@@ -10,7 +10,7 @@ REV03_THREADS = 6
 REV03_GRADE_BUILD ?= build/rev03_133
 REV03_GRADE_SOURCE = $(REV03_GRADE_BUILD)/src
 REV03_GRADE_THREADS = 7
-REV03_GRADE_PATCHES = $(REV03_PATCHES) $(sort $(wildcard grade/timing/*.patch)) eco/revision03_grade.patch
+REV03_GRADE_PATCHES = $(REV03_PATCHES) $(sort $(wildcard grade/timing/*.patch))
 REV03_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv))
 
 .PHONY: rev03-source rev03-layout rev03-checks rev03-views rev03-grade-source rev03-grade-layout \
