@@ -35,11 +35,11 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
      endtask
  
      task automatic overflow_lane(input int dense);
-@@ -1127,6 +1132,190 @@
+@@ -1127,6 +1132,270 @@
          check_counters($sformatf("%s after clear", name), 32'd0);
      endtask
  
-+    // Back-to-back patterns of two to four shift cycles on lane 0, with every word failing, start words
++    // Back-to-back patterns of one to four shift cycles on lane 0, with every word failing, start words
 +    // included. The FIFO must never overflow. With one failing channel and rec_ready high the bank keeps
 +    // up and no word may be lost. More failing channels, or a port that takes fewer records than the lane
 +    // sends, fill the bank, and then only the words that the bank drops may be missing.
@@ -51,6 +51,11 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
 +
 +        for (int length = 2; length <= 4; length++)
 +            short_pattern_run(length, 4000, 1, "1");
++
++        // Patterns of one shift cycle, so that every word is a marker with fails, under ranges that change
++        // the mode across the run
++        short_pattern_run(1, 3000, 1, "1", 1'b1);
++        one_cycle_backlog(500);
 +
 +        // Full bank. These are the cases in which the FIFO overflowed while fail words waited behind markers
 +        // that the full bank had held back.
@@ -64,7 +69,8 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
 +
 +    // rec_ready repeats ready_pattern, one character a core cycle, while the lane sends, and stays high
 +    // for the drain
-+    task automatic short_pattern_run(input int length, input int patterns, input int channels, input string ready_pattern);
++    task automatic short_pattern_run(input int length, input int patterns, input int channels, input string ready_pattern,
++                                     input bit spread = 1'b0);
 +        bit sent [logic [29:0]];
 +        bit present [logic [29:0]];
 +        bit full;
@@ -78,6 +84,8 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
 +        logic [31:0] fails;
 +        full = channels > 1 || low_cycles(ready_pattern) != 0;
 +        name = $sformatf("short patterns of %0d cycles", length);
++        if (length == 1)
++            name = "short patterns of 1 cycle";
 +        if (full && channels == 1)
 +            name = {name, ", 1 failing channel"};
 +        else if (full)
@@ -90,6 +98,8 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
 +        // A core reset clears the sticky FIFO overflow of the previous run
 +        core_reset_pulse(100.0);
 +        set_enables(4'b0001);
++        if (spread)
++            spread_ranges(patterns);
 +        ready_mode = 0;
 +        if (low_cycles(ready_pattern) != 0) begin
 +            ready_script.delete();
@@ -106,6 +116,13 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
 +            end
 +        end
 +        stim.push_idle(0, 8);
++
++        // A range write in traffic, for patterns that the lane sends a microsecond later
++        if (spread) begin
++            while (sb.log[0].size() < words * 4 / 5)
++                @(posedge core_clk);
++            write_reg(ADDR_RANGE + 12'h018, 32'h8004_0000 | 32'(sb.log[0].size() / length + 100));
++        end
 +
 +        // Records fall short after a FIFO overflow, so wait for the stream to stop rather than for a count
 +        wait_lanes_quiet();
@@ -168,6 +185,69 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
 +        sb.clear_received();
 +    endtask
 +
++    // Ranges over patterns 0 to patterns - 1, each taking over from the one below. RANGE3 is disabled
++    // and RANGE7 starts one pattern past the end, so that a range bit stuck either way moves a boundary.
++    task automatic spread_ranges(input int patterns);
++        write_reg(ADDR_RANGE + 12'h000, 32'h8005_0000 | 32'(patterns / 300));
++        write_reg(ADDR_RANGE + 12'h004, 32'h8002_0000 | 32'(patterns / 10));
++        write_reg(ADDR_RANGE + 12'h008, 32'h8006_0000 | 32'(patterns * 7 / 30));
++        write_reg(ADDR_RANGE + 12'h00C, 32'h0007_0000 | 32'(patterns / 3));
++        write_reg(ADDR_RANGE + 12'h010, 32'h8001_0000 | 32'(patterns * 2 / 5));
++        write_reg(ADDR_RANGE + 12'h014, 32'h8007_0000 | 32'(patterns * 2 / 3));
++        write_reg(ADDR_RANGE + 12'h018, 32'h8003_0000 | 32'(patterns * 9 / 10));
++        write_reg(ADDR_RANGE + 12'h01C, 32'h8002_0000 | 32'(patterns));
++    endtask
++
++    // Patterns of one shift cycle on lane 0 wait in front of the merge while rec_ready is low. The merge
++    // holds them for lane 1, which is enabled but sends nothing, so that its progress key stays at the
++    // reset key. We hold the merge rather than fill the record buffer, because the buffer holds as many
++    // records as the bank holds words and would hide the expander's rate. Disabling lane 1 releases the
++    // backlog, and the records then leave at the expander's rate, one marker read right after the other.
++    task automatic one_cycle_backlog(input int patterns);
++        logic [31:0] error;
++        logic [31:0] lost;
++        logic [31:0] fails;
++        logic [31:0] status;
++        string name;
++        name = "backlog of patterns of 1 cycle";
++        core_reset_pulse(100.0);
++        set_enables(4'b0011);
++        spread_ranges(patterns);
++        ready_mode = 2;
++
++        for (int pattern = 0; pattern < patterns; pattern++)
++            stim.push_word(0, 1'b1, 8'(1 << (pattern % 8)));
++        stim.push_idle(0, 8);
++        wait_lanes_quiet();
++        wait_core_cycles(200);
++
++        // The whole backlog is held, and the bank took every word
++        read_reg(ADDR_ERROR, error);
++        read_reg(ADDR_LOST, lost);
++        read_reg(ADDR_FAILS, fails);
++        read_reg(ADDR_STATUS, status);
++        $display("phase %s, held: %0d fail words, %0d records out, ERROR %08h, FAILS0 %0d, LOST0 %0d, STATUS %08h", name,
++                 patterns, sb.received.size(), error, fails, lost, status);
++        if (sb.received.size() != 0)
++            fail($sformatf("%s: %0d records left while lane 1 held the merge", name, sb.received.size()));
++        if (error != 32'd0)
++            fail($sformatf("%s: ERROR reads %08h with the backlog held, expected 00000000", name, error));
++        if (fails != 32'(patterns) || lost != 32'd0)
++            fail($sformatf("%s: FAILS0 %0d and LOST0 %0d with the backlog held, expected %0d and 0", name, fails, lost,
++                           patterns));
++        if (status != 32'h0000_012F)
++            fail($sformatf("%s: STATUS reads %08h with the backlog held, expected 0000012F", name, status));
++
++        // Drain
++        ready_mode = 0;
++        set_enables(4'b0001);
++        finish_phase(name, 1'b1);
++        $display("FIGURE records_per_cycle_one_cycle_backlog %0.4f", sb.last_rate);
++        if (sb.last_rate < 0.95)
++            fail($sformatf("%s: drains at %0.3f records a cycle", name, sb.last_rate));
++        check_counters(name, 32'd0);
++    endtask
++
 +    // Short failing patterns on lane 0 against a full fail bank, with the tables of the short patterns.
 +    // A start that finds the bank full leaves its marker due. A fail word in hand when that marker is
 +    // stored is dropped and counted like the other fail words of a full bank.
@@ -226,7 +306,7 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
      // ------------------------------------------------------------------
      // skew: lanes far apart in time, equal keys, disable, stopped strobes
      // ------------------------------------------------------------------
-@@ -1278,9 +1467,65 @@
+@@ -1278,9 +1547,65 @@
          lane_release[1] = 1'b1;
          finish_phase("skew strobe stopped after four idle cycles", 1'b1);
          skew_closed_key();
@@ -292,7 +372,7 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
      // Window closes while one lane is behind the others. Mode 1 maps channels 0 to 2, 6 and 7 of every lane to
      // one cell, and the others to none.
      task automatic skew_closed_key();
-@@ -1734,23 +1979,30 @@
+@@ -1734,23 +2059,30 @@
          bit error;
          bit range_taken;
          logic [31:0] old_entry;
@@ -326,7 +406,7 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
          write_reg(ADDR_ERROR, 32'h0000_0FFF);
          read_reg(ADDR_ERROR, data);
          if (data[7:4] != 4'b1000)
-@@ -1906,6 +2158,146 @@
+@@ -1906,6 +2238,146 @@
          core_reset_first_access();
      endtask
  
@@ -473,7 +553,7 @@ diff -ruN a/tb/fce_tb.sv b/tb/fce_tb.sv
      // The first access after a core reset, started 0 to 7 fab_clk cycles after the release. Until the slave
      // sees the core out of reset an access gets ERROR and has no effect, and from then on every access is
      // accepted with its data. The strobes keep running, so every lane has left reset (second strobe edge)
-@@ -2599,7 +2991,12 @@
+@@ -2599,7 +3071,12 @@
              core_period_ns = 8.333;
          core_period_ps = longint'(core_period_ns * 1000.0);
          stim = new(32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B) ^ test_name.len());
