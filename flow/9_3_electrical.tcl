@@ -168,7 +168,10 @@ set own_diodes [expr {[info exists ::env(OWN_DIODES)] && $::env(OWN_DIODES) ne "
 if {[ant::antenna_violation_count] > 0 && $own_diodes} {
     set nets {}
     foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [exec cat $reports/electrical_antenna_first.rpt]] {
-        set net [$block findNet [string map {\\ ""} $name]]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ ""} $name]]
+        }
         if {$net eq "NULL"} {
             utl::error FLW 137 "antenna report names net $name, which is not in the database"
         }

@@ -393,12 +393,20 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   (`make table-reset`) covers every register in front of the tables' enables and address. A register
   that takes the core reset at a clock edge can still see `core_rst_n` fall inside its own setup
   window, as any register behind an asynchronously asserted reset can.
-- The overflow run's phase with fail words waiting behind due markers reaches that state by timing
-  (5 of 6 core cycles at 8.333 ns), not by force; only coverage would show that a later change moved it.
-  A marker with fails that does not follow the previous marker by one pattern, or that comes in the
-  cycle after another marker, still takes one expander cycle more, so patterns of one shift cycle
-  whose words fail can still fill a lane's bank. A range write reaches a marker with fails one cycle
-  later than a marker without, since the mode of the next pattern is looked up a cycle ahead.
+- The overflow run's phase against a full bank reaches the cycles in which a held-back marker is
+  stored by timing, not by force, and the lane enable phase of `+test=skew` sweeps six strobe phases
+  to put a fail word behind an enable's marker (5 of 6 trials catch `word_counted` held at 0 at
+  8.333 ns, 6 of 6 at 7.5 ns); only coverage would show that a later change moved either. The
+  full-bank cases infer a drop at the record port (a word whose key never arrives), so a word lost
+  behind the bank would count as dropped and only the check that `LOST0` equals the dropped words
+  catches it. At 7.5 ns only two of the six full-bank cases overflowed the FIFO before the mend.
+- Patterns of one shift cycle are run with one failing channel a word: 3,000 of them are stored
+  whole at both periods, and a backlog of 500 leaves at 1.0 records a cycle, since the expander takes
+  the next marker in the cycle of the previous word's group. The 3,000-pattern case alone would not
+  catch a marker that takes a second cycle, which the backlog case does (0.67 records a cycle on a
+  hand-made copy). A range write reaches a marker with fails one cycle later than a marker without,
+  since the mode of the next pattern is looked up a cycle ahead; the bench rewrites a range in
+  traffic only about 100 patterns ahead of the markers.
 - A failing start word's first record waits for the other lanes' start markers, so it comes later the
   more their strobes lag: at 7.5 ns 17.31 and 19.31 cycles for one and three channels at a 22.4 ns lag,
   and 21.31 to the three-channel word's last record (`tests/grade/run.sh`). Lags of 22.5 ns and more
