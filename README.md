@@ -236,7 +236,11 @@ carry (`doc/spec.rst`, Revisions; `runs/25_revision03.rst`):
 - A failing start word took two fail bank words and two expander cycles, so back-to-back patterns of
   2 to 4 shift cycles whose start words fail overflowed the lane FIFO at 120 MHz (2-cycle patterns at
   133 MHz), and the dropped words moved the lane's later keys. Revision 03 writes it as one marker that
-  carries its mask, and the expander expands that marker in the same cycles as a fail word.
+  carries its mask, and the expander expands that marker in the same cycles as a fail word. The same
+  cause held the FIFO read for a fail word behind a marker that a full bank had held back, so a lane
+  whose bank was full overflowed its FIFO with patterns of two or more shift cycles. Revision 03 drops
+  and counts that word in the cycle in which the marker is stored, as it does every fail word while
+  the bank is full (`runs/26_revision03_full_bank.rst`).
 - Registers that reach the compactor tables' enables and address reset asynchronously, so a core reset
   between clock edges could move those pins inside the macro's setup and hold window and write a
   table half into another entry. Revision 03 resets each of them at a clock edge.
@@ -258,7 +262,8 @@ What it has:
 
 | target (specification) | revision 03 | run | state |
 |---|---|---|---|
-| no FIFO overflow for patterns of two or more shift cycles | 4,000 back-to-back patterns each of 2, 3 and 4 cycles, every word failing: ERROR 0, LOST0 0, FAILS0 equal to the words sent, every record as the model's (revision 02 fails it) | bench `+test=overflow`, both periods | met in RTL simulation |
+| no FIFO overflow for patterns of two or more shift cycles | 4,000 back-to-back patterns each of 2, 3 and 4 cycles, every word failing: ERROR 0, LOST0 0, FAILS0 equal to the words sent, every record as the model's (revision 02 fails it); against a full bank, six cases of 1,500 patterns of 2 and 3 cycles (1 to 4 failing channels, `rec_ready` high or low part of the time): no `fifo_overflow`, FAILS0 + LOST0 equal to the words sent, records as the model's without the dropped words (revision 03 before the full-bank mend fails six at 8.333 ns and two at 7.5 ns) | bench `+test=overflow`, both periods | met in RTL simulation |
+| patterns of one shift cycle | 3,000 back-to-back, one failing channel: all stored, ERROR 0; a backlog of 500 leaves at 1.0 records a cycle | bench `+test=overflow`, both periods | met in RTL simulation |
 | a core reset leaves every other table entry as it was | table pins change only at clock edges (the wrapper's check; revision 02 fails it), 30 and 32 reset offsets over a table write, every other half unchanged | bench `+test=core_reset`; `make table-reset` (192 registers, all reset at an edge) | met in RTL simulation and structurally |
 | design, bench, coverage, mutants | all pass at 8.333 ns and at 7.5 ns | `signoff run --only design,bench,coverage,mutants` on both copies | met |
 | latency <= 20 cycles (first record) | bench 17.12 cycles at 8.333 ns, 17.13 at 7.5 ns; a failing start word 15.19 / 17.19 cycles (one, three channels) in step at 8.333 ns, up to 17.31 / 19.31 at 7.5 ns with the other strobes 22.4 ns behind | sign-off `bench`; `tests/grade/run.sh` | met in RTL simulation |
