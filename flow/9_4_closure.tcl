@@ -170,6 +170,29 @@ proc rehang_registers {edge} {
     return $moved
 }
 
+# Rebuffer chains
+# The setup repair on the global routes can string dozens of rebuffer cells in series, as the
+# placement and tree stages' repairs can. On revision 03's 120 MHz layout, built with wires buffered
+# from 1,000 um, 56 of them between u_expander2.credits[0] and credits[2] (6.4 ns) left that path at
+# -0.46 ns after two rounds, and the rounds' repair, which keeps buffers, could not take them out. A
+# round removes every rebuffer cell that drives or is driven by another one, and the cells on either
+# side of a chain count as moved, so that their nets are routed again.
+proc rebuffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {$load ne $inst && [string match rebuffer* [$load getName]]} {
+                lappend chained [$inst getName] [$load getName]
+            }
+        }
+    }
+    return [lsort -unique $chained]
+}
+
 # Synchronizer first stages before a lockup latch
 # The scan order splices each lane and fab piece into the core sequence where the core sequence
 # passes the piece's mean x. On the sixth build that put lane 2's write pointer synchronizer
@@ -252,6 +275,8 @@ while 1 {
     set antenna [antenna_nets $reports/closure_antenna_$round.rpt]
     set late_edges [late_edge_buffers $clock_late_bound]
     set sync_latches [first_stage_latches]
+    set chains [rebuffer_chains]
+    utl::info FLW 317 "round $round: [llength $chains] rebuffer cells in chains"
     utl::info FLW 285 "round $round, extracted: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, shift hold [format %.3f $shift] ns, $electrical slew or load misses, [llength $antenna] nets over the antenna rule, [llength $late_edges] edge buffers with sinks later than $clock_late_bound ns, [llength $sync_latches] first stages before a lockup latch"
     if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0 && $electrical == 0 && [llength $antenna] == 0 && [llength $late_edges] == 0
             && [llength $sync_latches] == 0} {
@@ -263,7 +288,8 @@ while 1 {
         break
     }
     set nets [closure_nets $closure_load $closure_paths]
-    if {[llength $nets] == 0 && [llength $antenna] == 0 && [llength $late_edges] == 0 && [llength $sync_latches] == 0} {
+    if {[llength $nets] == 0 && [llength $antenna] == 0 && [llength $late_edges] == 0 && [llength $sync_latches] == 0
+            && [llength $chains] == 0} {
         utl::warn FLW 294 "round [expr {$round + 1}]: no net to buffer, no net over the antenna rule, no late register and no first stage to reorder, so the rounds end"
         break
     }
@@ -284,6 +310,28 @@ while 1 {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental -allow_congestion -congestion_iterations 5
+
+    # remove_buffers without a name strips every buffer, so it runs only on a list that is not empty
+    if {[llength $chains] > 0} {
+        set neighbours {}
+        foreach name $chains {
+            set inst [$block findInst $name]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    lappend neighbours [[$other getInst] getName]
+                }
+            }
+        }
+        remove_buffers {*}$chains
+        foreach name [lsort -unique $neighbours] {
+            dict unset before $name
+        }
+        utl::info FLW 318 "round $round: [llength $chains] rebuffer cells in chains removed"
+    }
 
     set reordered {}
     foreach pair $sync_latches {
