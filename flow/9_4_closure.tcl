@@ -175,8 +175,8 @@ proc rehang_registers {edge} {
 # placement and tree stages' repairs can. On revision 03's 120 MHz layout, built with wires buffered
 # from 1,000 um, 56 of them between u_expander2.credits[0] and credits[2] (6.4 ns) left that path at
 # -0.46 ns after two rounds, and the rounds' repair, which keeps buffers, could not take them out. A
-# round removes every rebuffer cell that drives or is driven by another one, and the cells on either
-# side of a chain count as moved, so that their nets are routed again.
+# round removes every rebuffer cell that drives or is driven by another one and routes the merged
+# nets again.
 proc rebuffer_chains {} {
     set chained {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -312,25 +312,40 @@ while 1 {
     global_route -start_incremental -allow_congestion -congestion_iterations 5
 
     # remove_buffers without a name strips every buffer, so it runs only on a list that is not empty
+    # Each chained cell goes by hand: its loads move to its input net and the cell and its output net
+    # are deleted. remove_buffers under the incremental router fails on the merged nets (GRT-0703).
+    set merged {}
     if {[llength $chains] > 0} {
-        set neighbours {}
+        set inputs {}
+        set removed 0
         foreach name $chains {
             set inst [$block findInst $name]
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} {
-                    continue
-                }
-                foreach other [$net getITerms] {
-                    lappend neighbours [[$other getInst] getName]
+            set input [[$inst findITerm A] getNet]
+            set output [$inst getFirstOutput]
+            set output_net [$output getNet]
+            if {[llength [$output_net getBTerms]] > 0 || [$input isSpecial]} {
+                continue
+            }
+            foreach iterm [$output_net getITerms] {
+                if {$iterm ne $output} {
+                    $iterm disconnect
+                    $iterm connect $input
                 }
             }
+            [$inst findITerm A] disconnect
+            $output disconnect
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output_net
+            lappend inputs [$input getName]
+            incr removed
         }
-        remove_buffers {*}$chains
-        foreach name [lsort -unique $neighbours] {
-            dict unset before $name
+        foreach name [lsort -unique $inputs] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                lappend merged $net
+            }
         }
-        utl::info FLW 318 "round $round: [llength $chains] rebuffer cells in chains removed"
+        utl::info FLW 318 "round $round: $removed rebuffer cells removed, [llength $merged] nets routed again"
     }
 
     set reordered {}
@@ -423,7 +438,7 @@ while 1 {
             }
         }
     }
-    foreach net $reordered {
+    foreach net [concat $reordered $merged] {
         dict set touched [$net getName] $net
     }
     foreach net [dict values $touched] {
