@@ -47,15 +47,16 @@ $(REV03_GRADE_BUILD)/design.json: $(REV03_GRADE_BUILD)/source.inputs
 # which detailed routing refuses (DRT-0352), and setup at -1.057 ns against -0.506 ns after the
 # second, so it takes two rounds where the grade's settings give three. The 120 MHz layout puts its
 # own antenna diodes in both repair rounds after routing (OWN_DIODES): its first repair round, with
-# the repair command's diodes, stopped on DRT-0352 (congested guides) as the grade's had. It also runs
-# the grade's area recovery stage: its closed database filled 61.6% of the core, over the 60% band,
-# and the cells resized with 0.5 ns of slack kept would leave 60.3% (5,204 cells), with 0.2 ns 60.1%
-# (6,103 cells; the stage's estimates before routing), so it keeps 0.1 ns.
+# the repair command's diodes, stopped on DRT-0352 (congested guides) as the grade's had.
+# Both buffer long wires in the tree stage from MAX_WIRE_LENGTH rather than 400 um. With 400 um the
+# 120 MHz layout filled 61.6% of the core, over the 60% band, about 94,000 um2 of it repeaters; with
+# 1,000 um its closed database fills 59.6% without the area recovery stage. The 133 MHz layout takes
+# 700 um and keeps the grade's area recovery.
 REV03_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.25 Metal4 0.0 Metal5 0.0" OWN_DIODES=1
 REV03_GRADE_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.15 Metal4 0.0 Metal5 0.0" ROUTE_ROUNDS=2
 REV03_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(REV03_BUILD)/design.json"))["files"]))'
 REV03_MAKE = $(MAKE) BUILD=$(REV03_BUILD) DESIGN_JSON=$(REV03_BUILD)/design.json VERILOG_FILES="$$($(REV03_FILES))" \
-    LAYOUT_PICTURE=runs/routed_rev03.png NUM_THREADS=$(REV03_THREADS) CLOSURE_ROUNDS=4 AREA_RECOVERY=1 RECOVER_SLACK=0.1 MAX_WIRE_LENGTH=1000 $(REV03_ROUTE)
+    LAYOUT_PICTURE=runs/routed_rev03.png NUM_THREADS=$(REV03_THREADS) CLOSURE_ROUNDS=4 MAX_WIRE_LENGTH=1000 $(REV03_ROUTE)
 REV03_GRADE_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(REV03_GRADE_BUILD)/design.json"))["files"]))'
 REV03_GRADE_MAKE = $(MAKE) BUILD=$(REV03_GRADE_BUILD) DESIGN_JSON=$(REV03_GRADE_BUILD)/design.json \
     VERILOG_FILES="$$($(REV03_GRADE_FILES))" LAYOUT_PICTURE=runs/routed_rev03_133.png NUM_THREADS=$(REV03_GRADE_THREADS) $(GRADE_VARS) MAX_WIRE_LENGTH=700 $(REV03_GRADE_ROUTE)
