@@ -27,8 +27,8 @@ export CORE_PERIOD SCAN_PORT_DELAY CROSSING_BOUND POINTER_BOUND READ_CLOCK_DELAY
 # rounds on the extracted wires, which only the stages after the tree read
 ROUTE_SETTINGS = $(strip $(ROUTE_ROUNDS) $(ECO_OWN_DIODES) $(ROUTE_ADJUSTMENTS))
 ROUTE_STAMP = $(if $(ROUTE_SETTINGS), route $(ROUTE_SETTINGS))
-CLOSURE_STAMP = $(if $(CLOSURE_ROUNDS), closure $(CLOSURE_ROUNDS))
-export ROUTE_ROUNDS ECO_OWN_DIODES CLOSURE_ROUNDS ROUTE_ADJUSTMENTS
+CLOSURE_STAMP = $(if $(CLOSURE_ROUNDS), closure $(CLOSURE_ROUNDS))$(if $(CLOSURE_LOAD), load $(CLOSURE_LOAD))
+export ROUTE_ROUNDS ECO_OWN_DIODES CLOSURE_ROUNDS ROUTE_ADJUSTMENTS CLOSURE_LOAD
 # Own antenna diodes in both repair rounds after routing, which only those two stages read
 DIODE_STAMP = $(if $(OWN_DIODES), diodes $(OWN_DIODES))
 export OWN_DIODES

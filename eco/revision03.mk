@@ -59,7 +59,7 @@ REV03_MAKE = $(MAKE) BUILD=$(REV03_BUILD) DESIGN_JSON=$(REV03_BUILD)/design.json
     LAYOUT_PICTURE=runs/routed_rev03.png NUM_THREADS=$(REV03_THREADS) CLOSURE_ROUNDS=4 MAX_WIRE_LENGTH=1000 $(REV03_ROUTE)
 REV03_GRADE_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(REV03_GRADE_BUILD)/design.json"))["files"]))'
 REV03_GRADE_MAKE = $(MAKE) BUILD=$(REV03_GRADE_BUILD) DESIGN_JSON=$(REV03_GRADE_BUILD)/design.json \
-    VERILOG_FILES="$$($(REV03_GRADE_FILES))" LAYOUT_PICTURE=runs/routed_rev03_133.png NUM_THREADS=$(REV03_GRADE_THREADS) $(GRADE_VARS) MAX_WIRE_LENGTH=700 $(REV03_GRADE_ROUTE)
+    VERILOG_FILES="$$($(REV03_GRADE_FILES))" LAYOUT_PICTURE=runs/routed_rev03_133.png NUM_THREADS=$(REV03_GRADE_THREADS) $(GRADE_VARS) MAX_WIRE_LENGTH=700 CLOSURE_LOAD=0.03 $(REV03_GRADE_ROUTE)
 
 rev03-layout: rev03-source
 	$(REV03_MAKE) layout

@@ -15,6 +15,9 @@
 # closure_load is 0.05 pF: with 0.08 pF the first round on the fifth build's database left the two
 # paths from u_merge.out_read to the window's update registers at -0.16 ns, each through a nor3_2
 # on 0.08 pF of routed wire (0.71 to 0.76 ns, slew 0.81 to 0.84 ns), which the next round did not take.
+# CLOSURE_LOAD replaces it where a layout sets it: revision 03's 133 MHz layout ended its rounds at
+# -0.156 ns with no net left to buffer, its worst path through an a221oi_1 on 0.05 pF (0.70 ns, slew
+# 1.04 ns) into u_window.entry_hits[50], so it takes 0.03 pF.
 
 source flow/load.tcl
 source flow/report_clocks.tcl
@@ -23,6 +26,9 @@ load_stage $build/9_3_eco.odb
 set block [ord::get_db_block]
 set max_rounds $::env(CLOSURE_ROUNDS)
 set closure_load 0.05
+if {[info exists ::env(CLOSURE_LOAD)] && $::env(CLOSURE_LOAD) ne ""} {
+    set closure_load $::env(CLOSURE_LOAD)
+}
 set closure_paths 200
 
 proc shift_hold {} {
