@@ -82,3 +82,87 @@ for 400 um and 136 ps for 1,000 um, so a repeater every 400 um buys little. ``MA
 sets that length in the tree stage (400 um when unset, so the releases are unchanged). Counted from the
 placed nets' half-perimeters, 1,000 um leaves 575 nets to buffer and 700 um 1,493, against 3,117 at
 400 um. The tree stages put 600 buffers in 556 nets at 1,000 um and 1,749 in 1,518 nets at 700 um.
+
+Figures of the tree stage and global routing, at 6 threads on the same placement (the 700 um and the
+slew margin rows were scratch runs in a second checkout, stopped at global routing and after routing):
+
+=========================== ==================== ========== ===================== ====================
+tree stage                  wire buffers         hold       cells at global route after repair at global
+                                                 buffers    (of the core)         route (slow corner)
+=========================== ==================== ========== ===================== ====================
+400 um (previous layout)    5,030 in 2,998 nets  105        1,196,484 um2 (61.4%) -0.72 ns, 31 failing
+1,000 um                    600 in 556 nets      726        1,119,053 um2 (59.4%) -1.97 ns, 62 failing
+700 um                      1,749 in 1,518 nets  725        1,140,269 um2 (59.9%) -2.78 ns, 117 failing
+1,000 um, slew bound        1,407 in 1,196 nets  22         1,108,858 um2 at the  -1.63 ns, 148 failing
+0.83 ns                     (682 cells resized)             tree (59.1%)
+=========================== ==================== ========== ===================== ====================
+
+Without the repeaters the worst paths at global routing are small gates on long nets: lane 3's
+``last_key`` compare into ``u_bridge.status_held[11]`` (``STATUS.lane_busy[3]``) through an o21ai_1 on
+0.14 pF (1.12 ns) and a nand4_1 on 0.08 pF (1.41 ns slew). The 133 MHz grade registers that term beside
+the lane, so it does not see this path. The extra hold buffers of the first two rows sit on paths into
+the SRAM data inputs, which the repeaters had delayed. The slew bound (``repair_design -slew_margin 67``)
+gave the best global route but routed at -2.736 ns extracted against -2.329 ns for 1,000 um alone, so
+the 120 MHz layout keeps 1,000 um without it, and the 133 MHz layout takes 700 um for the area of its
+grade settings.
+
+120 MHz layout
+--------------
+
+==================================== ============================================================
+stage (extracted, slow/fast corner)  120 MHz, 1,000 um wires
+==================================== ============================================================
+routed                               -2.329 ns, 284 failing, 279 slew or load misses, 40 nets
+                                     with markers (53 of the 54 on Metal5 along the top edge of
+                                     the table row, y = 570 to 590 um, most at x = 1,500 to 1,700
+                                     and 3,300 to 3,500 um)
+first repair (``9_2_eco``)           -1.281 ns, hold +0.027 ns, 66 slew or load misses; 87
+                                     diodes on 23 nets
+second repair (``9_3_electrical``)   -0.953 ns, 1 miss
+closure round 1                      -0.457 ns
+closure round 2                      -0.460 ns: no net left to buffer, so the rounds ended
+==================================== ============================================================
+
+The second repair stage first stopped (FLW-0137) because its antenna report named
+``u_merge.g_lane\[1\].u_head.g_entry\[4\].u_gate.enable`` and the stage looked the net up only with
+the backslashes removed; it now tries the name as written first, as the closure and recovery stages
+do. After the second closure round only two endpoints failed, ``u_expander2.credits[2]`` (-0.46 ns)
+and ``credits[1]`` (-0.33 ns). The path from ``credits[0]`` ran through 56 rebuffer cells in series,
+6.4 ns of buffers that the setup repair on the global routes had strung:
+
+.. code-block:: text
+
+   3178,415 sg13g2_buf_2   0.26    3.80 ^ rebuffer33032/X
+   3138,404 sg13g2_buf_8   0.14    3.94 ^ rebuffer33031/X
+   ...
+   3157,415 sg13g2_buf_1   0.12   10.18 ^ rebuffer32963/X
+                                  10.83 ^ u_expander2.credits[2]$_SDFF_PN1_/D    slack -0.46
+
+The placement and tree stages already take such chains out, and the closure rounds' repair keeps
+buffers, so the rounds now remove them too (FLW-0317, FLW-0318). The first version used
+``remove_buffers``, which stopped the stage under the incremental global router:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+A scratch session on ``9_3_eco.odb`` showed that moving each chained cell's loads to its input net and
+deleting the cell and its output net by hand works under the incremental router. Before the reroute 27
+of the 28 merged nets had a pin outside their guides, and none after it. The closure stage was then run
+again from the second repair's database:
+
+==================================== ============================================================
+closure round (extracted)            120 MHz, 1,000 um wires, chains removed
+==================================== ============================================================
+round 0 (second repair's database)   -0.953 ns, 111 rebuffer cells in chains
+round 1                              111 cells removed (28 nets), 12 buffers beside drivers, 94
+                                     nets routed again: -1.098 ns
+round 2                              21 buffers beside drivers, 101 nets routed again: +0.112 ns,
+                                     hold +0.035 ns, 0 slew or load misses, 0 nets over the
+                                     antenna rule, 0 routing markers
+==================================== ============================================================
+
+Round 1 lost time, since some of the 111 chained cells were repeaters on long nets, and round 2 put
+buffers beside the drivers of those nets. The closed database fills 59.6% of the core (cells
+1,126,358 um2, macros 1,105,857 um2), so the layout no longer runs the area recovery stage and
+finishes from the closure's database.

@@ -65,17 +65,18 @@ fce_rev03,bench_records_per_cycle,1
 fce_rev03,bench_records_per_cycle_alternating,1
 fce_rev03,bench_records_per_cycle_backlog,1
 fce_rev03,bench_records_per_cycle_mixed,1
+fce_rev03,bench_records_per_cycle_one_cycle_backlog,1
 fce_rev03,bench_split_records_per_cycle,1
-fce_rev03,cell_area_um2,1.20298e+06
+fce_rev03,cell_area_um2,1.12636e+06
 fce_rev03,core_area_um2,3.74748e+06
 fce_rev03,die_area_um2,3.74748e+06
-fce_rev03,excepted_endpoints,1459
+fce_rev03,excepted_endpoints,1461
 fce_rev03,exceptions,18
-fce_rev03,hold_slack_ns,0.051547
+fce_rev03,hold_slack_ns,0.053797
 fce_rev03,max_delays_ns,8
 fce_rev03,period_ns,8.333
-fce_rev03,power_mw,61.8402
-fce_rev03,setup_slack_ns,0.190263
-fce_rev03,synth_cells,53945
-fce_rev03,timed_endpoints,37652
-fce_rev03,wire_length_um,6.54442e+06
+fce_rev03,power_mw,60.8064
+fce_rev03,setup_slack_ns,0.250249
+fce_rev03,synth_cells,53879
+fce_rev03,timed_endpoints,37655
+fce_rev03,wire_length_um,6.43841e+06
