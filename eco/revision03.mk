@@ -51,7 +51,9 @@ $(REV03_GRADE_BUILD)/design.json: $(REV03_GRADE_BUILD)/source.inputs
 # Both buffer long wires in the tree stage from MAX_WIRE_LENGTH rather than 400 um. With 400 um the
 # 120 MHz layout filled 61.6% of the core, over the 60% band, about 94,000 um2 of it repeaters; with
 # 1,000 um its closed database fills 59.6% without the area recovery stage. The 133 MHz layout takes
-# 700 um and keeps the grade's area recovery.
+# 700 um and keeps the grade's area recovery, which on this layout misses setup after its reroute and
+# leaves the closed database at 61.1%. Its closure rounds buffer nets on failing paths from 0.03 pF
+# (CLOSURE_LOAD), since at 0.05 pF they ended at -0.156 ns with no net left to buffer.
 REV03_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.25 Metal4 0.0 Metal5 0.0" OWN_DIODES=1
 REV03_GRADE_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.15 Metal4 0.0 Metal5 0.0" ROUTE_ROUNDS=2
 REV03_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(REV03_BUILD)/design.json"))["files"]))'

@@ -162,7 +162,123 @@ round 2                              21 buffers beside drivers, 101 nets routed 
                                      antenna rule, 0 routing markers
 ==================================== ============================================================
 
+Sign-off and own checks of the finished database (md5 c2df20c8..., 64,182 cells without fill):
+
+.. code-block:: text
+
+   signoff run signoff/fce_rev03.toml --record --out build/signoff/fce_rev03 -j 8
+   SIGNOFF PASS fce_rev03: 30 passed; not applicable: rebuilt, levels, faults, record
+   power_mw=60.806 setup_slack_ns=0.25025 hold_slack_ns=0.053797 cell_area_um2=1.1264e+06
+
+   make rev03-checks
+   UTILIZATION PASS 59.6% of the core in cells and macros, band 50% to 60% (final.odb)
+   OWN-CHECKS PASS
+   TABLE_RESET PASS 192 registers reach the tables' enables and address, each with RESET_B tied high (final.odb)
+
+   make rev03-views
+   VIEWS PASS 14 views in build/rev03/views, 9 read-backs
+
+The closure stage was then changed once more (``CLOSURE_LOAD``, unset here). Run again with that script
+in a second checkout on a copy of the build folder, it gave ``9_4_eco.odb`` byte for byte as before
+(md5 c2df20c8...), so the database above is what the committed scripts make.
+
 Round 1 lost time, since some of the 111 chained cells were repeaters on long nets, and round 2 put
 buffers beside the drivers of those nets. The closed database fills 59.6% of the core (cells
 1,126,358 um2, macros 1,105,857 um2), so the layout no longer runs the area recovery stage and
 finishes from the closure's database.
+
+133 MHz layout
+--------------
+
+On the first placement of this revision at 7.5 ns (the previous layout's settings), the worst endpoint
+was ``u_expander3.next_mode[1]`` (-0.52 ns with ideal clocks on the placed design). Lane 3's range
+compares sat at x = 550 to 730 um beside the bridge's range registers, and the pattern register at
+x = 3,106 um drove them through 2.4 mm of wire; ``u_expander3.mode`` sat at x = 740 um and bank 3 at
+3,146 um. The 160 range bits reach all four expanders, so the placer keeps the compares next to the
+registers. The previous layout's closure rounds stalled on the same path. Two versions of a registered
+copy of the ranges in each expander were placed and then withdrawn (commits c1ed4c1 and e500b23):
+
+======================================== ======================= ===============================
+version                                  placement after repair  where the copies went
+======================================== ======================= ===============================
+no copy                                  -0.49 ns                none
+copy (yosys merged the four into one)    -1.89 ns                ``u_expander0`` only, x = 270
+                                                                 to 454 um
+copy with ``(* keep *)``                 -1.98 ns                all four at x = 272 to 801 um
+======================================== ======================= ===============================
+
+Each range bit costs the placer one short net with the copies beside the bridge, and 160 nets across
+the strip with the copies beside their lanes, so it put them all beside the bridge, and the compares
+with them. Anchoring the copies by a placement region was not tried. The layout was made without the
+copy, with the tree stage's wires buffered from 700 um for the area of the grade's settings:
+
+==================================== ============================================================
+stage (extracted, slow/fast corner)  133 MHz, 700 um wires
+==================================== ============================================================
+tree stage                           1,766 wire buffers in 1,563 nets, 714 hold buffers
+global route, repair and two rounds  -0.422, -0.283 and -0.222 ns on the estimate; report -0.41 ns,
+                                     20 failing (the previous layout: -0.739, then -0.506 ns)
+routed                               -1.610 ns, 100 slew or load misses, 23 nets with markers
+first repair (``9_2_eco``)           -0.936 ns, hold +0.032 ns, 18 misses; 41 diodes on 10 nets
+second repair (``9_3_electrical``)   -0.625 ns, 0 misses
+closure rounds, 0.05 pF              round 1 (83 rebuffer cells removed) -0.749 ns, round 2
+                                     -0.156 ns, round 3 -0.156 ns: no net left to buffer
+==================================== ============================================================
+
+After those rounds only ``u_window.entry_hits[50]`` (-0.16 ns) and ``[49]`` (-0.09 ns) failed, through
+an a221oi_1 on 0.05 pF of routed wire (0.70 ns, slew 1.04 ns), just at the rounds' 0.05 pF threshold
+for a buffer beside the driver. ``CLOSURE_LOAD`` sets that threshold, and the grade takes 0.03 pF.
+The closure stage was run again from the second repair's database:
+
+==================================== ============================================================
+closure round (extracted)            133 MHz, 700 um wires, 0.03 pF
+==================================== ============================================================
+round 0 (second repair's database)   -0.625 ns, 83 rebuffer cells in chains, one late edge buffer
+                                     and one first stage before a lockup latch
+round 1                              83 cells removed (34 nets), 10 buffers beside drivers, 130
+                                     nets routed again: -0.735 ns
+round 2                              65 buffers beside drivers, 3 diodes, 257 nets routed again:
+                                     +0.047 ns, 1 slew or load miss, 4 nets over the antenna rule
+round 3                              1 buffer, 21 diodes on 4 nets, 6 nets routed again: +0.047 ns,
+                                     hold +0.032 ns, 0 misses, 0 routing markers
+==================================== ============================================================
+
+The closed database filled 61.1% of the core (cells 1,183,785 um2), so the grade's area recovery stage
+runs on it with its 0.5 ns bound: 3,882 cells took a smaller drive (1,183,785 to 1,143,507 um2, 60.0%
+of the core before the diodes that the smaller drivers need), 6,788 nets were routed again and 282
+diodes went beside the gates of 126 nets over the antenna rule, then 7 on 4 nets. Extracted, the
+result missed:
+
+.. code-block:: text
+
+   [INFO FLW-0311] extracted after the resizing: setup -0.040 ns, hold 0.009 ns, shift hold 0.009 ns, 2 slew or load misses, 1 nets over the antenna rule, 0 routing markers, cells 1145081 um2
+   [WARNING FLW-0312] misses after the resizing, so the closure's database stands unchanged
+
+Even had it passed, 1,145,081 um2 of cells would fill 60.07% of the core. The grade's final database is
+therefore the closure's (md5 524ad875...), closed in timing at 61.1% of the core, over the project's
+60% band. Not tried for the grade's area: a smaller recovery bound, which on the previous 120 MHz
+layout gave little (60.3% at 0.5 ns, 60.0% at 0.1 ns) and missed setup after routing, wires buffered
+from 1,000 um as at 120 MHz, and the 714 hold buffers that the tree stage adds on the paths into the
+SRAM data inputs once the 400 um repeaters are gone (about 11,600 um2, 0.3% of the core).
+
+Sign-off and own checks of the finished database (md5 524ad875..., 66,461 cells without fill):
+
+.. code-block:: text
+
+   signoff run signoff/fce_rev03_133.toml --record --out build/signoff/fce_rev03_133 -j 8
+   SIGNOFF PASS fce_rev03_133: 30 passed; not applicable: rebuilt, levels, faults, record
+   power_mw=68.494 setup_slack_ns=0.084801 hold_slack_ns=0.068018 cell_area_um2=1.1838e+06
+
+   make rev03-grade-checks
+   UTILIZATION FAIL 61.1% of the core in cells and macros, band 50% to 60% (final.odb)
+   OWN-CHECKS FAIL 1 of 6 checks failed
+   TABLE_RESET PASS 192 registers reach the tables' enables and address, each with RESET_B tied high (final.odb)
+
+   make rev03-grade-views
+   VIEWS PASS 14 views in build/rev03_133/views, 9 read-backs
+
+   make rev03-pointer-paths
+   POINTER_PATHS longest pointer bit path 0.600 ns against a 3.50 ns bound
+
+Release 1.5 therefore passes sign-off but not the project's own utilization band, and is not signed
+off. ``signoff run --release`` was run on neither layout.

@@ -438,6 +438,31 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - not counted
      - not counted
      - about 2 h 20 min from the route stage (7 threads, shared)
+   * - 26_revision03_full_bank, 120 MHz
+     - 8,298
+     - revision 03 with the full-bank mend from synthesis, wires from 1,000 um, closure rounds
+       with chains removed, finished; SIGNOFF PASS, own checks and views pass
+     - +0.250 (sign-off); +0.112 (flow extraction)
+     - 0
+     - +0.054 (sign-off)
+     - 0 (Metal3 derated 25%)
+     - 0
+     - 64,182 finished, no fill
+     - 59.6% (finished)
+     - about 3 h 20 min from synthesis with two reruns of the closure stage (6 threads, shared)
+   * - 26_revision03_full_bank, 133 MHz
+     - 8,302
+     - revision 03 with the full-bank mend from synthesis, wires from 700 um, closure rounds at
+       0.03 pF, area recovery missed, finished from the closure; SIGNOFF PASS; own utilization
+       check fails
+     - +0.085 (sign-off); +0.047 (flow extraction)
+     - 0
+     - +0.068 (sign-off)
+     - 0 (Metal3 derated 15%)
+     - 0
+     - 66,461 finished, no fill
+     - 61.1% (finished)
+     - about 4 h 30 min from synthesis with a rerun closure stage (7 threads, shared)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -536,3 +561,14 @@ refused), a closure stage that moves a run of synchronizer first stages away fro
 120 MHz layout closed and signed off but over the project's utilization band, with three area
 recovery bounds, and the 133 MHz layout left at -0.194 ns after four closure rounds.
 ``routed_rev03.png`` is the 120 MHz final database.
+
+``26_revision03_full_bank`` adds the last case of revision 03's first fault (a fail word behind a marker
+that a full bank held back stopped the FIFO read, so a full bank overflowed the FIFO) with its bench
+cases, and lays both grades out again. The 120 MHz layout's area came from the tree stage's 400 um
+repeaters. With 1,000 um it closes after the closure rounds take out 111 chained rebuffer cells, and
+fills 59.6% of the core with SIGNOFF PASS at ``fce_rev03`` and every own check passing. At 133 MHz the
+range compares of every lane sit beside the bridge's range registers, and a registered copy per lane
+did not move them. With 700 um wires and a lower load threshold in the closure rounds the layout closes
+timing, but the area recovery misses setup after its reroute, so the grade fills 61.1% of the core.
+``routed_rev03_133.png`` is its final database.
+``routed_rev03.png`` is now the new 120 MHz final database.

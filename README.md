@@ -23,9 +23,8 @@ releases 1.1 and 1.2 byte for byte and passes all three; see its section below.
 Releases 1.1, 1.2 and 1.3 carry two faults that revision 03 mends: a failing start word costs the lane
 path a second slot, so short patterns overflow the lane FIFO, and a core reset during a table write can
 write another table entry. Revision 03's RTL and bench pass every function check at both clocks. Its
-120 MHz layout (release 1.4) reaches SIGNOFF PASS but fails the project's own utilization band (61.6%
-against 60%), and its 133 MHz layout (release 1.5) does not close; neither is signed off. See its
-section below.
+120 MHz layout (release 1.4) is signed off: SIGNOFF PASS at `fce_rev03` on a new layout, with every own
+check (utilization 59.6%) and its views passing. Its 133 MHz layout (release 1.5) closes timing but fills 61.1% of the core, over the project's 60% band, so release 1.5 is not signed off. See its section below.
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the integration
 notes in `doc/integration.rst` and the review findings in `doc/design_review.rst`.
@@ -67,14 +66,16 @@ The outline is 3,872.64 x 967.68 um, so die_area_um2 is 3,747,476 (`doc/spec.rst
 
 ## Status
 
-Revision 03 (releases 1.4 and 1.5) is **not signed off**. At 120 MHz (release 1.4) the final database
-gives SIGNOFF PASS at `fce_rev03` (30 checks passed; setup +0.190 ns, hold +0.052 ns in sign-off) and
-passes five of the six own checks, the table reset check and its views (VIEWS PASS, 14 views), but its cells and macros fill 61.6% of
-the core against the project's 60% band, and the area recovery stage did not bring it under (its
-resizing with 0.1 ns of slack kept missed setup after routing, so the stage kept the closed database).
-At 133 MHz (release 1.5) four closure rounds leave -0.194 ns of setup and 58 routing markers, and there
-is no final database (`signoff/pending`). Both copies pass `design`, `bench`, `coverage` and `mutants`,
-and the new tests fail on revision 02 (`runs/25_revision03.rst`).
+Release 1.4 (revision 03 at 120 MHz) is **signed off**. Its layout from synthesis
+(`runs/26_revision03_full_bank.rst`) gives SIGNOFF PASS at `fce_rev03` (30 checks passed; setup
++0.250 ns, hold +0.054 ns, 60.81 mW in sign-off), passes all six own checks (utilization 59.6%) and the
+table reset check, and its views pass (VIEWS PASS, 14 views, 9 read-backs). Release 1.5 (revision 03 at
+133 MHz) is **not signed off**: its layout closes timing (+0.047 ns setup, +0.032 ns hold on the flow's
+extraction), gives SIGNOFF PASS at `fce_rev03_133` (30 checks passed; setup +0.085 ns, hold
++0.068 ns, 68.49 mW in sign-off), its views pass, and it passes five of the six own checks and the table reset check, but fills
+61.1% of the core against the project's 60% band. Both copies pass `design`, `bench`, `coverage` and
+`mutants`, and the new tests fail on the revisions before their mends (`runs/25_revision03.rst`,
+`runs/26_revision03_full_bank.rst`).
 
 Release 1.3, the 133 MHz grade, is **signed off**. Its seventh build (`runs/24_grade_area.rst`)
 closes `core_clk` at 7.5 ns (+0.142 ns setup, +0.059 ns hold in sign-off), gives SIGNOFF PASS at
@@ -249,16 +250,15 @@ The change is a pair of patches (`eco/revision03_rtl.patch`, `eco/revision03_tb.
 applies after revision 02's to a copy, so release 1.1's RTL, bench and scripts and revision 02's
 patches stay as they are. Each clock grade is laid out afresh from synthesis by the release's scripts
 (`eco/revision03.mk`): release 1.4 with the release's settings plus own antenna diodes in the repair
-stages after routing, the closure rounds and the area recovery stage, release 1.5 with the grade's
-settings (two repair rounds on the global routes), both with Metal3
-derated less in global routing (`ROUTE_ADJUSTMENTS`; unset, the route stages read the release's
-figures). `signoff/fce_rev03.toml` and `signoff/fce_rev03_133.toml` sign them off with the locked
+stages after routing and the closure rounds, release 1.5 with the grade's settings (two repair rounds
+on the global routes) and a closure load of 0.03 pF (`CLOSURE_LOAD`). Both buffer long wires in the
+tree stage from 1,000 um (release 1.4) and 700 um (release 1.5) rather than 400 um
+(`MAX_WIRE_LENGTH`), and both derate Metal3 less in global routing (`ROUTE_ADJUSTMENTS`). Unset, these
+settings leave the stages as the releases run them. `signoff/fce_rev03.toml` and `signoff/fce_rev03_133.toml` sign them off with the locked
 limits, each with a `[frozen]` table that keeps release 1.1's floorplan outline, ports, pins and pin
 order. `make signoff` builds and signs off both.
 
-Revision 03 is **not signed off**: release 1.4 misses the own utilization band, and release 1.5 has
-no final database and stands in `signoff/pending` (`runs/25_revision03.rst`, Repair after routing).
-What it has:
+Release 1.4 is **signed off** (`runs/26_revision03_full_bank.rst`). Release 1.5 is **not signed off**: its layout closes timing, but its cells and macros fill 61.1% of the core against the project's 60% band, since the area recovery stage missed setup by 0.040 ns after its reroute and kept the closure's database. What revision 03 has:
 
 | target (specification) | revision 03 | run | state |
 |---|---|---|---|
@@ -268,9 +268,12 @@ What it has:
 | design, bench, coverage, mutants | all pass at 8.333 ns and at 7.5 ns | `signoff run --only design,bench,coverage,mutants` on both copies | met |
 | latency <= 20 cycles (first record) | bench 17.12 cycles at 8.333 ns, 17.13 at 7.5 ns; a failing start word 15.19 / 17.19 cycles (one, three channels) in step at 8.333 ns, up to 17.31 / 19.31 at 7.5 ns with the other strobes 22.4 ns behind | sign-off `bench`; `tests/grade/run.sh` | met in RTL simulation |
 | one record per core cycle | 1.00 in every stretch (4.0 to 6.4 distinct records per shift cycle offered at 7.5 ns) | sign-off `bench`; `grade/workload_rate.py` | met in RTL simulation |
-| SIGNOFF PASS at 120 MHz | SIGNOFF PASS fce_rev03, 30 checks passed; setup +0.190 ns, hold +0.052 ns, 61.84 mW | `make rev03-layout`; `signoff run signoff/fce_rev03.toml --record` | met |
-| own checks at 120 MHz | scan shift, xprop, lane window, clock report, antenna and table reset (192 registers) pass; utilization 61.6% against the 60% band | `make rev03-checks` | open (utilization) |
-| SIGNOFF PASS at 133 MHz | -0.194 ns setup after four closure rounds (extracted, slow corner), 58 Metal4 shorts at lane 3's table edge; no final database | `make rev03-grade-layout` | open |
+| SIGNOFF PASS at 120 MHz | SIGNOFF PASS fce_rev03, 30 checks passed; setup +0.250 ns, hold +0.054 ns, 60.81 mW | `make rev03-layout`; `signoff run signoff/fce_rev03.toml --record` | met |
+| own checks at 120 MHz | scan shift (8 chains, 1,550 cycles), xprop, lane window, clock report, utilization 59.6% (band 50% to 60%), antenna and table reset (192 registers) pass | `make rev03-checks` | met |
+| views at 120 MHz | VIEWS PASS, 14 views, 9 read-backs | `make rev03-views` | met |
+| SIGNOFF PASS at 133 MHz | SIGNOFF PASS fce_rev03_133, 30 checks passed; setup +0.085 ns, hold +0.068 ns, 68.49 mW | `make rev03-grade-layout`; `signoff run signoff/fce_rev03_133.toml --record` | met |
+| own checks at 133 MHz | scan shift (8 chains, 1,550 cycles), xprop, lane window, clock report, antenna and table reset (192 registers) pass; utilization 61.1% against the 60% band (the area recovery missed setup by 0.040 ns after its reroute) | `make rev03-grade-checks` | open (utilization) |
+| views and pointer paths at 133 MHz | VIEWS PASS, 14 views, 9 read-backs; longest pointer bit path 0.600 ns against 3.5 ns | `make rev03-grade-views`; `make rev03-pointer-paths` | met |
 
 ## Known weaknesses
 
@@ -417,17 +420,25 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   and 21.31 to the three-channel word's last record (`tests/grade/run.sh`). Lags of 22.5 ns and more
   are not measured; on the trend, the first record would reach 20 cycles at about 27 ns. Revision 02
   gives the same figures at that lag.
-- The route stages read `ROUTE_ADJUSTMENTS`, the two repair stages after routing `OWN_DIODES` and the
-  area recovery stage `RECOVER_SLACK`, which revision 03 sets; unset, they run as before. The closure
-  stage now moves a run of several synchronizer first stages in front of a lockup latch, and a run of
-  one as before. Releases 1.1 to 1.3 were not rebuilt with these scripts, so that their databases come
-  out byte for byte as recorded rests on the code path, not on a run. The route stage also deletes an
-  older congestion report first. Revision 03's layouts were made at 6 (120 MHz) and 7 (133 MHz)
-  threads only.
-- Release 1.4's area recovery (`RECOVER_SLACK=0.1`) runs for about 40 minutes and then keeps the closed
-  database, since its result missed setup (-0.360 ns) and left 28 routing markers; with 0.5 and 0.2 ns
-  its own estimates before routing were 60.3% and 60.1% of the core. The layout still names it, so
-  that `make rev03-layout` repeats the run on record.
+- The route stages read `ROUTE_ADJUSTMENTS`, the two repair stages after routing `OWN_DIODES`, the
+  tree stage `MAX_WIRE_LENGTH`, the closure stage `CLOSURE_LOAD` and the area recovery stage
+  `RECOVER_SLACK`, which revision 03 sets; unset, they run as before. The closure stage now also
+  removes chained rebuffer cells in each round and moves a run of several synchronizer first stages
+  in front of a lockup latch, and the second repair stage looks an antenna report's net up by its
+  name as written before its unescaped name. Releases 1.1 to 1.3 were not rebuilt with these scripts,
+  so that their databases come out byte for byte as recorded rests on the code path, not on a run.
+  Revision 03's layouts were made at 6 (120 MHz) and 7 (133 MHz) threads only.
+- Release 1.5 is not signed off on the project's 60% utilization band (61.1%): the grade's area
+  recovery resized 3,882 cells but missed setup by 0.040 ns after its reroute and needed 289 diodes,
+  so the stage kept the closed database, and even its result would have filled 60.07%. The 714 hold
+  buffers that the tree stage adds without the 400 um repeaters are about 0.3% of the core. Each
+  lane's range compares at 133 MHz are placed beside the bridge's range registers, up to 2.4 mm from
+  the lane; a registered copy of the ranges per lane did not move them, and a placement region for
+  such copies was not tried (`runs/26_revision03_full_bank.rst`).
+- Without the 400 um repeaters, the 120 MHz layout's worst paths after routing were small gates on
+  long nets (-2.329 ns extracted, 279 slew or load misses), which the two repair stages and two
+  closure rounds closed. Its margin to the 60% band is 0.4% of the core. `RECOVER_SLACK` and the
+  area recovery stage stay in the flow for the 133 MHz grade; release 1.4 no longer runs them.
 - The coverage run of revision 03's copy leaves one branch of `ahb_slave.sv` unreached: the ERROR answer
   when the core is found in reset while a request is being loaded, which needs a core reset 20 to 40 ns
   before an address phase.
@@ -451,7 +462,9 @@ flow through global placement with its floorplan and scan checks, `signoff run -
 reset check on the stitched database (`make rev03-ci`). ECO 1 (release 1.2) and revision 02's 133 MHz
 grade (release 1.3) are no longer part of it; their scripts and patches stay in `eco/` and `grade/`,
 and `make ci` and `make signoff` at commit 419a6a3 run them (`make signoff-releases` still does).
-On a clean clone of commit 6df6b8c with an empty HOME and `NUM_THREADS=8`, beside the views of a
+On a clean clone of commit 85e3079 with an empty HOME and `NUM_THREADS=6`, beside a 7-thread
+layout stage, it passed in 27 min 24 s (later commits change documents, records and settings of
+stages that CI does not run). On a clean clone of commit 6df6b8c with `NUM_THREADS=8`, beside the views of a
 layout, it passed in 31 min 18 s, and at commit 33df7f5 with `NUM_THREADS=6`, beside a 6-thread layout
 stage, in 28 min 42 s. On a clean clone of commit 304413b with `NUM_THREADS=2` it passed in 52 min 49 s,
 beside two layout builds of 6 and 7 threads; it was not timed at the default of 12 threads on an idle
