@@ -29,7 +29,7 @@ $(BUILD)/9_3.inputs: $(BUILD)/9_eco.odb FORCE
 # (AREA_RECOVERY); the releases finish from the second repair round
 FINISH_FROM = $(if $(AREA_RECOVERY),9_5_recover,$(if $(CLOSURE_ROUNDS),9_4_eco,9_3_eco))
 $(BUILD)/9_4.inputs: $(BUILD)/9_3_eco.odb FORCE
-	$(call stamp,flow/9_4_closure.tcl eco/extract.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_3_eco.odb $(BUILD)/electrical_after_slow.spef $(BUILD)/electrical_after_fast.spef,$(SDC)$(GRADE_STAMP)$(ROUTE_STAMP)$(CLOSURE_STAMP))
+	$(call stamp,flow/9_4_closure.tcl flow/closure_nets.tcl eco/extract.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_3_eco.odb $(BUILD)/electrical_after_slow.spef $(BUILD)/electrical_after_fast.spef,$(SDC)$(GRADE_STAMP)$(ROUTE_STAMP)$(CLOSURE_STAMP))
 $(BUILD)/9_5.inputs: $(BUILD)/9_4_eco.odb FORCE
 	$(call stamp,flow/9_5_recover.tcl eco/extract.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_4_eco.odb $(BUILD)/closure_slow.spef $(BUILD)/closure_fast.spef,$(SDC)$(GRADE_STAMP)$(ROUTE_STAMP)$(CLOSURE_STAMP)$(RECOVER_STAMP))
 $(BUILD)/10.inputs: $(BUILD)/$(FINISH_FROM).odb FORCE
