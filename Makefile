@@ -33,8 +33,8 @@ export ROUTE_ROUNDS ECO_OWN_DIODES CLOSURE_ROUNDS ROUTE_ADJUSTMENTS CLOSURE_LOAD
 DIODE_STAMP = $(if $(OWN_DIODES), diodes $(OWN_DIODES))
 export OWN_DIODES
 # The area recovery stage's slack bound, where a layout sets one
-RECOVER_STAMP = $(if $(RECOVER_SLACK), recover $(RECOVER_SLACK))
-export RECOVER_SLACK
+RECOVER_STAMP = $(if $(RECOVER_SLACK), recover $(RECOVER_SLACK))$(if $(RECOVER_ROUNDS), rounds $(RECOVER_ROUNDS))
+export RECOVER_SLACK RECOVER_ROUNDS
 # The tree stage's longest unbuffered wire, where a layout sets one
 WIRE_STAMP = $(if $(MAX_WIRE_LENGTH), wire $(MAX_WIRE_LENGTH))
 export MAX_WIRE_LENGTH

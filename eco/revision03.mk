@@ -51,9 +51,12 @@ $(REV03_GRADE_BUILD)/design.json: $(REV03_GRADE_BUILD)/source.inputs
 # Both buffer long wires in the tree stage from MAX_WIRE_LENGTH rather than 400 um. With 400 um the
 # 120 MHz layout filled 61.6% of the core, over the 60% band, about 94,000 um2 of it repeaters; with
 # 1,000 um its closed database fills 59.6% without the area recovery stage. The 133 MHz layout takes
-# 700 um and keeps the grade's area recovery, which on this layout misses setup after its reroute and
-# leaves the closed database at 61.1%. Its closure rounds buffer nets on failing paths from 0.03 pF
-# (CLOSURE_LOAD), since at 0.05 pF they ended at -0.156 ns with no net left to buffer.
+# 700 um, and its closure rounds buffer nets on failing paths from 0.03 pF (CLOSURE_LOAD), since at
+# 0.05 pF they ended at -0.156 ns with no net left to buffer. Its closed database fills 61.1% of the
+# core, and the grade's area recovery gives data cells with 0.2 ns of setup slack a smaller drive
+# (RECOVER_SLACK; 0.5 ns left 60.07% with the diodes that it needed) and repairs in up to six rounds
+# after routing (RECOVER_ROUNDS), since the reroute of the resized cells' nets costs neighbouring paths
+# up to 0.3 ns.
 REV03_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.25 Metal4 0.0 Metal5 0.0" OWN_DIODES=1
 REV03_GRADE_ROUTE = ROUTE_ADJUSTMENTS="Metal3 0.15 Metal4 0.0 Metal5 0.0" ROUTE_ROUNDS=2
 REV03_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(REV03_BUILD)/design.json"))["files"]))'
@@ -61,7 +64,8 @@ REV03_MAKE = $(MAKE) BUILD=$(REV03_BUILD) DESIGN_JSON=$(REV03_BUILD)/design.json
     LAYOUT_PICTURE=runs/routed_rev03.png NUM_THREADS=$(REV03_THREADS) CLOSURE_ROUNDS=4 MAX_WIRE_LENGTH=1000 $(REV03_ROUTE)
 REV03_GRADE_FILES = python3 -c 'import json; print(" ".join(json.load(open("$(REV03_GRADE_BUILD)/design.json"))["files"]))'
 REV03_GRADE_MAKE = $(MAKE) BUILD=$(REV03_GRADE_BUILD) DESIGN_JSON=$(REV03_GRADE_BUILD)/design.json \
-    VERILOG_FILES="$$($(REV03_GRADE_FILES))" LAYOUT_PICTURE=runs/routed_rev03_133.png NUM_THREADS=$(REV03_GRADE_THREADS) $(GRADE_VARS) MAX_WIRE_LENGTH=700 CLOSURE_LOAD=0.03 $(REV03_GRADE_ROUTE)
+    VERILOG_FILES="$$($(REV03_GRADE_FILES))" LAYOUT_PICTURE=runs/routed_rev03_133.png NUM_THREADS=$(REV03_GRADE_THREADS) $(GRADE_VARS) MAX_WIRE_LENGTH=700 CLOSURE_LOAD=0.03 \
+    RECOVER_SLACK=0.2 RECOVER_ROUNDS=6 $(REV03_GRADE_ROUTE)
 
 rev03-layout: rev03-source
 	$(REV03_MAKE) layout

@@ -13,14 +13,19 @@
 #  - its output slew and the slew at each of its loads within recover_slew (0.75 ns, a tenth of the
 #    core period; the Liberty limit is 2.5 ns).
 # Cells on a clock net, or fed by one, keep their size, and so do cells that drive an SRAM input
-# (0.6 ns slew limit), registers, macros and cells of the fixed kinds (tie, fill, tap, diode). Cells are taken in order of slack, largest first.
+# (0.6 ns slew limit), registers, macros and cells of the fixed kinds (tie, fill, tap, diode).
+# Cells are taken in order of slack, largest first.
 # Resized cells stay where they are, since a smaller drive is never wider; their nets are routed
 # again, and the database is extracted in a session of its own (eco/extract.tcl), as in the
-# closure rounds; nets left with a routing marker or over the antenna rule are routed again. If the extracted database shows any setup, hold, slew, load, antenna or routing
-# miss, the stage keeps the closure's database unchanged and says so.
+# closure rounds. Rounds on the extracted wires (RECOVER_ROUNDS, 3 where a layout sets none) route
+# again the nets left with a routing marker or over the antenna rule, and repair setup, hold, slew
+# and load misses as the closure rounds do. If the last round's extracted database shows any setup,
+# hold, slew, load, antenna or routing miss, the stage keeps the closure's database unchanged and
+# says so.
 
 source flow/load.tcl
 source flow/report_clocks.tcl
+source flow/closure_nets.tcl
 set ::clock_tree_built 1
 load_stage $build/9_4_eco.odb
 set block [ord::get_db_block]
@@ -28,8 +33,8 @@ set units [$block getDbUnitsPerMicron]
 read_spef -corner slow $build/closure_slow.spef
 read_spef -corner fast $build/closure_fast.spef
 
-# RECOVER_SLACK replaces the 0.5 ns where a layout sets it (revision 03 at 120 MHz: 0.1 ns, since at
-# 0.5 ns its cells and macros still filled 60.3% of the core, and at 0.2 ns 60.1%)
+# RECOVER_SLACK replaces the 0.5 ns where a layout sets it (revision 03 at 133 MHz: 0.2 ns, since at
+# 0.5 ns its resized cells and the diodes that they needed still filled 60.07% of the core)
 set recover_slack 0.5
 if {[info exists ::env(RECOVER_SLACK)] && $::env(RECOVER_SLACK) ne ""} {
     set recover_slack $::env(RECOVER_SLACK)
@@ -148,8 +153,43 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
+# Nets across a macro: pins below and above a macro, within its width, or left and right of it,
+# within its height. Metal1 to Metal4 are blocked over the SRAMs, so such a net runs round the
+# macro's end or over it on Metal5. On revision 03's 133 MHz layout the nets of resized cells that
+# were routed again ended with Metal5 shorts over lane 0's and lane 1's tables, between nets that
+# run from one side of the table to the other, which came back in every later round, also when every
+# routed net across the marker was routed again with them.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set crossing_nets [dict create]
+proc crosses_macro {net} {
+    global macro_boxes crossing_nets
+    set name [$net getName]
+    if {[dict exists $crossing_nets $name]} {
+        return [dict get $crossing_nets $name]
+    }
+    set pins [$net getTermBBox]
+    set crosses 0
+    foreach box $macro_boxes {
+        lassign $box x1 y1 x2 y2
+        if {([$pins yMin] < $y1 && [$pins yMax] > $y2 && [$pins xMax] > $x1 && [$pins xMin] < $x2)
+                || ([$pins xMin] < $x1 && [$pins xMax] > $x2 && [$pins yMax] > $y1 && [$pins yMin] < $y2)} {
+            set crosses 1
+            break
+        }
+    }
+    dict set crossing_nets $name $crosses
+    return $crosses
+}
+
 # Candidates: data cells with a smaller drive, not sequential, not on or fed by a clock net
 set candidates {}
+set kept_crossing 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
@@ -195,9 +235,21 @@ foreach inst [$block getInsts] {
     if {$drives_macro} {
         continue
     }
+    # A cell on a net that crosses a macro keeps its size, so that the net keeps its route
+    set crossing 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [crosses_macro $net]} {
+            set crossing 1
+        }
+    }
+    if {$crossing} {
+        incr kept_crossing
+        continue
+    }
     lappend candidates [list $inst $master $smaller]
 }
-utl::info FLW 303 "[llength $candidates] data cells have a smaller drive"
+utl::info FLW 303 "[llength $candidates] data cells have a smaller drive; $kept_crossing more keep their size on a net across a macro"
 
 # Worst slew at a cell's output and at each of its loads
 proc worst_slew {inst} {
@@ -398,24 +450,77 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# Route, extract in a session of its own, and route again the nets that the router left with a
-# marker or that are over the antenna rule (with a diode beside each of their gate inputs), three
-# rounds at most
-proc marker_nets {report} {
+# Route, extract in a session of its own, and repair what the extracted wires show, in
+# recover_rounds rounds at most: nets that the router left with a marker are routed again, nets over
+# the antenna rule get a diode beside each of their gate inputs and are routed again, and where
+# setup, hold, slew or load misses, the round repairs as the closure rounds do (a buffer beside the
+# driver of each net over a limit and of each long net on a failing path, then setup and hold repair
+# on the extracted wires). New and resized cells are legalized with every other cell locked, and
+# their nets are routed again.
+# On revision 03's 133 MHz layout the rerouted nets of the resized cells pushed two nets of
+# untouched paths onto detours (an o21ai_1 from 0.081 to 0.105 pF), which took setup from +0.046 to
+# -0.040 ns and two drivers 0.01 pF over their load limit; no resized cell was on those paths.
+set recover_rounds 3
+if {[info exists ::env(RECOVER_ROUNDS)] && $::env(RECOVER_ROUNDS) ne ""} {
+    set recover_rounds $::env(RECOVER_ROUNDS)
+}
+# As in the closure rounds (CLOSURE_LOAD)
+set closure_load 0.05
+if {[info exists ::env(CLOSURE_LOAD)] && $::env(CLOSURE_LOAD) ne ""} {
+    set closure_load $::env(CLOSURE_LOAD)
+}
+proc report_net {name} {
     global block
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+        set net [$block findNet "${name}_net"]
+    }
+    if {$net eq "NULL"} {
+        utl::error FLW 313 "routing report names net $name, which is not in the database"
+    }
+    return $net
+}
+proc marker_nets {report} {
     set nets {}
     foreach {line name} [regexp -all -inline -line {net:(\S+)} [exec cat $report]] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ ""} $name]]
-        }
-        if {$net eq "NULL"} {
-            set net [$block findNet "${name}_net"]
-        }
-        if {$net eq "NULL"} {
-            utl::error FLW 313 "routing report names net $name, which is not in the database"
-        }
+        set net [report_net $name]
         if {![$net isSpecial] && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+# Each marker's signal nets and box (database units)
+proc marker_boxes {report} {
+    set markers {}
+    set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+    foreach {match sources x1 y1 x2 y2} [regexp -all -inline $pattern [exec cat $report]] {
+        set nets {}
+        foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [report_net $name]
+            if {![$net isSpecial]} {
+                lappend nets $net
+            }
+        }
+        lappend markers $nets [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+    }
+    return $markers
+}
+# Routed signal nets whose pins span a box, widened by margin um
+proc nets_across {box margin} {
+    global block
+    lassign $box x1 y1 x2 y2
+    set d [dbu $margin]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set pins [$net getTermBBox]
+        if {[$pins xMin] <= $x2 + $d && [$pins xMax] >= $x1 - $d && [$pins yMin] <= $y2 + $d && [$pins yMax] >= $y1 - $d} {
             lappend nets $net
         }
     }
@@ -423,6 +528,8 @@ proc marker_nets {report} {
 }
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
+set buffers 0
+set previous_markers {}
 for {set round 1} {1} {incr round} {
     set_routing_layers -signal Metal1-${max_routing_layer} -clock Metal1-${max_routing_layer}
     detailed_route \
@@ -441,9 +548,38 @@ for {set round 1} {1} {incr round} {
     read_spef -corner fast $build/recover_fast.spef
     set antenna [antenna_nets $reports/recover_antenna_$round.rpt]
     set markers [marker_nets $reports/recover_drc.rpt]
-    utl::info FLW 314 "round $round: [llength $markers] signal nets with a routing marker, [llength $antenna] nets over the antenna rule"
-    if {([llength $antenna] == 0 && [llength $markers] == 0) || $round == 3} {
+    lassign [misses] setup hold shift electrical
+    set timing [expr {$setup < 0.0 || $hold < 0.0 || $shift < 0.0 || $electrical > 0}]
+    utl::info FLW 314 "round $round: [llength $markers] signal nets with a routing marker, [llength $antenna] nets over the antenna rule, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, shift hold [format %.3f $shift] ns, $electrical slew or load misses"
+    if {([llength $antenna] == 0 && [llength $markers] == 0 && !$timing) || $round == $recover_rounds} {
         break
+    }
+    # A marker that comes back on a net that the round before routed again for a marker: every
+    # routed signal net whose pins span the marker's box, 2 um round it, is routed again with it. On
+    # revision 03's 133 MHz layout one Metal5 short over lane 0's table came back on the same two nets
+    # in every round when only they were routed again.
+    set crowd {}
+    set returning 0
+    foreach {nets box} [marker_boxes $reports/recover_drc.rpt] {
+        set again 0
+        foreach net $nets {
+            if {[$net getName] in $previous_markers} {
+                set again 1
+            }
+        }
+        if {$again} {
+            incr returning
+            foreach net [nets_across $box 2.0] {
+                if {$net ni $crowd && $net ni $markers} {
+                    lappend crowd $net
+                }
+            }
+        }
+    }
+    set previous_markers [lmap net $markers {$net getName}]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
     remove_fillers
     set_routing_layers -signal ${min_routing_layer}-${max_routing_layer} -clock ${min_routing_layer}-${max_routing_layer}
@@ -463,16 +599,37 @@ for {set round 1} {1} {incr round} {
             [$diode findITerm A] connect $net
         }
     }
-    foreach net [concat $antenna $markers] {
+    foreach net [concat $antenna $markers $crowd] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
     utl::info FLW 310 "round $round: $count diodes beside the gate inputs of [llength $antenna] nets over the antenna rule; these nets and [llength $markers] with a marker routed again"
+    if {$returning > 0} {
+        utl::info FLW 318 "round $round: $returning markers came back, [llength $crowd] nets across them routed again"
+    }
+    if {$timing} {
+        set added [buffer_beside_drivers [closure_nets $closure_load 200] recover $buffers]
+        incr buffers $added
+        set keep {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+        if {$setup < 0.0} {
+            if {[catch {repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 20 {*}$keep} message]} {
+                utl::warn FLW 316 "round $round: setup repair stopped: $message"
+            }
+        }
+        repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_buffer_percent 1 {*}$keep
+        set_case_analysis 1 [get_ports scan_en]
+        repair_timing -hold -hold_margin 0.03 -setup_margin 0.0 -max_buffer_percent 1 {*}$keep
+        set_case_analysis 0 [get_ports scan_en]
+        utl::info FLW 315 "round $round: $added buffers beside drivers, then setup and hold repair on the extracted wires"
+    }
+    # Only new and resized cells move, and their nets are routed again
     set kept {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match recover_diode_* [$inst getName]]} {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+                && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend kept $inst
         }
@@ -482,6 +639,21 @@ for {set round 1} {1} {incr round} {
         $inst setPlacementStatus PLACED
     }
     check_placement
+    set rerouted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+            }
+        }
+    }
+    utl::info FLW 317 "round $round: wires of $rerouted more nets of new, resized or moved cells removed"
     global_route -end_incremental -allow_congestion -congestion_iterations 30
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
@@ -489,12 +661,12 @@ for {set round 1} {1} {incr round} {
 }
 
 lassign [misses] setup hold shift electrical
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/recover_setup.txt
 set drc_count [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/recover_drc.rpt]]]
 utl::info FLW 311 "extracted after the resizing: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, shift hold [format %.3f $shift] ns, $electrical slew or load misses, [llength $antenna] nets over the antenna rule, $drc_count routing markers, cells [format %.0f [cell_area]] um2"
 if {$setup >= 0.0 && $hold >= 0.0 && $shift >= 0.0 && $electrical == 0 && [llength $antenna] == 0 && $drc_count == 0} {
     write_db $build/9_5_recover.odb
     write_report $reports/recover_slack.txt [corner_slack_table]
-    report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/recover_setup.txt
 } else {
     utl::warn FLW 312 "misses after the resizing, so the closure's database stands unchanged"
     file copy -force $build/9_4_eco.odb $build/9_5_recover.odb

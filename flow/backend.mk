@@ -31,7 +31,7 @@ FINISH_FROM = $(if $(AREA_RECOVERY),9_5_recover,$(if $(CLOSURE_ROUNDS),9_4_eco,9
 $(BUILD)/9_4.inputs: $(BUILD)/9_3_eco.odb FORCE
 	$(call stamp,flow/9_4_closure.tcl flow/closure_nets.tcl eco/extract.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_3_eco.odb $(BUILD)/electrical_after_slow.spef $(BUILD)/electrical_after_fast.spef,$(SDC)$(GRADE_STAMP)$(ROUTE_STAMP)$(CLOSURE_STAMP))
 $(BUILD)/9_5.inputs: $(BUILD)/9_4_eco.odb FORCE
-	$(call stamp,flow/9_5_recover.tcl eco/extract.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_4_eco.odb $(BUILD)/closure_slow.spef $(BUILD)/closure_fast.spef,$(SDC)$(GRADE_STAMP)$(ROUTE_STAMP)$(CLOSURE_STAMP)$(RECOVER_STAMP))
+	$(call stamp,flow/9_5_recover.tcl flow/closure_nets.tcl eco/extract.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/9_4_eco.odb $(BUILD)/closure_slow.spef $(BUILD)/closure_fast.spef,$(SDC)$(GRADE_STAMP)$(ROUTE_STAMP)$(CLOSURE_STAMP)$(RECOVER_STAMP))
 $(BUILD)/10.inputs: $(BUILD)/$(FINISH_FROM).odb FORCE
 	$(call stamp,flow/10_finish.tcl $(BACKEND_REPORTS) $(COMMON) $(SDC) $(BUILD)/$(FINISH_FROM).odb,$(SDC)$(GRADE_STAMP))
 $(BUILD)/11.inputs: $(BUILD)/final.odb FORCE
