@@ -463,6 +463,18 @@ strobe block under its pins in the gap beside its bank. ``placed.png`` shows the
      - 66,461 finished, no fill
      - 61.1% (finished)
      - about 4 h 30 min from synthesis with a rerun closure stage (7 threads, shared)
+   * - 27_revision03_grade_recovery, 133 MHz
+     - 8,302
+     - revision 03's 133 MHz closed database, area recovery at 0.2 ns with repair rounds and nets
+       across a macro left as routed, finished; SIGNOFF PASS, own checks and views pass
+     - +0.074 (sign-off); +0.029 (flow extraction)
+     - 0
+     - +0.072 (sign-off)
+     - 0 (Metal3 derated 15%)
+     - 0
+     - 66,710 finished, no fill
+     - 59.9% (finished)
+     - about 55 min for the recovery stage (7 threads, beside a second trial)
 
 The other clocks and the shift mode of ``07_lane_channel``:
 
@@ -572,3 +584,11 @@ did not move them. With 700 um wires and a lower load threshold in the closure r
 timing, but the area recovery misses setup after its reroute, so the grade fills 61.1% of the core.
 ``routed_rev03_133.png`` is its final database.
 ``routed_rev03.png`` is now the new 120 MHz final database.
+
+``27_revision03_grade_recovery`` finds why the 133 MHz layout's area recovery missed: the reroute of the
+resized cells' nets lengthened neighbouring nets, and the failing paths had no resized cell on them.
+The recovery stage now repairs timing in its rounds after routing as the closure rounds do, and leaves
+cells on nets across a macro at their size, since such nets ended with a Metal5 short over a table
+that came back in every round. At a 0.2 ns bound it brings the layout from 61.1% to 59.9% of the core,
+and release 1.5 gives SIGNOFF PASS at ``fce_rev03_133`` with every own check and its views passing.
+``routed_rev03_133.png`` is now its final database.

@@ -88,16 +88,16 @@ fce_rev03_133,bench_records_per_cycle_backlog,1
 fce_rev03_133,bench_records_per_cycle_mixed,1
 fce_rev03_133,bench_records_per_cycle_one_cycle_backlog,1
 fce_rev03_133,bench_split_records_per_cycle,1
-fce_rev03_133,cell_area_um2,1.18379e+06
+fce_rev03_133,cell_area_um2,1.13977e+06
 fce_rev03_133,core_area_um2,3.74748e+06
 fce_rev03_133,die_area_um2,3.74748e+06
-fce_rev03_133,excepted_endpoints,1497
+fce_rev03_133,excepted_endpoints,1503
 fce_rev03_133,exceptions,20
-fce_rev03_133,hold_slack_ns,0.068018
+fce_rev03_133,hold_slack_ns,0.071551
 fce_rev03_133,max_delays_ns,10.5
 fce_rev03_133,period_ns,7.5
-fce_rev03_133,power_mw,68.4941
-fce_rev03_133,setup_slack_ns,0.084801
+fce_rev03_133,power_mw,68.2552
+fce_rev03_133,setup_slack_ns,0.073678
 fce_rev03_133,synth_cells,53758
-fce_rev03_133,timed_endpoints,37698
-fce_rev03_133,wire_length_um,6.37964e+06
+fce_rev03_133,timed_endpoints,37701
+fce_rev03_133,wire_length_um,6.38555e+06

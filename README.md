@@ -24,7 +24,7 @@ Releases 1.1, 1.2 and 1.3 carry two faults that revision 03 mends: a failing sta
 path a second slot, so short patterns overflow the lane FIFO, and a core reset during a table write can
 write another table entry. Revision 03's RTL and bench pass every function check at both clocks. Its
 120 MHz layout (release 1.4) is signed off: SIGNOFF PASS at `fce_rev03` on a new layout, with every own
-check (utilization 59.6%) and its views passing. Its 133 MHz layout (release 1.5) closes timing but fills 61.1% of the core, over the project's 60% band, so release 1.5 is not signed off. See its section below.
+check (utilization 59.6%) and its views passing. Its 133 MHz layout (release 1.5) is signed off too: SIGNOFF PASS at `fce_rev03_133`, with every own check (utilization 59.9%) and its views passing. See its section below.
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the integration
 notes in `doc/integration.rst` and the review findings in `doc/design_review.rst`.
@@ -70,10 +70,10 @@ Release 1.4 (revision 03 at 120 MHz) is **signed off**. Its layout from synthesi
 (`runs/26_revision03_full_bank.rst`) gives SIGNOFF PASS at `fce_rev03` (30 checks passed; setup
 +0.250 ns, hold +0.054 ns, 60.81 mW in sign-off), passes all six own checks (utilization 59.6%) and the
 table reset check, and its views pass (VIEWS PASS, 14 views, 9 read-backs). Release 1.5 (revision 03 at
-133 MHz) is **not signed off**: its layout closes timing (+0.047 ns setup, +0.032 ns hold on the flow's
-extraction), gives SIGNOFF PASS at `fce_rev03_133` (30 checks passed; setup +0.085 ns, hold
-+0.068 ns, 68.49 mW in sign-off), its views pass, and it passes five of the six own checks and the table reset check, but fills
-61.1% of the core against the project's 60% band. Both copies pass `design`, `bench`, `coverage` and
+133 MHz) is **signed off**: its layout, finished by the area recovery stage on the closed database
+(`runs/27_revision03_grade_recovery.rst`), gives SIGNOFF PASS at `fce_rev03_133` (30 checks passed; setup +0.074 ns, hold +0.072 ns, 68.26 mW in sign-off), passes
+all six own checks (utilization 59.9%) and the table reset check, and its views pass (VIEWS PASS, 14
+views, 9 read-backs). Both copies pass `design`, `bench`, `coverage` and
 `mutants`, and the new tests fail on the revisions before their mends (`runs/25_revision03.rst`,
 `runs/26_revision03_full_bank.rst`).
 
@@ -251,14 +251,15 @@ applies after revision 02's to a copy, so release 1.1's RTL, bench and scripts a
 patches stay as they are. Each clock grade is laid out afresh from synthesis by the release's scripts
 (`eco/revision03.mk`): release 1.4 with the release's settings plus own antenna diodes in the repair
 stages after routing and the closure rounds, release 1.5 with the grade's settings (two repair rounds
-on the global routes) and a closure load of 0.03 pF (`CLOSURE_LOAD`). Both buffer long wires in the
+on the global routes), a closure load of 0.03 pF (`CLOSURE_LOAD`) and the area recovery with a 0.2 ns
+bound and up to six repair rounds after its reroute (`RECOVER_SLACK`, `RECOVER_ROUNDS`). Both buffer long wires in the
 tree stage from 1,000 um (release 1.4) and 700 um (release 1.5) rather than 400 um
 (`MAX_WIRE_LENGTH`), and both derate Metal3 less in global routing (`ROUTE_ADJUSTMENTS`). Unset, these
 settings leave the stages as the releases run them. `signoff/fce_rev03.toml` and `signoff/fce_rev03_133.toml` sign them off with the locked
 limits, each with a `[frozen]` table that keeps release 1.1's floorplan outline, ports, pins and pin
 order. `make signoff` builds and signs off both.
 
-Release 1.4 is **signed off** (`runs/26_revision03_full_bank.rst`). Release 1.5 is **not signed off**: its layout closes timing, but its cells and macros fill 61.1% of the core against the project's 60% band, since the area recovery stage missed setup by 0.040 ns after its reroute and kept the closure's database. What revision 03 has:
+Release 1.4 is **signed off** (`runs/26_revision03_full_bank.rst`). Release 1.5 is **signed off** (`runs/27_revision03_grade_recovery.rst`): its closed layout filled 61.1% of the core, and the area recovery stage, now with repair rounds after its reroute and with nets across a macro left as routed, brings it to 59.9%. What revision 03 has:
 
 | target (specification) | revision 03 | run | state |
 |---|---|---|---|
@@ -271,8 +272,8 @@ Release 1.4 is **signed off** (`runs/26_revision03_full_bank.rst`). Release 1.5 
 | SIGNOFF PASS at 120 MHz | SIGNOFF PASS fce_rev03, 30 checks passed; setup +0.250 ns, hold +0.054 ns, 60.81 mW | `make rev03-layout`; `signoff run signoff/fce_rev03.toml --record` | met |
 | own checks at 120 MHz | scan shift (8 chains, 1,550 cycles), xprop, lane window, clock report, utilization 59.6% (band 50% to 60%), antenna and table reset (192 registers) pass | `make rev03-checks` | met |
 | views at 120 MHz | VIEWS PASS, 14 views, 9 read-backs | `make rev03-views` | met |
-| SIGNOFF PASS at 133 MHz | SIGNOFF PASS fce_rev03_133, 30 checks passed; setup +0.085 ns, hold +0.068 ns, 68.49 mW | `make rev03-grade-layout`; `signoff run signoff/fce_rev03_133.toml --record` | met |
-| own checks at 133 MHz | scan shift (8 chains, 1,550 cycles), xprop, lane window, clock report, antenna and table reset (192 registers) pass; utilization 61.1% against the 60% band (the area recovery missed setup by 0.040 ns after its reroute) | `make rev03-grade-checks` | open (utilization) |
+| SIGNOFF PASS at 133 MHz | SIGNOFF PASS fce_rev03_133, 30 checks passed; setup +0.074 ns, hold +0.072 ns, 68.26 mW | `make rev03-grade-layout`; `signoff run signoff/fce_rev03_133.toml --record` | met |
+| own checks at 133 MHz | scan shift (8 chains, 1,550 cycles), xprop, lane window, clock report, utilization 59.9% (band 50% to 60%), antenna and table reset (192 registers) pass | `make rev03-grade-checks` | met |
 | views and pointer paths at 133 MHz | VIEWS PASS, 14 views, 9 read-backs; longest pointer bit path 0.600 ns against 3.5 ns | `make rev03-grade-views`; `make rev03-pointer-paths` | met |
 
 ## Known weaknesses
@@ -422,19 +423,33 @@ These were found by probes, unit benches and reasoning. Each says what answers i
   gives the same figures at that lag.
 - The route stages read `ROUTE_ADJUSTMENTS`, the two repair stages after routing `OWN_DIODES`, the
   tree stage `MAX_WIRE_LENGTH`, the closure stage `CLOSURE_LOAD` and the area recovery stage
-  `RECOVER_SLACK`, which revision 03 sets; unset, they run as before. The closure stage now also
+  `RECOVER_SLACK` and `RECOVER_ROUNDS`, which revision 03 sets; unset, they run as before, except
+  that the area recovery stage now also repairs timing misses in its rounds after routing and leaves
+  cells on nets across a macro at their size. The closure stage's nets to buffer moved to
+  `flow/closure_nets.tcl`; run again, it gave both revision 03 layouts' closed databases byte for byte. The closure stage now also
   removes chained rebuffer cells in each round and moves a run of several synchronizer first stages
   in front of a lockup latch, and the second repair stage looks an antenna report's net up by its
   name as written before its unescaped name. Releases 1.1 to 1.3 were not rebuilt with these scripts,
   so that their databases come out byte for byte as recorded rests on the code path, not on a run.
   Revision 03's layouts were made at 6 (120 MHz) and 7 (133 MHz) threads only.
-- Release 1.5 is not signed off on the project's 60% utilization band (61.1%): the grade's area
-  recovery resized 3,882 cells but missed setup by 0.040 ns after its reroute and needed 289 diodes,
-  so the stage kept the closed database, and even its result would have filled 60.07%. The 714 hold
-  buffers that the tree stage adds without the 400 um repeaters are about 0.3% of the core. Each
-  lane's range compares at 133 MHz are placed beside the bridge's range registers, up to 2.4 mm from
-  the lane; a registered copy of the ranges per lane did not move them, and a placement region for
-  such copies was not tried (`runs/26_revision03_full_bank.rst`).
+- Release 1.5 meets the project's 60% utilization band by 0.08% of the core (59.92%), and only through
+  the area recovery stage: its closed database fills 61.1%. The stage's reroute of about 8,000 nets
+  cost neighbouring paths up to 0.3 ns, which its repair rounds won back (setup +0.029 ns, hold
+  +0.031 ns on the flow's extraction, against +0.047 and +0.032 ns before it). Its setup repair stops on
+  `RSZ-0074` wherever a net changed in the round has no global route, so only the buffers beside the
+  drivers acted. A Metal5 short over a table that came back in every round on two nets across the
+  table was reported where a probe that decoded every wire found none within 0.7 um; its cause was not found, and the stage now
+  leaves every net across a macro as routed (1,134 cells keep their size). The layout's recovery was
+  run as a scratch trial on the closed database and its result put into the build folder with the
+  stage's stamp (`runs/27_revision03_grade_recovery.rst`); make then ran only the finish and stream
+  stages. The 714 hold buffers that the tree stage adds without the 400 um repeaters are about 0.3% of
+  the core. Each lane's range compares at 133 MHz are placed beside the bridge's range registers, up
+  to 2.4 mm from the lane; a registered copy of the ranges per lane did not move them, and a placement
+  region for such copies was not tried (`runs/26_revision03_full_bank.rst`).
+- Two make targets of one revision 03 layout started side by side (`make rev03-grade-checks` beside
+  `make rev03-grade-views`, say) both write the source copy's stamp and can make the copy at the same
+  moment; one of them then stops (`cp: cannot create directory`). Run such targets one after the other
+  (`runs/27_revision03_grade_recovery.rst`).
 - Without the 400 um repeaters, the 120 MHz layout's worst paths after routing were small gates on
   long nets (-2.329 ns extracted, 279 slew or load misses), which the two repair stages and two
   closure rounds closed. Its margin to the 60% band is 0.4% of the core. `RECOVER_SLACK` and the
