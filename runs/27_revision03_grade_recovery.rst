@@ -140,4 +140,14 @@ second of the sign-off run's start; the synthesis stamp, which reads the copy's 
 the sign-off's bench (from 70 s on) printed ``records_per_cycle_one_cycle_backlog``, which the last
 bench patch (a23037b) added.
 
-Not run: ``signoff run --release`` on release 1.5; the recovery stage at thread counts other than 7.
+Both releases of revision 03 were then run with ``--release`` (``-j 4`` each, side by side, beside CI),
+on the databases above and release 1.4's of ``26_revision03_full_bank``:
+
+.. code-block:: text
+
+   signoff run signoff/fce_rev03_133.toml --release --out build/signoff/fce_rev03_133_release -j 4
+   SIGNOFF PASS fce_rev03_133: 31 passed; not applicable: rebuilt, levels, faults   (lock 2 of 2, record 23 of 23)
+   signoff run signoff/fce_rev03.toml --release --out build/signoff/fce_rev03_release -j 4
+   SIGNOFF PASS fce_rev03: 31 passed; not applicable: rebuilt, levels, faults       (lock 2 of 2, record 23 of 23)
+
+Not run: the recovery stage at thread counts other than 7.

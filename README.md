@@ -73,7 +73,8 @@ table reset check, and its views pass (VIEWS PASS, 14 views, 9 read-backs). Rele
 133 MHz) is **signed off**: its layout, finished by the area recovery stage on the closed database
 (`runs/27_revision03_grade_recovery.rst`), gives SIGNOFF PASS at `fce_rev03_133` (30 checks passed; setup +0.074 ns, hold +0.072 ns, 68.26 mW in sign-off), passes
 all six own checks (utilization 59.9%) and the table reset check, and its views pass (VIEWS PASS, 14
-views, 9 read-backs). Both copies pass `design`, `bench`, `coverage` and
+views, 9 read-backs). `signoff run --release` gave SIGNOFF PASS on both releases of revision 03 (31
+passed each, `lock` 2 of 2 and `record` 23 of 23). Both copies pass `design`, `bench`, `coverage` and
 `mutants`, and the new tests fail on the revisions before their mends (`runs/25_revision03.rst`,
 `runs/26_revision03_full_bank.rst`).
 
